@@ -1,0 +1,125 @@
+DESIGN := levanzo_e2ec
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+BUILD := build/flow/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+.PHONY: all flow synth floorplan place report ci-flow ci-checks clean-flow FORCE
+all: flow
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
+export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export SET_RC := $(PLATFORM_DIR)/setRC.tcl
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(LIB_SLOW) $(LIB_FAST)
+
+# The platform's own list, read rather than retyped, so that a kit update carries over
+export DONT_USE_CELLS := $(shell awk '/^export DONT_USE_CELLS/ {on = 1; next} \
+    on {more = /\\$$/; sub(/\\$$/, ""); printf "%s ", $$0; if (!more) exit}' $(PLATFORM_DIR)/config.mk)
+
+# Design
+export DESIGN_TOP := $(DESIGN)
+export RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(DESIGN_JSON) 2>/dev/null)
+export FLOW_DIR := flow
+export BUILD_DIR := $(BUILD)
+export SYNTH_DIR := $(BUILD)
+export THREADS
+export CLOCK_PERIOD_PS := 7500
+export ABC_DRIVER := sg13g2_buf_4
+export ABC_LOAD_PF := 0.006
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -exit
+STAMP = @$(PYTHON) flow/stamp.py $@
+
+$(STAMPS)/%.sum: FORCE
+	$(STAMP) $(INPUTS_$*)
+FORCE:
+
+# Grade set-up
+INPUTS_grade := flow/grade.py $(TECH_LEF) $(LIB_SLOW) $(LIB_FAST)
+GRADE := $(BUILD)/grade/grade.sdc $(BUILD)/grade/clock_ndr.tcl
+$(GRADE) &: $(STAMPS)/grade.sum
+	@mkdir -p $(BUILD)/grade
+	$(PYTHON) flow/grade.py --tech-lef $(TECH_LEF) --liberty $(LIB_SLOW) $(LIB_FAST) --out $(BUILD)/grade
+grade: $(GRADE)
+
+# Synthesis
+INPUTS_synth := flow/synth.tcl flow/abc_area.script $(DESIGN_JSON) $(RTL_FILES) $(KIT_FILES) \
+    $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_PF)
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) names no files"; exit 1; }
+	TMPDIR=/tmp $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+synth: $(BUILD)/synth.v
+
+# Floorplan, pins and macros on OpenDB
+COMMON := flow/design.py
+INPUTS_floorplan := flow/floorplan.py $(COMMON) $(KIT_FILES)
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.sum
+	$(OPENROAD_PYTHON) flow/floorplan.py > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+INPUTS_pins := flow/pins.py flow/pin_order.txt $(COMMON)
+$(BUILD)/2_pins.odb: $(BUILD)/1_floorplan.odb $(STAMPS)/pins.sum
+	$(OPENROAD_PYTHON) flow/pins.py > $(LOGS)/3_pins.log 2>&1 || { tail -20 $(LOGS)/3_pins.log; exit 1; }
+
+INPUTS_macros := flow/macros.py $(COMMON)
+$(BUILD)/3_macros.odb: $(BUILD)/2_pins.odb $(STAMPS)/macros.sum
+	$(OPENROAD_PYTHON) flow/macros.py > $(LOGS)/4_macros.log 2>&1 || { tail -20 $(LOGS)/4_macros.log; exit 1; }
+
+floorplan: $(BUILD)/3_macros.odb
+
+# Tcl stages
+INPUTS_scan := flow/scan.tcl flow/load.tcl
+$(BUILD)/4_scan.odb: $(BUILD)/3_macros.odb $(STAMPS)/scan.sum
+	$(OPENROAD_RUN) -log $(LOGS)/5_scan.log flow/scan.tcl > /dev/null
+
+INPUTS_pdn := flow/pdn.tcl flow/load.tcl
+$(BUILD)/5_pdn.odb: $(BUILD)/4_scan.odb $(STAMPS)/pdn.sum
+	$(OPENROAD_RUN) -log $(LOGS)/6_pdn.log flow/pdn.tcl > /dev/null
+
+SDC := constraints/func.sdc constraints/shift.sdc
+INPUTS_gplace := flow/global_place.tcl flow/load.tcl $(SDC)
+$(BUILD)/6_gplace.odb: $(BUILD)/5_pdn.odb $(GRADE) $(STAMPS)/gplace.sum
+	$(OPENROAD_RUN) -log $(LOGS)/7_gplace.log flow/global_place.tcl > /dev/null
+
+INPUTS_dplace := flow/detail_place.tcl flow/load.tcl $(SDC)
+$(BUILD)/placed.odb: $(BUILD)/6_gplace.odb $(GRADE) $(STAMPS)/dplace.sum
+	$(OPENROAD_RUN) -log $(LOGS)/8_dplace.log flow/detail_place.tcl > /dev/null
+
+place: $(BUILD)/placed.odb
+
+INPUTS_report := flow/report_timing.tcl flow/load.tcl $(SDC)
+$(REPORTS)/placed_timing.rpt: $(BUILD)/placed.odb $(GRADE) $(STAMPS)/report.sum
+	@mkdir -p $(REPORTS)
+	$(OPENROAD_RUN) -log $(LOGS)/9_report.log flow/report_timing.tcl > /dev/null
+
+report: $(REPORTS)/placed_timing.rpt
+flow: report
+
+# CI: through global placement, then the checks that stop a landing
+ci-flow: $(BUILD)/6_gplace.odb ci-checks
+
+ci-checks: $(BUILD)/6_gplace.odb $(GRADE)
+	$(OPENROAD_RUN) -log $(LOGS)/ci_checks.log flow/ci_checks.tcl > /dev/null
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/6_gplace.odb
+
+clean-flow:
+	rm -rf $(BUILD)
+
+-include mk/*.mk

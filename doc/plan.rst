@@ -1,0 +1,550 @@
+Levanzo-E2EC specification
+==========================
+
+Levanzo-E2EC sits at one egress of the SoC's safety fabric, where the switch meets a target cluster. It has two egress
+ports. Each port takes flits from the switch's output arbiter and passes them on to the link drivers, cut-through, at one
+flit per cycle. On the way it checks every packet's end-to-end protection: the SEC-DED code of the header, the CRC-32 of
+the packet, the route it took, and its place in its stream's sequence. The tail flit of each packet leaves with a verdict
+code in its sideband, and errors go to a log, to counters and to two interrupt outputs.
+
+The block is flat, on IHP SG13G2, with one core clock ``clk`` at 133 MHz (7.5 ns) and a register clock ``reg_clk`` at
+50 MHz from the safety manager, asynchronous to ``clk``. The ports, registers and the outcome of every meeting of requests
+are given in the interface specification (Levanzo-E2EC interface). This document gives the function, the pipeline and
+the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - work
+   * - ``e2ec_port``
+     - 2
+     - input register, framing, 16-flit ingress buffer, ingress and egress credits, verdict queue, verdict merge,
+       egress register
+   * - ``e2ec_hdr_decode``
+     - 2
+     - SEC-DED syndrome and correction, initiator range, freshness of the timestamp
+   * - ``e2ec_crc32``
+     - 2
+     - CRC-32 over 128 bits a cycle, data term one stage ahead of the 32-bit state loop
+   * - ``e2ec_route_check``
+     - 1
+     - expected route per initiator and port in flops with parity, one lookup per port a cycle
+   * - ``e2ec_bank_sched``
+     - 1
+     - header queues, slot table of every bank, grants, no-access path
+   * - ``e2ec_seq_bank``
+     - ``NUM_BANKS``
+     - one bank's SRAM, entry update with bypass, initialization, sweeper
+   * - ``e2ec_err_log``
+     - 1
+     - 16-record log, saturating counters, interrupt and fatal status
+   * - ``e2ec_reg_port``, ``e2ec_regs``
+     - 1 each
+     - register port front end on ``reg_clk``, handshake crossing, register file on ``clk``
+   * - wrappers
+     -
+     - ``e2ec_sram_256x32``, ``e2ec_clock_gate``, ``e2ec_sync``, ``e2ec_reset_sync``
+
+``NUM_INITIATORS`` sets the number of tracked initiators, and ``NUM_BANKS = NUM_INITIATORS / 4``. Only 24, 32 and 40 are
+built, which keeps two banks for every eight initiators and 256 entries in every bank. The planned value is 32 (eight
+banks). The value is fixed from the first synthesis, and the record of that synthesis gives the count it was chosen by.
+
+Flits and packets
+-----------------
+
+A flit is 144 bits: data bits [127:0] and sideband bits [143:128].
+
+.. list-table:: Sideband
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 128
+     - head
+     - the flit is a header
+   * - 129
+     - tail
+     - the flit is the last of its packet
+   * - 137:130
+     - check
+     - SEC-DED check bits of the header (header flit only)
+   * - 141:138
+     - verdict
+     - written by the block on every tail that leaves; passed unchanged on other flits
+   * - 143:142
+     - reserved
+     - passed unchanged
+
+A packet is one header flit followed by one to sixteen data flits, the last of which carries the tail mark. The header
+flit holds the 64-bit end-to-end header in data bits [63:0]. Its bits [127:64] are payload.
+
+.. list-table:: Header, data bits [63:0] of the header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 5:0
+     - initiator
+     - selects the stream's bank and row, and the expected route
+   * - 11:6
+     - transaction ID
+     - stream within the initiator
+   * - 19:12
+     - sequence number
+     - 8 bits, counts modulo 256 per stream
+   * - 29:20
+     - route code
+     - compared with the expected route of (initiator, port)
+   * - 41:30
+     - injection timestamp
+     - fabric time base at injection
+   * - 45:42
+     - flit count
+     - number of data flits minus one
+   * - 63:46
+     - reserved
+     - covered by the code and the CRC, not checked
+
+A stream is one (initiator, transaction ID) pair. The sender numbers the packets of each stream consecutively.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The header is a (72,64) Hsiao code with its eight check bits in the sideband. Each data bit ``j`` has an 8-bit column
+``H[j]``. For ``j`` from 0 to 55, ``H[j]`` is the ``j``-th 8-bit value of weight 3 in increasing order (0x07, 0x0B,
+0x0D, 0x0E, 0x13, ...). For ``j`` from 56 to 63 it is the ``(j-56)``-th value of weight 5 in increasing order (0x1F,
+0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57). Check bit ``k`` is the XOR of every data bit ``j`` whose column has bit ``k``
+set. Check bit ``k`` itself has the column ``1 << k``.
+
+The receiver forms the syndrome, which is the received check bits XOR the check bits computed from the received data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - syndrome
+     - outcome
+   * - zero
+     - no error
+   * - equal to ``H[j]``
+     - data bit ``j`` is flipped back, class HEADER_CE
+   * - a single bit set
+     - a check bit was hit, the data is used as received, class HEADER_CE
+   * - anything else
+     - uncorrectable, class HEADER_UE
+
+CRC-32
+~~~~~~
+
+The CRC is IEEE 802.3 CRC-32 in its reflected form, as in Ethernet and zlib: polynomial 0x04C11DB7 (0xEDB88320
+reflected), register preset to 0xFFFFFFFF, data taken least significant bit first. The message is data bits [127:0] of
+every flit of the packet in order, each flit as 16 bytes with byte ``k`` at bits ``[8k+7:8k]``. The header flit enters in
+corrected form. The tail's bits [127:96] hold the CRC of every bit before them, final XOR included, with CRC bit 0 at bit
+96. This is zlib's ``crc32`` of the bytes before it, stored little-endian.
+
+The checker runs the same 128-bit step on every flit, the tail included, and passes the packet when the register then
+holds the residue 0xDEBB20E3.
+
+Flow control
+------------
+
+Both links use credits, one per flit. Each port has a 16-flit ingress buffer, and the switch holds one credit for each
+free place. The block pulses ``inN_credit`` for one cycle for each flit that leaves the buffer, and sends on ``outN``
+only while it holds an egress credit. Each ``outN_credit`` pulse returns one credit. The link drivers have 16 places, so
+the egress counter holds at most 16.
+
+The core reset ``rst_n`` also resets the switch's output port and the link drivers. Both counters start at zero. After
+its reset is released, the block initializes every bank (256 cycles) and then returns its 16 initial ingress credits as
+16 pulses on consecutive cycles. The reset synchronizer has two stages, so the partners may return their credits from
+the third rising edge of ``clk`` after ``rst_n`` rises. Flits and credit pulses that arrive while the block is in reset
+are ignored.
+
+A flit that arrives while the buffer is full is dropped and counted as class CREDIT, and so is an egress credit pulse
+that would take the counter above 16. Neither is logged.
+
+Pipeline
+--------
+
+Every flit takes the same path through its port: input register, buffer, egress register. A header also enters the
+header decoder and waits in its port's header queue for a grant from the bank scheduler. The grant reads the stream's
+entry from its bank, the bank updates the entry, and the bank's sequence result returns on the port's result bus into the
+port's verdict queue. The tail waits at the head of the buffer until its packet's verdict is complete.
+
+The table counts cycles from the cycle in which a header is on ``inN_flit`` (cycle 0). A register loaded "at the end" of
+cycle ``k`` holds its value in cycle ``k+1``.
+
+.. list-table:: Header and verdict, granted at once
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - header on the pins, loaded into the input register
+   * - 1
+     - syndrome and correction, initiator range, freshness, framing, CRC data term; header into the header queue and
+       into the buffer
+   * - 2
+     - scheduler grants the oldest header of each port a free read slot; route table read and compare
+   * - 3
+     - grant register drives the bank's SRAM inputs; the SRAM takes the read at the end of the cycle
+   * - 4
+     - SRAM access; read data registered at the pins at the end of the cycle
+   * - 5
+     - entry update from the read data or the bypass; write data and sequence result registered
+   * - 6
+     - SRAM write of the new entry; result on the port's result bus into the verdict queue
+   * - 7
+     - verdict complete; tail leaves the buffer into the egress register
+   * - 8
+     - tail on ``outN_flit``
+
+A flit that does not wait leaves in cycle ``t+3`` for arrival in cycle ``t``. A tail also waits for its CRC result, which
+is ready for the egress register in cycle ``t+3``, so it leaves in ``t+4`` at the earliest. The tail of a two-flit packet
+arrives in cycle 1 and leaves in cycle 8, seven cycles later, which is within the 8 cycles that the switch's credit loop
+budgets. The tail of a five-flit packet arrives in cycle 4 and leaves in cycle 8 as well.
+
+A header that finds no free slot waits in the header queue. This is a bank conflict. Its tail then leaves later by the
+same number of cycles. Flits behind the tail wait in the buffer, and the switch is throttled by its credits. Because the
+header is decoded when it arrives, its slot is taken while the earlier flits are still leaving, and a wait of up to
+three cycles is covered by the flits already buffered. A port's flits leave back to back in steady state for packets of
+five flits or more, so one flit per cycle per port is sustained. The latency of later flits then includes the wait.
+
+Framing
+-------
+
+The head and tail marks are not covered by the code or the CRC, so each port frames packets by the header's flit count
+and checks the marks against it. A port is either between packets or inside one, with a count of the data flits still
+due.
+
+Between packets:
+
+- A flit with the head mark is a header. The port decodes it and is then inside a packet, with the flit count of the
+  header plus one data flits due. A header that also has the tail mark starts a packet with a framing error.
+- A flit with the tail mark and no head mark is a stray tail. It leaves at once with verdict FAIL_FRAMING and is logged
+  as class FRAMING with zero stream fields.
+- A flit with neither mark is a stray data flit. It leaves unchanged and is logged the same way.
+
+Inside a packet:
+
+- The flit at which the count runs out is the packet's tail, whatever its marks. If it lacks the tail mark or has the
+  head mark, the packet has a framing error. It leaves with the head mark cleared and the tail mark set.
+- A tail mark before the count runs out ends the packet there, with a framing error.
+- A head mark inside a packet is a framing error of that packet, and the flit is treated as data.
+
+When the header is uncorrectable its flit count cannot be trusted. The packet then ends at the first tail mark, or at
+the sixteenth data flit, which is taken as the tail with a framing error.
+
+Every packet that starts therefore has exactly one tail, and verdicts are matched to tails in order. A damaged mark only
+affects the packet it belongs to.
+
+Header checks
+-------------
+
+The decoder corrects the header (see SEC-DED code) and checks:
+
+- initiator: an initiator at or above ``NUM_INITIATORS`` is class INITIATOR.
+- freshness: with ``CTRL.stale_enable`` set, a header whose age, the sampled time base minus the timestamp modulo 4096, is
+  above ``STALE_LIMIT`` is class STALE.
+- route: the expected route of (initiator, port) is read from the route table. A stored parity error is class
+  ROUTE_PARITY, otherwise a route code that differs from the table is class ROUTE. No lookup is made for an uncorrectable
+  header or an initiator out of range.
+
+An uncorrectable header or an initiator out of range has no stream to check. Its header still takes its place in the
+port's header queue, as a no-access request. The scheduler grants it without a slot, and its result returns through a
+delay line of the same length as a bank's pipeline, so it leaves the verdict queue in order and touches no entry.
+
+Sequence tracker
+----------------
+
+Every stream has one 32-bit entry.
+
+.. list-table:: Sequence entry
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - expected
+     - the next sequence number in order
+   * - 15:8
+     - window
+     - bit ``k`` set: packet ``expected+1+k`` has arrived
+   * - 16
+     - gap open
+     - a packet is missing in front of the window
+   * - 28:17
+     - gap start
+     - time base when the current gap opened or last moved
+   * - 29
+     - valid
+     - the stream has been seen since initialization
+   * - 30
+     - parity low
+     - even parity of bits [15:0]
+   * - 31
+     - parity high
+     - even parity of bits [29:16]
+
+An all-zero word is a valid encoding of a stream not yet seen. Initialization writes zero to every entry.
+
+Initiator ``i`` is held in bank ``i mod NUM_BANKS`` at row ``(i div NUM_BANKS) * 64 + ID``.
+
+Update rules
+~~~~~~~~~~~~
+
+The rules are easiest to state on a 9-bit arrival vector ``a``. Bit 0 stands for the expected number, which has not
+arrived, and bits 1 to 8 are the window, so ``a[k]`` is set when packet ``expected+k`` has arrived. Two steps recur:
+
+- advance: while ``a[0]`` is set, shift ``a`` right by one and add one to the expected number.
+- settle: the window becomes ``a[8:1]``. If it is not zero the gap is open and its start is set to the current time base.
+  If it is zero the gap is closed.
+
+For a header with sequence number ``s`` on an entry with expected number ``e``, let ``d = (s - e) mod 256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - new entry
+     - class
+   * - parity error in the entry
+     - valid, expected ``s+1``, window zero, gap closed
+     - ENTRY_PARITY
+   * - entry not valid
+     - valid, expected ``s+1``, window zero, gap closed
+     - RESYNC
+   * - ``d = 0``
+     - set ``a[0]``, advance, settle
+     - none
+   * - ``1 <= d <= 8``, ``a[d]`` clear
+     - set ``a[d]``; a closed gap opens with its start at the current time base, an open one keeps its start
+     - none
+   * - ``1 <= d <= 8``, ``a[d]`` set
+     - unchanged
+     - DUPLICATE
+   * - ``9 <= d <= 127``
+     - see below
+     - LOSS_AHEAD
+   * - ``d >= 128``
+     - unchanged
+     - DUPLICATE
+
+A header ahead of the window (``9 <= d <= 127``) shows that the packets it skips can no longer arrive in the window, so the
+window moves just far enough to hold ``s``. With ``shift = d - 8``, the numbers ``e`` to ``e+shift-1`` are passed over,
+and those whose bit among ``a[shift-1:0]`` is clear are lost. Their count goes with the header's result. Then ``a`` is
+shifted right by ``shift``, the expected number grows by ``shift``, ``a[8]`` is set for ``s``, and the entry advances and
+settles. The packet itself is accepted, and its verdict is PASS_LOSS unless a failing class applies.
+
+For example, a stream expects 10 and packet 10 is lost. Packets 11 to 18 set the whole window and open a gap. Packet 19
+has ``d = 9``, so ``shift = 1``, and number 10 is lost (count 1). After the shift ``a`` holds 11 to 19, the advance
+consumes all of them, and the entry expects 20 with the gap closed. Packet 20 then passes.
+
+The result of the sequence tracker never depends on the CRC, route or freshness of the packet. A packet that fails those
+checks still moves its stream.
+
+Banks and slots
+~~~~~~~~~~~~~~~
+
+Each bank is a single-port SRAM that does one access a cycle, and every header needs a read and a later write. A free
+running slot counter of 16 states is shared by all banks. A read cycle is a cycle in which an SRAM takes a read, and it
+has an even slot number. The write of that request takes place three cycles later, in an odd slot, so reads and writes
+never compete. The read slot ``2b mod 16`` of bank ``b`` belongs to its sweeper, and the other seven even slots of every
+16 belong to headers. A bank therefore takes at most one header every two cycles, and seven in every 16 cycles.
+
+In each cycle, the scheduler looks at the oldest header of each port. A header is granted when the next cycle is a
+header read slot of its bank. If both ports' oldest headers need the same bank in the same cycle, the port that lost that
+bank's last contest is granted, and the other waits for the next slot. At most one header per port is granted a cycle,
+and the results of a port return in the order of its grants, a fixed five cycles after the grant.
+
+A read takes place before the write of the read two cycles earlier, and after every older write. The bank therefore
+compares the row of each read with the row of the update still held in its write register. If they match it uses that
+update in place of the read data. Headers and the sweeper share the pipeline and the bypass. Back-to-back headers of
+one stream thus see each other's result.
+
+Sweeper
+~~~~~~~
+
+Each bank's sweeper reads one row in each of its reserved slots, rows 0 to 255 in turn, so every entry is visited once
+every 4,096 cycles (31 us). With ``CTRL.sweep_enable`` set, an entry that is valid, has no parity error and has an open
+gap whose age (time base minus gap start, modulo 4096) is above ``LOSS_LIMIT`` has lost the packets at the front of its
+window. The sweeper counts the clear bits of ``a`` below its lowest set bit, shifts ``a`` right by that count and adds it to
+the expected number, then advances and settles the entry as a header would. It logs one record of class LOSS_AGED with
+the first missing number and the count. An entry with a parity error is rewritten as zero and logged as class
+ENTRY_PARITY.
+
+The time base ``timebase`` advances by one every microsecond in the SoC, which is every 133 cycles of ``clk``. It wraps
+at 4096, so an age is only meaningful below that. One sweep takes 4,096 cycles, which is 31 ticks, so ``LOSS_LIMIT`` must
+stay below 4096 - 32 = 4064. The block samples the time base into a register at the west edge and uses copies that lag
+the pins by at most four cycles.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After the core reset is released, every bank writes zero to its 256 rows, one a cycle, and ``STATUS.init_done`` is set.
+Only then are the initial ingress credits returned.
+
+Verdicts and error classes
+--------------------------
+
+The verdict code on a tail is the first failing class in the order below. With no failing class it is PASS_LOSS,
+PASS_RESYNC, PASS_CORRECTED or PASS, in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - number
+     - cause
+     - verdict
+   * - FRAMING
+     - 0
+     - marks against the flit count, stray flits
+     - 8 FAIL_FRAMING
+   * - HEADER_UE
+     - 1
+     - uncorrectable header
+     - 9 FAIL_HEADER
+   * - INITIATOR
+     - 2
+     - initiator at or above ``NUM_INITIATORS``
+     - 10 FAIL_INITIATOR
+   * - ENTRY_PARITY
+     - 3
+     - parity error in a sequence entry
+     - 11 FAIL_ENTRY
+   * - CRC
+     - 4
+     - residue other than 0xDEBB20E3
+     - 12 FAIL_CRC
+   * - ROUTE
+     - 5
+     - route code differs from the table
+     - 13 FAIL_ROUTE
+   * - ROUTE_PARITY
+     - 6
+     - parity error in the route table
+     - 13 FAIL_ROUTE
+   * - STALE
+     - 7
+     - timestamp older than ``STALE_LIMIT``
+     - 14 FAIL_STALE
+   * - DUPLICATE
+     - 8
+     - duplicate, or behind the window
+     - 15 FAIL_DUPLICATE
+   * - LOSS_AHEAD
+     - 9
+     - header ahead of the window
+     - 3 PASS_LOSS
+   * - LOSS_AGED
+     - 10
+     - gap aged past ``LOSS_LIMIT`` (sweeper)
+     -
+   * - RESYNC
+     - 11
+     - first header on an entry not valid
+     - 2 PASS_RESYNC
+   * - HEADER_CE
+     - 12
+     - corrected header
+     - 1 PASS_CORRECTED
+   * - CREDIT
+     - 13
+     - ingress overrun or egress credit overflow
+     -
+
+The classes of a packet are known when its tail leaves. That cycle the port sends one event with all of them to the
+error log, which counts each class, sets the interrupt status and writes one record if any class is enabled in
+``LOG_MASK``. The record names the first enabled class. The sweeper sends its own events.
+
+Register port and crossing
+--------------------------
+
+The register port is a request and acknowledge interface on ``reg_clk``. The front end captures the request into hold
+registers, raises a request level and waits. The request level crosses into ``clk`` through a two-stage synchronizer. The
+register file performs the access once on its rising edge, loads the read data and error into hold registers, and raises
+an acknowledge level, which crosses back the same way. The front end then gives ``reg_ack`` for one cycle with the held
+read data, lowers its request, and waits for the acknowledge level to fall before it takes the next request. The hold
+registers have no reset, and only the two levels are reset. A word that one domain samples therefore never changes
+under a reset of the other.
+
+A synchronized copy of the core's reset reaches the ``reg_clk`` side. While it shows the core in reset, the front end
+answers every request, including one already waiting, at once with ``reg_err``.
+
+Resets
+------
+
+``rst_n`` resets the core domain: the ports, buffers, credits, header decoders, scheduler, banks' pipelines and
+sweepers, route table, register file, log and counters. The banks are initialized again afterwards. Flits in flight are
+lost, which is safe because the switch's output port and the link drivers are reset together with the block. The
+register side is not reset, and answers requests with ``reg_err`` until the core is out of reset.
+
+``reg_rst_n`` resets only the register front end. A request in progress is abandoned on the register side. If the core
+had already taken it, the access is done exactly once with the held address and data, and its answer is discarded. After
+the reset, the front end takes no new request until the acknowledge level of that access has fallen.
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. While
+``scan_mode`` is high, both internal resets are held off.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is on a scan chain, and the chains are stitched by placement after synthesis. The core and the register
+domain have chains of their own of about 500 flip-flops, and no chain ends on the first stage of a synchronizer. The RTL
+has the ports ``scan_en``, ``scan_mode``, ``scan_in[19:0]`` and ``scan_out[19:0]`` from the start, with the outputs tied
+low until stitching.
+
+Wide registers that load rarely (buffer entries, log records, route table rows) are clocked through ``e2ec_clock_gate``,
+an integrated clock gate (sg13g2_slgcp_1) whose test enable is ``scan_en``.
+
+Floorplan and clocking
+----------------------
+
+The data flow runs north to south. The switch's pins sit along the long north edge in the switch's order, for
+``i`` = 0 to 143: ``in0_flit[i]``, ``out0_flit[i]``, ``in1_flit[i]``, ``out1_flit[i]``, with the valid, credit, clock and
+reset pins in the middle. Under the pins lie the bit slices of the two ports' buffers and egress registers. Below them are
+the header decoders, CRC units, route table, scheduler and result buses. The register port, log and counters sit at the
+west, next to the register port, time base and error pins. Scan pins are on the east edge.
+
+The eight SRAMs (416.64 x 118.78 um each) stand in two rows of four. The upper row is split into two pairs by a corridor
+of at least 120 um, through which the grant and result buses run, and its pins face south. The lower row is flush with the
+south edge and its pins face north. Between the rows a channel of about 240 um (200 um of rows and a 20 um halo at each
+pin edge) holds the banks' pipelines at their pins. A row of four SRAMs with the corridor and halos is about
+4 x 416.64 + 120 + 2 x 20 = 1,827 um wide, which sets the least core width.
+
+The outline is a 3:2 rectangle sized from the first synthesis at 52% starting utilization, counting every flip-flop at the
+area of its scan twin (sg13g2_sdfrbpq_1, 63.5 um2, against 49.0 um2 for sg13g2_dfrbpq_1) and the SRAMs at their full
+area. At the planned size this gives about 1,950 x 1,300 um of core. The run record of the first floorplan gives the
+figures.
+
+``clk`` enters at the middle of the north edge. Its trunk, from the root to the last buffer level, runs on Metal4 and
+Metal5 at twice the minimum width and spacing, and the leaves use the stock rule. The targets are 0.6 ns of skew and
+2.7 ns of insertion delay over the core registers. ``reg_clk`` clocks only the register front end at the west edge.
+
+The power grid uses Metal5 stripes and TopMetal1 straps, and the block's supply pins are on TopMetal1. Metal5 stripes
+cross every SRAM's supply pins on Metal4. Signals use Metal1 to Metal5, and TopMetal2 stays empty. Static IR drop is at
+most 3% on each rail.
+
+Timing budget
+-------------
+
+The slow corner is 1.08 V and 125 C. Cell delays carry 5% OCV and a 6% late derate for aging, 11% late in all, and nets
+5%. The setup uncertainty is 225 ps on ``clk`` and 600 ps on ``reg_clk``. Hold is checked with fresh cells at both
+corners and 50 ps of uncertainty.
+
+The tightest path is the SRAM read. The slow-corner clock-to-output of the SRAM is 5.1 to 5.4 ns, which becomes about
+6.0 ns with the late derate, and leaves about 1.2 ns of the 7.5 ns period for the wire to the read register at the pins.
+No logic may stand between ``A_DOUT`` and that register. The SRAM inputs need 0.85 to 0.94 ns of hold at the slow
+corner, against about 0.35 ns of flip-flop clock-to-output, so each bank's inputs get delay cells or an early SRAM clock,
+decided from the first placed run.
+
+Port budgets are 3.0 ns on the switch links in both directions, 3.8 ns on the time base, 4.1 ns on the error outputs and
+11 ns on the register port. Every input is registered at the pins before any logic, and every output leaves a register
+directly.
