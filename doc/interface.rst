@@ -173,16 +173,22 @@ Register port
 
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it samples
 ``reg_ack`` high. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, and ``reg_err`` and ``reg_rdata`` are valid in that
-cycle. In the next cycle the master either lowers ``reg_req`` or presents its next request. A request takes about four
-``reg_clk`` cycles and four ``clk`` cycles. A write to a read-only register or an unmapped address has no effect and
+cycle. In the next cycle the master either lowers ``reg_req`` or presents its next request. At 20 ns and 7.5 ns a request
+takes 7 to 9 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A write to a read-only register or an unmapped address has no effect and
 answers with ``reg_err``. A read of an unmapped address returns zero with ``reg_err``.
 
-While ``reg_rst_n`` is low, and for two ``reg_clk`` cycles after it rises, ``reg_ack`` stays low and requests wait. A
-request presented in the first cycle after the reset ends is therefore served later, never lost.
+While ``reg_rst_n`` is low, and for ten ``reg_clk`` cycles after it rises, ``reg_ack`` stays low and requests wait. If an
+access was under way when the reset came, the front end also waits until the core has finished it. A request presented
+in the first cycle after the reset ends is therefore served later, never lost.
 
 While the core is in reset, a request is answered with ``reg_err`` and zero read data, and a write has no effect. This
 takes at most four ``reg_clk`` cycles from the request, or from the start of the core reset for a request already
-waiting.
+waiting. The core keeps answering with ``reg_err`` for 16 ``clk`` cycles after its own reset is released, and then until
+it sees the request level low, so that an answer given as an error is never performed later.
+
+These waits are sized in cycles, so the handshake holds while the ``reg_clk`` period is at most four times the ``clk``
+period and the ``clk`` period at most twice the ``reg_clk`` period. The functional ratio is 20 / 7.5 = 2.67 and the scan
+ratio is one.
 
 Registers
 ---------

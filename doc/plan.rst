@@ -211,8 +211,9 @@ budgets. The tail of a five-flit packet arrives in cycle 4 and leaves in cycle 8
 
 A header that finds no free slot waits in the header queue. This is a bank conflict. Its tail then leaves later by the
 same number of cycles. Flits behind the tail wait in the buffer, and the switch is throttled by its credits. Because the
-header is decoded when it arrives, its slot is taken while the earlier flits are still leaving, and a wait of up to
-three cycles is covered by the flits already buffered. A port's flits leave back to back in steady state for packets of
+header is decoded when it arrives, its slot is taken while the earlier flits are still leaving. The longest wait for a
+slot is five cycles (a contest with the other port, the odd cycle and the sweeper's slot), and once the buffer holds that
+many flits a wait no longer stops the output. A port's flits leave back to back in steady state for packets of
 five flits or more, so one flit per cycle per port is sustained. The latency of later flits then includes the wait.
 
 Framing
@@ -346,6 +347,11 @@ For example, a stream expects 10 and packet 10 is lost. Packets 11 to 18 set the
 has ``d = 9``, so ``shift = 1``, and number 10 is lost (count 1). After the shift ``a`` holds 11 to 19, the advance
 consumes all of them, and the entry expects 20 with the gap closed. Packet 20 then passes.
 
+Distances are taken modulo 256, so the fabric must never let a packet be overtaken by 128 or more later packets of its
+stream. Such a packet would be taken for a newer one. For the same reason, after 128 or more consecutive losses the next
+packets are called duplicates until the numbers come round. Packets sent before a resynchronization that arrive after it
+are duplicates, and packets missing before it are never reported.
+
 The result of the sequence tracker never depends on the CRC, route or freshness of the packet. A packet that fails those
 checks still moves its stream.
 
@@ -361,12 +367,19 @@ never compete. The read slot ``2b mod 16`` of bank ``b`` belongs to its sweeper,
 In each cycle, the scheduler looks at the oldest header of each port. A header is granted when the next cycle is a
 header read slot of its bank. If both ports' oldest headers need the same bank in the same cycle, the port that lost that
 bank's last contest is granted, and the other waits for the next slot. At most one header per port is granted a cycle,
-and the results of a port return in the order of its grants, a fixed five cycles after the grant.
+and the results of a port return in the order of its grants, on the port's result bus four cycles after the grant cycle.
+The first contest after reset goes to port 0. Each port's header queue holds eight headers, which is every header that
+16 buffered flits can carry.
 
 A read takes place before the write of the read two cycles earlier, and after every older write. The bank therefore
 compares the row of each read with the row of the update still held in its write register. If they match it uses that
-update in place of the read data. Headers and the sweeper share the pipeline and the bypass. Back-to-back headers of
-one stream thus see each other's result.
+update in place of the read data. The write register must keep its row and data after the write has taken place,
+because the comparison is made in the cycle after that write. Headers and the sweeper share the pipeline and the
+bypass, and the sweeper writes its row back in every one of its slots, changed or not. Back-to-back headers of one stream
+thus see each other's result.
+
+The write distance of three is the only one that works with one write register. At four a read and a write would meet in
+one cycle, and at five two updates would be pending at a read.
 
 Sweeper
 ~~~~~~~
@@ -381,7 +394,8 @@ ENTRY_PARITY.
 
 The time base ``timebase`` advances by one every microsecond in the SoC, which is every 133 cycles of ``clk``. It wraps
 at 4096, so an age is only meaningful below that. One sweep takes 4,096 cycles, which is 31 ticks, so ``LOSS_LIMIT`` must
-stay below 4096 - 32 = 4064. The block samples the time base into a register at the west edge and uses copies that lag
+stay below 4096 - 32 = 4064. It must also be above the longest time that a packet can spend in the fabric, plus one
+tick for the lag of the sampled time base, or a late packet is reported lost. The block samples the time base into a register at the west edge and uses copies that lag
 the pins by at most four cycles.
 
 Initialization
@@ -475,8 +489,13 @@ read data, lowers its request, and waits for the acknowledge level to fall befor
 registers have no reset, and only the two levels are reset. A word that one domain samples therefore never changes
 under a reset of the other.
 
-A synchronized copy of the core's reset reaches the ``reg_clk`` side. While it shows the core in reset, the front end
-answers every request, including one already waiting, at once with ``reg_err``.
+A synchronized copy of the core's readiness reaches the ``reg_clk`` side. While it shows the core not ready, the front end
+answers every request, including one already waiting, at once with ``reg_err``. The core stays not ready during its reset,
+for 16 cycles after it, and then until it sees the request level low. Without that wait, a request raised just as the
+core leaves a short reset could be answered with an error by the register side and still be performed by the core.
+After ``reg_rst_n`` the front end ignores the synchronized levels for eight cycles, for the same reason in the other
+direction. Both waits are counted in cycles, so they bound the ratio of the two clock periods (Levanzo-E2EC interface,
+Register port).
 
 Resets
 ------
@@ -548,3 +567,35 @@ decided from the first placed run.
 Port budgets are 3.0 ns on the switch links in both directions, 3.8 ns on the time base, 4.1 ns on the error outputs and
 11 ns on the register port. Every input is registered at the pins before any logic, and every output leaves a register
 directly.
+
+Model checking
+--------------
+
+The tracker's rules and its bank pipeline were checked in Murphi before their RTL was written. ``make model`` runs both
+models and a set of variants with a rule deliberately broken, each of which must fail on the check it targets. The
+figures below are from the run of that target on the current models.
+
+The stream model holds one stream, a sender, a fabric that drops, duplicates (one copy at a time) and reorders packets
+(a packet overtaken by up to five later ones), and the entry update rules as written above, with parity faults on a
+header's read or a sweeper visit. Sequence numbers are taken modulo 16 with a window of 4 (and of 2, which reaches the
+lost count of numbers passed over beyond the window), and the time base modulo 4 with a loss limit of 2. It checks that
+no packet is accepted twice, that every packet is accepted or reported lost exactly once with the right count, that no
+loss or duplicate is reported falsely, that the gap is open exactly when the window holds a packet, that a gap is
+reported or moved within the loss limit plus one sweep, and the worked example above. It leaves out several streams
+(entries do not interact), the CRC, route and freshness checks, the log, the lag of the time base, and core resets. It
+explores 2,334,527 states in about 90 s.
+
+The pipeline model holds one bank with two rows, both ports' header queues, the 16-slot table, grants with their round
+robin, the SRAM, read data, update and write registers, the bypass from the write register, the no-access delay line and
+the sweeper. The entry is reduced to a counter that every update changes. It checks that the SRAM takes at most one
+access a cycle, that every update and result equal a reference that applies updates atomically in grant order, that each
+port's results come back in its header order a fixed four cycles after the grant, and that a port's oldest header waits
+at most five cycles. It also carries a general list of pending writes and shows that at most one is older than any read,
+so the bypass from the write register alone is enough. It explores 6,029,132 states in about 115 s and leaves out other
+banks, the real update function (checked by the stream model), initialization, resets, flits and credits.
+
+Neither model found a fault in the rules as specified. The models made these rules explicit, and they are stated above:
+the write register keeps its contents after the write, the write distance is exactly three, the longest wait for a slot
+is five cycles, the loss limit has a lower bound as well as an upper one, and the fabric must not reorder a stream by 128
+packets or more. The counterexamples of the broken variants (the bypass removed, a fixed priority between the ports, a
+gap start that is not restarted, a header ahead of the window taken as an error) are cases of the testbench.
