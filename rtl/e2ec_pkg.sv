@@ -124,4 +124,34 @@ package e2ec_pkg;
     logic route_inject;
   } config_t;
 
+  // Register word addresses
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_STATUS = 10'h001;
+  localparam logic [9:0] ADDR_CTRL = 10'h002;
+  localparam logic [9:0] ADDR_LOSS_LIMIT = 10'h003;
+  localparam logic [9:0] ADDR_STALE_LIMIT = 10'h004;
+  localparam logic [9:0] ADDR_LOG_MASK = 10'h005;
+  localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h006;
+  localparam logic [9:0] ADDR_IRQ_STATUS = 10'h007;
+  localparam logic [9:0] ADDR_FATAL_ENABLE = 10'h008;
+  localparam logic [9:0] ADDR_FATAL_STATUS = 10'h009;
+  localparam logic [9:0] ADDR_ROUTE_INJECT = 10'h00A;
+  localparam logic [9:0] ADDR_LOG_DROPPED = 10'h00B;
+  localparam logic [9:0] ADDR_LOG_HEAD0 = 10'h010;
+  localparam logic [9:0] ADDR_LOG_HEAD1 = 10'h011;
+  localparam logic [9:0] ADDR_LOG_POP = 10'h012;
+  localparam logic [9:0] ADDR_COUNT = 10'h040;
+  localparam logic [9:0] ADDR_ROUTE = 10'h100;
+
+  // Register reset values
+  localparam logic [1:0] CTRL_RESET = 2'b11;
+  localparam logic [11:0] LOSS_LIMIT_RESET = 12'h800;
+  localparam logic [11:0] STALE_LIMIT_RESET = 12'hFFF;
+  localparam logic [NUM_CLASSES-1:0] LOG_MASK_RESET = 14'h07FF;
+  localparam logic [NUM_CLASSES-1:0] FATAL_ENABLE_RESET = 14'h0048;
+
+  // Error log depth and the sweepers' source number
+  localparam int LOG_DEPTH = 16;
+  localparam int SOURCE_SWEEP = 2;
+
 endpackage
