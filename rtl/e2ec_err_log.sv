@@ -244,7 +244,7 @@ module e2ec_err_log
 
     e2ec_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (select != '0),
+      .enable     ((select != '0) || !rst_n),
       .test_enable(test_enable),
       .gated_clock(entry_clock)
     );
@@ -276,7 +276,7 @@ module e2ec_err_log
 
   e2ec_clock_gate u_dropped_gate (
     .clk        (clk),
-    .enable     (drops_q != 2'd0 || dropped_clear),
+    .enable     ((drops_q != 2'd0 || dropped_clear) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(dropped_clock)
   );
@@ -301,7 +301,7 @@ module e2ec_err_log
 
   e2ec_clock_gate u_irq_status_gate (
     .clk        (clk),
-    .enable     (set_classes != '0 || irq_status_write),
+    .enable     ((set_classes != '0 || irq_status_write) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(irq_status_clock)
   );
@@ -318,7 +318,7 @@ module e2ec_err_log
 
   e2ec_clock_gate u_fatal_status_gate (
     .clk        (clk),
-    .enable     ((set_classes & fatal_enable) != '0 || fatal_status_write),
+    .enable     (((set_classes & fatal_enable) != '0 || fatal_status_write) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(fatal_status_clock)
   );
@@ -358,7 +358,7 @@ module e2ec_err_log
 
         e2ec_clock_gate u_count_gate (
           .clk        (clk),
-          .enable     (increment || clear),
+          .enable     ((increment || clear) || !rst_n),
           .test_enable(test_enable),
           .gated_clock(count_clock)
         );

@@ -189,7 +189,7 @@ module e2ec_reg_port (
 
   e2ec_clock_gate u_rdata_gate (
     .clk        (reg_clk),
-    .enable     (rdata_enable),
+    .enable     (rdata_enable || !reg_reset_n),
     .test_enable(test_enable),
     .gated_clock(rdata_clock)
   );
@@ -250,7 +250,7 @@ module e2ec_reg_port (
   // Request copy in the core domain
   e2ec_clock_gate u_capture_gate (
     .clk        (clk),
-    .enable     (take),
+    .enable     (take || !core_rst_n),
     .test_enable(test_enable),
     .gated_clock(capture_clock)
   );

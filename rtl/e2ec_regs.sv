@@ -141,7 +141,7 @@ module e2ec_regs
   // Limits and class masks
   e2ec_clock_gate u_loss_limit_gate (
     .clk        (clk),
-    .enable     (write_strobe && hit_loss_limit),
+    .enable     ((write_strobe && hit_loss_limit) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(loss_limit_clock)
   );
@@ -156,7 +156,7 @@ module e2ec_regs
 
   e2ec_clock_gate u_stale_limit_gate (
     .clk        (clk),
-    .enable     (write_strobe && hit_stale_limit),
+    .enable     ((write_strobe && hit_stale_limit) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(stale_limit_clock)
   );
@@ -171,7 +171,7 @@ module e2ec_regs
 
   e2ec_clock_gate u_log_mask_gate (
     .clk        (clk),
-    .enable     (write_strobe && hit_log_mask),
+    .enable     ((write_strobe && hit_log_mask) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(log_mask_clock)
   );
@@ -186,7 +186,7 @@ module e2ec_regs
 
   e2ec_clock_gate u_irq_enable_gate (
     .clk        (clk),
-    .enable     (write_strobe && hit_irq_enable),
+    .enable     ((write_strobe && hit_irq_enable) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(irq_enable_clock)
   );
@@ -201,7 +201,7 @@ module e2ec_regs
 
   e2ec_clock_gate u_fatal_enable_gate (
     .clk        (clk),
-    .enable     (write_strobe && hit_fatal_enable),
+    .enable     ((write_strobe && hit_fatal_enable) || !rst_n),
     .test_enable(test_enable),
     .gated_clock(fatal_enable_clock)
   );
