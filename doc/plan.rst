@@ -207,7 +207,9 @@ cycle ``k`` holds its value in cycle ``k+1``.
 A flit that does not wait leaves in cycle ``t+3`` for arrival in cycle ``t``. A tail also waits for its CRC result, which
 is ready for the egress register in cycle ``t+3``, so it leaves in ``t+4`` at the earliest. The tail of a two-flit packet
 arrives in cycle 1 and leaves in cycle 8, seven cycles later, which is within the 8 cycles that the switch's credit loop
-budgets. The tail of a five-flit packet arrives in cycle 4 and leaves in cycle 8 as well.
+budgets. The tail of a five-flit packet arrives in cycle 4 and leaves in cycle 8 as well. Read cycles are even, so a
+header whose bank is free may still wait one cycle for the phase. The tail of a two-flit packet then leaves in cycle 9,
+eight cycles after it arrives, which is the whole budget.
 
 A header that finds no free slot waits in the header queue. This is a bank conflict. Its tail then leaves later by the
 same number of cycles. Flits behind the tail wait in the buffer, and the switch is throttled by its credits. Because the
@@ -368,8 +370,9 @@ In each cycle, the scheduler looks at the oldest header of each port. A header i
 header read slot of its bank. If both ports' oldest headers need the same bank in the same cycle, the port that lost that
 bank's last contest is granted, and the other waits for the next slot. At most one header per port is granted a cycle,
 and the results of a port return in the order of its grants, on the port's result bus four cycles after the grant cycle.
-The first contest after reset goes to port 0. Each port's header queue holds eight headers, which is every header that
-16 buffered flits can carry.
+The first contest after reset goes to port 0. Each port's header queue holds nine headers. A header flit can leave before
+its grant, but nothing leaves behind a waiting tail, so at most nine packets can wait for a grant within 16 credits (the
+oldest waiting tail, seven 2-flit packets and one header).
 
 A read takes place before the write of the read two cycles earlier, and after every older write. The bank therefore
 compares the row of each read with the row of the update still held in its write register. If they match it uses that
