@@ -11,7 +11,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: all flow synth floorplan place report ci-flow ci-checks clean-flow FORCE
+.PHONY: all flow grade synth floorplan place report ci-flow ci-checks floorplan-cases clean-flow FORCE
 all: flow
 
 # Kit views
@@ -85,39 +85,56 @@ $(BUILD)/3_macros.odb: $(BUILD)/2_pins.odb $(STAMPS)/macros.sum
 floorplan: $(BUILD)/3_macros.odb
 
 # Tcl stages
-INPUTS_scan := flow/scan.tcl flow/load.tcl
+TCL_COMMON := flow/load.tcl flow/config.tcl
+INPUTS_scan := flow/scan.tcl $(TCL_COMMON)
 $(BUILD)/4_scan.odb: $(BUILD)/3_macros.odb $(STAMPS)/scan.sum
 	$(OPENROAD_RUN) -log $(LOGS)/5_scan.log flow/scan.tcl > /dev/null
 
-INPUTS_pdn := flow/pdn.tcl flow/load.tcl
+INPUTS_pdn := flow/pdn.tcl $(TCL_COMMON)
 $(BUILD)/5_pdn.odb: $(BUILD)/4_scan.odb $(STAMPS)/pdn.sum
 	$(OPENROAD_RUN) -log $(LOGS)/6_pdn.log flow/pdn.tcl > /dev/null
 
 SDC := constraints/func.sdc constraints/shift.sdc
-INPUTS_gplace := flow/global_place.tcl flow/load.tcl $(SDC)
+INPUTS_gplace := flow/global_place.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/6_gplace.odb: $(BUILD)/5_pdn.odb $(GRADE) $(STAMPS)/gplace.sum
 	$(OPENROAD_RUN) -log $(LOGS)/7_gplace.log flow/global_place.tcl > /dev/null
 
-INPUTS_dplace := flow/detail_place.tcl flow/load.tcl $(SDC)
-$(BUILD)/placed.odb: $(BUILD)/6_gplace.odb $(GRADE) $(STAMPS)/dplace.sum
-	$(OPENROAD_RUN) -log $(LOGS)/8_dplace.log flow/detail_place.tcl > /dev/null
+INPUTS_chains := flow/scan_chains.py $(COMMON)
+$(BUILD)/7_scan_chains.odb: $(BUILD)/6_gplace.odb $(STAMPS)/chains.sum
+	$(OPENROAD_PYTHON) flow/scan_chains.py > $(LOGS)/8_scan_chains.log 2>&1 || { tail -20 $(LOGS)/8_scan_chains.log; exit 1; }
+
+INPUTS_dplace := flow/detail_place.tcl $(TCL_COMMON) $(SDC)
+$(BUILD)/placed.odb: $(BUILD)/7_scan_chains.odb $(GRADE) $(STAMPS)/dplace.sum
+	$(OPENROAD_RUN) -log $(LOGS)/9_dplace.log flow/detail_place.tcl > /dev/null
 
 place: $(BUILD)/placed.odb
 
-INPUTS_report := flow/report_timing.tcl flow/load.tcl $(SDC)
+INPUTS_report := flow/report_timing.tcl $(TCL_COMMON) $(SDC)
 $(REPORTS)/placed_timing.rpt: $(BUILD)/placed.odb $(GRADE) $(STAMPS)/report.sum
 	@mkdir -p $(REPORTS)
-	$(OPENROAD_RUN) -log $(LOGS)/9_report.log flow/report_timing.tcl > /dev/null
+	$(OPENROAD_RUN) -log $(LOGS)/10_report.log flow/report_timing.tcl > /dev/null
 
 report: $(REPORTS)/placed_timing.rpt
 flow: report
 
-# CI: through global placement, then the checks that stop a landing
-ci-flow: $(BUILD)/6_gplace.odb ci-checks
+# CI: through global placement and scan stitching, then the checks that stop a landing
+CHECKED := $(BUILD)/7_scan_chains.odb
+ci-flow: ci-checks
 
-ci-checks: $(BUILD)/6_gplace.odb $(GRADE)
-	$(OPENROAD_RUN) -log $(LOGS)/ci_checks.log flow/ci_checks.tcl > /dev/null
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/6_gplace.odb
+ci-checks: $(CHECKED) $(GRADE)
+	@mkdir -p $(REPORTS)
+	CHECK_DATABASE=$(notdir $(CHECKED)) CHECK_MODE=func $(OPENROAD_RUN) -log $(LOGS)/check_sdc_func.log flow/check_sdc.tcl > /dev/null
+	CHECK_DATABASE=$(notdir $(CHECKED)) CHECK_MODE=shift $(OPENROAD_RUN) -log $(LOGS)/check_sdc_shift.log flow/check_sdc.tcl > /dev/null
+	CHECK_DATABASE=$(notdir $(CHECKED)) $(OPENROAD_RUN) -log $(LOGS)/check_layout.log flow/check_layout.tcl > /dev/null
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECKED)
+	$(MAKE) floorplan-cases
+
+# Each bad floorplan must be caught by the check
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.py)
+floorplan-cases: $(CHECKED)
+	@for case in $(FLOORPLAN_CASES); do \
+	    $(OPENROAD_PYTHON) scripts/check_floorplan.py --case $$case $(CHECKED) || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -132,13 +132,13 @@ Ports
      - scan shift enable, test mode
    * - ``scan_in``
      - in
-     - 20
+     - 24
      -
      - east
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 20
+     - 24
      -
      - east
      - scan chain outputs, low until the chains are stitched

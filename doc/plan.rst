@@ -387,13 +387,16 @@ one cycle, and at five two updates would be pending at a read.
 Sweeper
 ~~~~~~~
 
-Each bank's sweeper reads one row in each of its reserved slots, rows 0 to 255 in turn, so every entry is visited once
+Each bank's sweeper reads one row in each of its reserved slots, rows 0 to 255 in turn, starting at its first slot
+after initialization, so every entry is visited once
 every 4,096 cycles (31 us). With ``CTRL.sweep_enable`` set, an entry that is valid, has no parity error and has an open
 gap whose age (time base minus gap start, modulo 4096) is above ``LOSS_LIMIT`` has lost the packets at the front of its
 window. The sweeper counts the clear bits of ``a`` below its lowest set bit, shifts ``a`` right by that count and adds it to
 the expected number, then advances and settles the entry as a header would. It logs one record of class LOSS_AGED with
 the first missing number and the count. An entry with a parity error is rewritten as zero and logged as class
-ENTRY_PARITY.
+ENTRY_PARITY, whatever ``CTRL.sweep_enable`` holds. A sweep event leaves the bank three cycles after its read. With ten
+banks (40 initiators) banks 8 and 9 share the sweeper slots of banks 0 and 1, and their events leave one cycle later so
+that the log never gets two sweep events in one cycle.
 
 The time base ``timebase`` advances by one every microsecond in the SoC, which is every 133 cycles of ``clk``. It wraps
 at 4096, so an age is only meaningful below that. One sweep takes 4,096 cycles, which is 31 ticks, so ``LOSS_LIMIT`` must
@@ -520,7 +523,7 @@ Scan and clock gating
 
 Every flip-flop is on a scan chain, and the chains are stitched by placement after synthesis. The core and the register
 domain have chains of their own of about 500 flip-flops, and no chain ends on the first stage of a synchronizer. The RTL
-has the ports ``scan_en``, ``scan_mode``, ``scan_in[19:0]`` and ``scan_out[19:0]`` from the start, with the outputs tied
+has the ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]`` from the start, with the outputs tied
 low until stitching.
 
 Wide registers that load rarely (buffer entries, log records, route table rows) are clocked through ``e2ec_clock_gate``,

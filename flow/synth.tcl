@@ -25,7 +25,7 @@ synth -top $top -run fine:check
 # Flops take the name of the register they hold before mapping, so that scan, timing and equivalence reports
 # name the RTL register.
 splitnets
-rename -wire -suffix _reg t:*DFF*
+yosys rename -wire -suffix _reg t:*DFF*
 opt_clean -purge
 
 # Mapping

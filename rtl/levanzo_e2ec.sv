@@ -46,9 +46,9 @@ module levanzo_e2ec
   input  logic                  scan_mode,
   // Scan inputs reach the chains only after stitching
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [19:0]           scan_in,
+  input  logic [23:0]           scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [19:0]           scan_out
+  output logic [23:0]           scan_out
 );
 
   localparam int NUM_BANKS = NUM_INITIATORS / 4;
