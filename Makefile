@@ -11,7 +11,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: all flow grade synth floorplan place report ci-flow ci-checks floorplan-cases clean-flow FORCE
+.PHONY: all flow grade synth floorplan place report picture ci-flow ci-checks floorplan-cases clean-flow FORCE
 all: flow
 
 # Kit views
@@ -116,6 +116,13 @@ $(REPORTS)/placed_timing.rpt: $(BUILD)/placed.odb $(GRADE) $(STAMPS)/report.sum
 
 report: $(REPORTS)/placed_timing.rpt
 flow: report
+
+# Layout picture for the run records
+INPUTS_picture := flow/picture.py
+$(REPORTS)/placed.png: $(BUILD)/placed.odb $(STAMPS)/picture.sum
+	@mkdir -p $(REPORTS)
+	$(OPENROAD_PYTHON) flow/picture.py $(BUILD)/placed.odb $@ > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+picture: $(REPORTS)/placed.png
 
 # CI: through global placement and scan stitching, then the checks that stop a landing
 CHECKED := $(BUILD)/7_scan_chains.odb
