@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slacks are at the slow corner in ``func`` with the grade
+set-up in force (11% late cell derate, 5% on nets, 225 ps setup uncertainty), ideal clocks until the clock tree exists.
+Hold before the clock tree is reported but not repaired. Utilization counts cells and SRAMs over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - s1
+     - working tree before 3dc1ceb
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 47,464 cells, 11,124 flops
+     - first_synthesis.rst
+   * - p1
+     - working tree before 3dc1ceb
+     - detailed placement
+     - -0.89
+     - -26.4
+     - -0.47
+     - not routed
+     - not routed
+     - 2047.2 x 1368.4 um core, 57% placed
+     - first_placement.rst
+   * - p2
+     - d9e8235
+     - detailed placement
+     - -1.09
+     - -22.8
+     - -0.45
+     - not routed
+     - not routed
+     - 2050.1 x 1368.4 um core, 51.9% at floorplan, 57% placed
+     - first_placement.rst
