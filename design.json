@@ -19,24 +19,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "levanzo_e2ec_tb",
-    "files": ["model/e2ec_model_pkg.sv", "tb/levanzo_e2ec_tb.sv"],
+    "files": [
+      "model/e2ec_model_pkg.sv",
+      "tb/e2ec_bench_pkg.sv",
+      "tb/levanzo_e2ec_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=banks",
+      "+test=sweeper",
+      "+test=sequence",
+      "+test=errors",
+      "+test=framing",
+      "+test=credit",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/e2ec_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -173,7 +173,7 @@ Register port
 
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it samples
 ``reg_ack`` high. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, and ``reg_err`` and ``reg_rdata`` are valid in that
-cycle. In the next cycle the master either lowers ``reg_req`` or presents its next request. At 20 ns and 7.5 ns a request
+cycle. Both are low in every other cycle. In the next cycle the master either lowers ``reg_req`` or presents its next request. At 20 ns and 7.5 ns a request
 takes 7 to 9 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A write to a read-only register or an unmapped address has no effect and
 answers with ``reg_err``. A read of an unmapped address returns zero with ``reg_err``.
 
