@@ -1,10 +1,12 @@
 Levanzo-E2EC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan and the requirements added the cases S1 to S4. The model checking of the sequence tracker
-added the cases M1 and up. Every case below failed on the plan as first written, and the specification was changed as
-the fix column says. The last column names the testbench run or flow run that covers the case.
+The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it
+(R1 to R12). A second reading of the plan and the requirements added the cases S1 to S4. Each of these failed on the plan
+as first written, and the specification was changed as the fix column says. The model checking of the sequence tracker
+found no fault in the specified rules. It added M1 and M2, which fail on a variant of the design that drops one of its
+rules, so that each rule has a case that shows why it is there. The last column names the testbench run, model or flow
+run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ the fix column says. The last column names the testbench run or flow run that co
        headers first, a waiting write is overwritten by the next update and lost, and a false gap and a false loss follow.
      - The scheduler grants each header a read slot and the write three cycles later together, so a write is never
        deferred. Reads use even slots and writes odd ones.
-     - run ``conflict``; Murphi pipeline model
+     - run ``banks``; Murphi pipeline model
    * - R2
      - high
      - Stream (0, 5) sends 10 and 11 with a header of initiator 8 read between them in bank 0. The second read lands
@@ -29,73 +31,73 @@ the fix column says. The last column names the testbench run or flow run that co
      - With reads two cycles apart and the write three cycles after its read, only the previous read's update can be
        pending at a read. The bank bypasses from its write register, and the pipeline model checks against a general
        list of pending writes that this is enough.
-     - run ``conflict``; Murphi pipeline model
+     - run ``banks``; Murphi pipeline model
    * - R3
      - high
      - One port saturates bank 0 with 2-flit packets. A lost packet of another stream of bank 0 is never aged, the
        12-bit age wraps, and the loss is never reported.
      - One read and write pair in every 16 slots of each bank belongs to its sweeper, so a sweep takes 4,096 cycles.
        The loss limit plus one sweep must stay below the wrap.
-     - run ``loss``
+     - run ``sweeper``
    * - R4
      - high
      - Verdicts on one OR-combined bus: two banks answer two ports in one cycle and both tails get the OR of two
        verdicts.
      - One result bus per port, at most one grant per port per cycle, fixed latency.
-     - run ``errors``
+     - run ``banks``
    * - R5
      - high
      - The switch keeps 16 credits across a core reset and overruns the buffer, or the link drivers never return
        credits, or credits sent before the synchronizer releases are lost.
      - Both counters start at zero. The block returns its 16 credits after the banks are initialized. Partners return
        theirs from the third edge after ``rst_n`` rises.
-     - run ``reset``
+     - run ``core_reset``
    * - R6
      - high
      - After a loss or a core reset a stream locks out for about 247 packets.
      - The sweeper reports the loss once and advances past the hole. A valid bit makes the first header after
        initialization resynchronize the entry.
-     - runs ``loss``, ``reset``
+     - runs ``sequence``, ``core_reset``; Murphi stream model
    * - R7
      - high
      - A 160 um channel between the bank rows holds 50,000 um2 of slices at about 88% after the tree and repair.
      - Channel of about 240 um.
-     - placed run, density and congestion in the channel
+     - placed runs p1 and p2 (placement); routed congestion not yet run
    * - R8
      - medium
      - A stream reordered steadily (0, 2, 4, 1, 6, 3, ...) never empties its window, the gap start stays at the first
        gap, and a false loss is reported.
      - Every advance that leaves bits set restarts the gap start, and one that empties the window closes the gap.
-     - run ``loss``
+     - run ``sweeper``; Murphi stream model
    * - R9
      - medium
      - A register reset clears the held address while the core has caught the request, or a core reset clears the
        read data after the register side caught the acknowledge.
      - Hold registers have no reset, only the two levels do. A synchronized core reset makes the register side answer
        with ``reg_err``.
-     - run ``registers``
+     - runs ``core_reset``, ``reg_reset``
    * - R10
      - medium
      - An outline sized before scan reaches 56 to 58% once 9,000 flops take their scan twins.
      - The outline is sized with every flip-flop at its scan twin's area and never narrower than the bank row.
-     - floorplan check in CI
+     - floorplan check in CI (runs p1, p2)
    * - R11
      - medium
      - The size rule picks 40 initiators and ten banks, which need a wider row than the core.
      - Only 24, 32 or 40, and a change from 32 redraws the bank rows and is reviewed again before placement.
-     - first synthesis record
+     - first synthesis record (run s1)
    * - R12
      - medium
      - The SRAM inputs need 0.85 to 0.94 ns of hold at the slow corner against 0.35 ns of clock-to-output.
      - Delay cells or an early SRAM clock, chosen from the first placed run.
-     - placed and routed hold at both corners
+     - placed hold in run p2 (-0.45 ns before repair); decided at the clock tree
    * - S1
      - high
      - A stream expects 10 and 10 is lost. 11 to 18 fill the window, and 19 and the next 246 packets are called
        out-of-window errors. The next lap's 10 closes the gap before the sweeper ages it, so no loss is reported.
      - A header ahead of the window moves it just far enough, reports the numbers passed over as lost (LOSS_AHEAD), and
        is accepted. Only numbers behind the window are errors.
-     - run ``loss``
+     - run ``sequence``; Murphi stream model
    * - S2
      - high
      - A cleared head mark leaves a packet without a verdict, and the tail blocks the port. A cleared tail mark shifts
@@ -115,4 +117,16 @@ the fix column says. The last column names the testbench run or flow run that co
      - Five-flit packets from one port to one bank wait for the sweeper's slot and pass 15 flits in 16 cycles.
      - Headers are decoded on arrival and take their slot while earlier flits still leave, and a verdict queue in each
        port lets the buffered flits cover a wait of up to three cycles.
-     - run ``workload`` (single-bank figure)
+     - run ``banks`` (single-bank throughput figure), run ``workload``
+   * - M1
+     - high
+     - Without the bypass, the second of two headers of one stream read two cycles apart reads the entry before the
+       first header's write and opens a false gap.
+     - Bypass from the write register, which keeps its contents after the write.
+     - Murphi pipeline model (variant without bypass); run ``banks``
+   * - M2
+     - medium
+     - With a fixed priority between the ports, one port's oldest header waits six cycles and more while the other
+       keeps winning one bank.
+     - The port that lost the bank's last contest wins the next, so no header waits more than five cycles.
+     - Murphi pipeline model (fixed-priority variant); run ``banks``
