@@ -1,0 +1,71 @@
+# Levanzo-E2EC
+
+Levanzo-E2EC is the end-to-end transport checker at one egress of an automotive safety fabric. It takes two 144-bit
+credit links from the switch's output arbiter to the link drivers, cut-through at one flit per cycle, and checks every
+packet on the way: the SEC-DED code of its 64-bit header, its CRC-32, its route against a parity-protected table, and
+its place in its stream's sequence, tracked for 32 initiators x 64 transaction IDs in eight 256x32 SRAMs. Each tail
+leaves with a verdict code, and errors go to a log, saturating counters and two interrupt outputs. The block is flat,
+on IHP SG13G2 at 133 MHz.
+
+![Placed layout](runs/placed.png)
+
+The picture shows the placed block (run p2): cell density in grey, the eight SRAMs in blue, the corridor's soft
+blockages in yellow, and the switch's pins along the north edge.
+
+**Status: not signed off.** The block is placed, not yet routed. The table gives every target of the requirements
+against its latest measured figure, with the run that measured it.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, 4e8d045 |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, 4e8d045 |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | placed WNS -1.09 ns (target after placement -0.375 ns) | p2 |
+| register clock | 50 MHz (20 ns), asynchronous | constrained; see p2 | p2 |
+| scan shift | 25 MHz (40 ns) | constraints checked; no timing yet | p2 |
+| standard cells | about 33,000 | 47,573 logic cells, 11,168 flip-flops | p2 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | p2 |
+| starting utilization | 52% | 51.9% at floorplan | p2 |
+| outline | 3:2, switch on the long north edge | 2,050.1 x 1,368.4 um core | p2 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | no clock tree yet | |
+| static IR drop | 3% per rail | not analysed yet | |
+| setup and hold, both modes, both corners | met after extraction | not routed yet | |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | rule generated, no tree yet | |
+
+## Running
+
+The test command, which CI runs from a clean checkout:
+
+    bash .ci/run
+
+It calls `make ci`, which runs
+
+- `signoff run signoff/levanzo_e2ec.toml --only lock,design,bench` (the sign-off command's lock, design and testbench
+  checks),
+- `make ci-flow`: synthesis, floorplan, pins, macros, scan replacement, power grid, global placement and scan chain
+  stitching, then the constraint checks of both modes (no unconstrained endpoint, no constraint that matches nothing),
+  the layout check (legal macros, every supply pin connected) and `scripts/check_floorplan.py`, which holds the placed
+  design to the floorplan and scan targets and is shown to fail on each case in `tests/cases/floorplan/`,
+- `signoff run --early` on the stitched database.
+
+Other targets: `make flow` (through detailed placement and the placed timing report), `make picture`, and `make model`
+(the Murphi models of the sequence tracker, outside CI; it installs the Debian package rumur if it is missing).
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, and Yosys, OpenROAD, OpenSTA, Verilator,
+Icarus Verilog and KLayout, with the IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow scripts' platform folder
+under `$FLOW_HOME` (read for the kit's views, never copied). `make model` needs rumur from Debian.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the design review (`design_review.rst`) |
+| `rtl/` | the RTL, one module per file; `e2ec_pkg.sv` holds the shared types and codes |
+| `model/` | the reference model used by the testbench, and the Murphi models |
+| `tb/` | the self-checking top-level testbench |
+| `constraints/` | one SDC per mode, `func` and `shift` |
+| `flow/` | the flow's stages, the grade set-up generator and the pin order |
+| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `runs/` | the table of runs, their records, report excerpts and pictures |
+| `scripts/`, `tests/` | the project's own checks and their test inputs |
