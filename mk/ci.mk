@@ -1,7 +1,7 @@
 # Landing checks: sign-off's function group, the flow through global placement, and the early constraint run
 
 SIGNOFF_CONFIG := signoff/levanzo_e2ec.toml
-CI_ONLY ?= lock,design,bench
+CI_ONLY ?= lock,design,bench,coverage,mutants
 CHECKED_DATABASE := build/flow/levanzo_e2ec/7_scan_chains.odb
 
 .PHONY: ci ci-function ci-early test

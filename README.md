@@ -39,8 +39,8 @@ The test command, which CI runs from a clean checkout:
 
 It calls `make ci`, which runs
 
-- `signoff run signoff/levanzo_e2ec.toml --only lock,design,bench` (the sign-off command's lock, design and testbench
-  checks),
+- `signoff run signoff/levanzo_e2ec.toml --only lock,design,bench,coverage,mutants` (the sign-off command's lock, design,
+  testbench, coverage and mutation checks),
 - `make ci-flow`: synthesis, floorplan, pins, macros, scan replacement, power grid, global placement and scan chain
   stitching, then the constraint checks of both modes (no unconstrained endpoint, no constraint that matches nothing),
   the layout check (legal macros, every supply pin connected) and `scripts/check_floorplan.py`, which holds the placed
