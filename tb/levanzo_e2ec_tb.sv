@@ -101,6 +101,7 @@ module levanzo_e2ec_tb;
   longint idle_since[2];
 
   // Output checks and figures
+  bit status_held;
   bit isolated[2];
   longint last_out_edge[2];
   int workload_cycles;
@@ -128,8 +129,11 @@ module levanzo_e2ec_tb;
   // Register master
   bit reg_last_ack;
   bit reg_req_sampled;
+  bit reg_req_before;
   int reg_since_release;
   longint reg_edge_count;
+  longint reg_request_edge;
+  bit reg_request_timed;
 
   // ------------------------------------------------------------------ common
 
@@ -433,6 +437,8 @@ module levanzo_e2ec_tb;
       check_progress();
     end
     check_interrupts();
+    if (status_held && (err_irq !== 1'b1 || err_fatal !== 1'b1))
+      fail("err_irq or err_fatal dropped while its status bit was cleared in the cycle of a new event");
     timebase <= model.time_base_at(now_edge);
   end
 
@@ -441,9 +447,16 @@ module levanzo_e2ec_tb;
   // The request as the block sampled it, since the master changes it at the falling edge
   always @(posedge reg_clk) begin
     reg_edge_count = reg_edge_count + 1;
+    reg_req_before = reg_req_sampled;
     reg_req_sampled = reg_bus.req === 1'b1;
     if (reg_rst_n !== 1'b1) reg_since_release = 0;
     else reg_since_release++;
+
+    // The stated request time holds only with both sides settled, away from either reset
+    if (reg_req_sampled && !reg_req_before) begin
+      reg_request_edge = reg_edge_count;
+      reg_request_timed = reg_since_release > 12 && rst_n === 1'b1 && since_release > 400;
+    end
   end
 
   always @(negedge reg_clk) begin
@@ -454,6 +467,13 @@ module levanzo_e2ec_tb;
       if (reg_bus.ack === 1'b1 && !reg_req_sampled) fail("reg_ack without a request");
       if (reg_bus.ack === 1'b1 && reg_last_ack) fail("reg_ack high for two cycles");
       if (reg_bus.ack !== 1'b1 && reg_bus.rdata !== '0) fail("reg_rdata not zero without reg_ack");
+
+      // Counted from the edge before the one that samples reg_req to the edge at which the master samples reg_ack
+      if (reg_bus.ack === 1'b1 && reg_request_timed && reg_since_release > reg_edge_count - reg_request_edge + 12 &&
+          rst_n === 1'b1 && since_release > 440 &&
+          (reg_edge_count - reg_request_edge + 2 < 7 || reg_edge_count - reg_request_edge + 2 > 9))
+        fail($sformatf("register request answered after %0d reg_clk cycles, not 7 to 9",
+                       reg_edge_count - reg_request_edge + 2));
     end
     reg_last_ack = reg_bus.ack === 1'b1;
   end
@@ -762,24 +782,21 @@ module levanzo_e2ec_tb;
     tails.expect_verdict(1, 1, 3, 6, VERDICT_PASS);
     registers.log_check();
 
-    // Steady reordering with odd packets two behind, which must never age
+    // Steady reordering with odd packets two behind, on one stream of every bank, which must never age
     registers.write(ADDR_LOSS_LIMIT, 24);
     registers.read(ADDR_COUNT + 32 + CLASS_LOSS_AGED, aged_before);
     order = {0, 2, 4};
-    for (int k = 0; k < 150; k++) begin
+    for (int k = 0; k < 100; k++) begin
       order.push_back(2 * k + 1);
       order.push_back(2 * k + 6);
     end
-    order.push_back(301);
-    order.push_back(303);
+    order.push_back(201);
+    order.push_back(203);
     tails.forget();
     traffic[1] = bank_traffic(1, 3, 30, 2, 2);
     traffic[1].idle_pct = 70;
     foreach (order[k]) begin
-      e2ec_packet made;
-      made = packet(0, 2, 1, order[k] % 256, 1 + random.below(3));
-      made.gap_before = 14;
-      send(0, made);
+      for (int b = 0; b < num_banks; b++) send(0, packet(0, b + num_banks, 61, order[k] % 256, 1 + random.below(3)));
     end
     while (send_queue[0].size() != 0) cycles(16);
     traffic[1] = null;
@@ -802,7 +819,75 @@ module levanzo_e2ec_tb;
     wait_quiet();
     tails.expect_verdict(0, 3, 2, 1, VERDICT_PASS);
     registers.write(ADDR_CTRL, 32'h3);
+    sweep_every_bank();
     registers.write(ADDR_LOSS_LIMIT, 'h800);
+  endtask
+
+  // On every bank, a window with one bit at each place in turn, so that the sweeper reports losses of 1 to 8 and
+  // advances over the bit, and a full window, which it advances over whole. Sixteen streams a round keep the
+  // records within the log. Rounds alternate between rows 128 apart, half a sweep, so that a round's rows usually
+  // lie ahead of the sweepers.
+  task automatic sweep_every_bank();
+    int port_of[16];
+    int initiator_of[16];
+    int id_of[16];
+    int first_of[16];
+    int next_of[16];
+    int streams;
+    int bank;
+    int place;
+    longint deadline;
+    logic [31:0] status;
+    int e;
+    if (model.open_gaps.size() != 0) fail("bench: a gap is open before the sweeps of every bank");
+    registers.write(ADDR_LOSS_LIMIT, 20);
+    registers.write(ADDR_LOG_MASK, 1 << CLASS_LOSS_AGED);
+    for (int round = 0; 16 * round < 9 * num_banks; round++) begin
+      streams = 0;
+      for (int k = 16 * round; k < 16 * round + 16 && k < 9 * num_banks; k++) begin
+        bank = k % num_banks;
+        place = k / num_banks;
+        port_of[streams] = (bank + place) % 2;
+        initiator_of[streams] = bank + num_banks * 2 * (round % 2);
+        id_of[streams] = 32 + 9 * (round / 2) + place;
+        e = random.below(256);
+        first_of[streams] = e;
+        send(port_of[streams], packet(port_of[streams], initiator_of[streams], id_of[streams], (e + 255) % 256, 1));
+        if (place < 8) begin
+          send(port_of[streams], packet(port_of[streams], initiator_of[streams], id_of[streams], (e + 1 + place) % 256,
+                                        1));
+          next_of[streams] = e + place + 2;
+        end else begin
+          for (int j = 1; j <= 8; j++)
+            send(port_of[streams], packet(port_of[streams], initiator_of[streams], id_of[streams], (e + j) % 256, 1));
+          next_of[streams] = e + 9;
+        end
+        streams++;
+      end
+      wait_quiet();
+      deadline = 0;
+      for (int k = 0; k < streams; k++) begin
+        if (!model.entries[initiator_of[k]][id_of[k]].gap_open) fail("bench: window bits did not open a gap");
+        if (model.sweep_deadline(initiator_of[k], id_of[k]) > deadline)
+          deadline = model.sweep_deadline(initiator_of[k], id_of[k]);
+      end
+
+      // Wait for every record, or the model's last deadline
+      forever begin
+        registers.read(ADDR_STATUS, status);
+        if (status[12:8] >= streams || edge_count > deadline + 64) break;
+        cycles(48);
+      end
+      registers.log_check();
+
+      // Every number from the first lost one up: duplicates, until the one after the window passes
+      for (int k = 0; k < streams; k++) begin
+        for (int number = first_of[k]; number <= next_of[k]; number++)
+          send(port_of[k], packet(port_of[k], initiator_of[k], id_of[k], number % 256, 1));
+      end
+    end
+    wait_quiet();
+    registers.write(ADDR_LOG_MASK, 'h07FF);
   endtask
 
   // Sequence cases on one port, over initiators of its own parity
@@ -901,7 +986,106 @@ module levanzo_e2ec_tb;
     tails.expect_verdict(p, base + 6, 14, 10, VERDICT_PASS);
   endtask
 
+  // One case of the update rules: the window a stream holds when a header arrives d numbers past its expected one
+  typedef struct {
+    int distance;
+    int window;
+  } window_case_t;
+
+  function automatic window_case_t window_case(int distance, int window);
+    window_case_t made;
+    made.distance = distance;
+    made.window = window & 'hFF;
+    return made;
+  endfunction
+
+  // Cases whose lost count is read back from the log, and the rest. Above the start of the advance every case has
+  // one hole, at each place in turn, so that the advance stops there and runs of every length are crossed.
+  function automatic void window_cases(ref window_case_t logged[$], ref window_case_t quiet[$]);
+    int lows[$];
+    int count;
+    int low;
+    int high;
+    logged.delete();
+    quiet.delete();
+
+    // At the expected number
+    for (int length = 0; length <= 8; length++) quiet.push_back(window_case(0, 'hFF & ~(1 << length)));
+
+    // Nine ahead, where the header's own bit continues the run
+    for (int length = 0; length <= 8; length++) begin
+      if (length == 0 || length == 8) logged.push_back(window_case(9, 'hFF & ~(1 << length)));
+      else quiet.push_back(window_case(9, 'hFF & ~(1 << length)));
+    end
+
+    // 10 to 17 ahead: the bits below the shift set the lost count (none, all, and all but the lowest one to three)
+    for (int n = 1; n <= 8; n++) begin
+      lows.delete();
+      lows.push_back(0);
+      lows.push_back((1 << n) - 1);
+      for (int cleared = 1; cleared <= 3 && cleared < n; cleared++)
+        lows.push_back(((1 << n) - 1) & ~((1 << cleared) - 1));
+      count = (9 - n > lows.size()) ? 9 - n : lows.size();
+      for (int k = 0; k < count; k++) begin
+        low = lows[k % lows.size()];
+        high = ('hFF & ~((1 << n) - 1)) & ~(1 << (n + k % (9 - n)));
+        if (k < lows.size()) logged.push_back(window_case(9 + n, low | high));
+        else quiet.push_back(window_case(9 + n, low | high));
+      end
+    end
+
+    // Past the window, with 8, 7, 6, 5, 4 and no received numbers passed over
+    logged.push_back(window_case(18, 'hFF));
+    logged.push_back(window_case(19, 'hFE));
+    logged.push_back(window_case(40, 'hFC));
+    logged.push_back(window_case(77, 'hF8));
+    logged.push_back(window_case(100, 'hA5));
+    logged.push_back(window_case(127, 'h00));
+  endfunction
+
+  // Every case on its own stream in every bank, the streams interleaved and each case on alternate ports. A stream
+  // resynchronizes at e-1, receives its window, takes the header at e+d, and then gets every number from the
+  // bottom of its new window to one past the header, so that it ends in order with its gap closed.
+  task automatic window_send(input window_case_t list[$], input int index_base);
+    int seqs[$];
+    int first[$];
+    int length[$];
+    int port_of[$];
+    int initiator_of[$];
+    int id_of[$];
+    int e;
+    int bottom;
+    int longest;
+    foreach (list[c]) begin
+      for (int b = 0; b < num_banks; b++) begin
+        port_of.push_back((index_base + c + b) % 2);
+        initiator_of.push_back(b + 2 * num_banks + num_banks * port_of[$]);
+        id_of.push_back((index_base + c) / 2);
+        first.push_back(seqs.size());
+        e = random.below(256);
+        seqs.push_back(e + 255);
+        for (int k = 0; k < 8; k++) if (list[c].window[k]) seqs.push_back(e + 1 + k);
+        seqs.push_back(e + list[c].distance);
+        bottom = (list[c].distance == 0) ? e + 1 : e + list[c].distance - 8;
+        for (int k = 0; k < 10; k++) seqs.push_back(bottom + k);
+        length.push_back(seqs.size() - first[$]);
+      end
+    end
+    longest = 0;
+    foreach (length[k]) if (length[k] > longest) longest = length[k];
+    for (int step = 0; step < longest; step++) begin
+      foreach (first[k]) begin
+        if (step < length[k])
+          send(port_of[k], packet(port_of[k], initiator_of[k], id_of[k], seqs[first[k] + step] % 256, 1));
+      end
+    end
+  endtask
+
   task automatic test_sequence();
+    window_case_t logged[$];
+    window_case_t quiet[$];
+    window_case_t batch[$];
+    int per_batch;
     program_routes();
     tails.forget();
     sequence_cases(0, 0);
@@ -923,6 +1107,21 @@ module levanzo_e2ec_tb;
     sequence_expect(1, 9);
     bubble_pct[0] = 0;
     registers.log_check();
+
+    // Window cases on every bank, with only LOSS_AHEAD logged and the log emptied before it can fill
+    window_cases(logged, quiet);
+    registers.write(ADDR_LOG_MASK, 1 << CLASS_LOSS_AHEAD);
+    per_batch = LOG_DEPTH / num_banks;
+    for (int c = 0; c < logged.size(); c += per_batch) begin
+      batch.delete();
+      for (int k = c; k < c + per_batch && k < logged.size(); k++) batch.push_back(logged[k]);
+      window_send(batch, c);
+      wait_quiet();
+      registers.log_check();
+    end
+    registers.write(ADDR_LOG_MASK, 0);
+    window_send(quiet, logged.size());
+    wait_quiet();
     registers.write(ADDR_LOG_MASK, 32'h07FF);
   endtask
 
@@ -1044,6 +1243,26 @@ module levanzo_e2ec_tb;
     tails.expect_verdict(0, 6, 4, 1, VERDICT_PASS);
     tails.expect_verdict(1, 6, 9, 0, 4'd13);
     tails.expect_verdict(1, 6, 9, 1, VERDICT_PASS);
+
+    // Every initiator's route on both ports, right and with one bit wrong
+    program_routes();
+    tails.forget();
+    for (int i = 0; i < model.num_initiators; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        send(p, packet(p, i, 20 + p, 0, 1));
+        made = packet(p, i, 20 + p, 1, 1);
+        made.route = made.route ^ (1 << (i % 10));
+        send(p, made);
+        send(p, packet(p, i, 20 + p, 2, 1));
+      end
+    end
+    wait_quiet();
+    for (int i = 0; i < model.num_initiators; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        tails.expect_verdict(p, i, 20 + p, 1, 4'd13);
+        tails.expect_verdict(p, i, 20 + p, 2, VERDICT_PASS);
+      end
+    end
 
     // Stored parity error through ROUTE_INJECT, which is fatal after reset
     tails.forget();
@@ -1340,6 +1559,22 @@ module levanzo_e2ec_tb;
         fail($sformatf("FRAMING counter read %0d while the model counted from %0d to %0d", word, low, high));
       cycles(97);
     end
+
+    // Status writes in the cycles of events. A class that is not fatal is never set by a write, and a bit cleared
+    // by writing one in the cycle of a new event stays set, so both outputs stay high.
+    for (int k = 0; k < 4; k++) registers.write(ADDR_FATAL_STATUS, 32'h3FFF);
+    registers.check(ADDR_FATAL_STATUS);
+    registers.write(ADDR_FATAL_ENABLE, (1 << CLASS_FRAMING) | 32'h0048);
+    cycles(20);
+    status_held = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      registers.write(ADDR_FATAL_STATUS, 1 << CLASS_FRAMING);
+      registers.write(ADDR_IRQ_STATUS, 1 << CLASS_CREDIT);
+    end
+    status_held = 1'b0;
+    registers.write(ADDR_FATAL_ENABLE, 32'h0048);
+    registers.write(ADDR_FATAL_STATUS, 1 << CLASS_FRAMING);
+    registers.check(ADDR_FATAL_STATUS);
     wait_quiet(200000);
     registers.check(ADDR_COUNT + CLASS_FRAMING);
     registers.check(ADDR_COUNT + 16 + CLASS_CREDIT);
@@ -1358,6 +1593,114 @@ module levanzo_e2ec_tb;
     registers.log_check();
     registers.write(ADDR_IRQ_STATUS, 32'h3FFF);
     registers.write(ADDR_IRQ_ENABLE, 0);
+  endtask
+
+  // One event of every class that the ports can make, on both ports, and one loss from a sweeper. No port event
+  // can carry ENTRY_PARITY, so those counters stay at zero.
+  task automatic counters_fill(input int round);
+    e2ec_packet made;
+    logic [31:0] aged;
+    int initiator;
+    int id;
+    id = 50 + round;
+    registers.write(ADDR_LOG_MASK, 0);
+    registers.write(ADDR_STALE_LIMIT, 100);
+    registers.write(ADDR_LOSS_LIMIT, 20);
+    registers.write(ADDR_ROUTE_INJECT, 1);
+    registers.write(ADDR_ROUTE + 2 * num_banks, 0);
+    registers.write(ADDR_ROUTE + 64 + 2 * num_banks + 1, 0);
+    registers.write(ADDR_ROUTE_INJECT, 0);
+
+    for (int p = 0; p < 2; p++) begin
+      initiator = num_banks + p;
+      send(p, raw_packet(1, 1'b1));
+      made = packet(p, initiator, id, 0, 1);
+      made.header_flip[40] = 1'b1;
+      send(p, made);
+      send(p, packet(p, initiator, id, 0, 1));
+      send(p, packet(p, initiator, id, 11, 1));
+      send_run(p, initiator, id, 3, 8, 1);
+      made = packet(p, initiator, id, 12, 2);
+      made.crc_flip_flit = 2;
+      made.crc_flip_bit = 5;
+      send(p, made);
+      made = packet(p, initiator, id, 13, 1);
+      made.route = made.route ^ 10'h001;
+      send(p, made);
+      made = packet(p, initiator, id, 14, 1);
+      made.age = 300;
+      made.timed = 1'b1;
+      send(p, made);
+      made = packet(p, initiator, id, 15, 1);
+      made.header_flip[2] = 1'b1;
+      made.header_flip[9] = 1'b1;
+      send(p, made);
+      send(p, packet(p, 62 + p, id, 0, 1));
+      send(p, packet(p, 2 * num_banks + p, id, 0, 1));
+      extra_credits[p] = 1;
+    end
+
+    // A gap for the sweeper, taken into the model when the counter shows it
+    send(0, packet(0, num_banks, 60 + round, 0, 1));
+    send(0, packet(0, num_banks, 60 + round, 2, 1));
+    wait_quiet();
+    while (model.entries[num_banks][60 + round].gap_open) begin
+      registers.read(ADDR_COUNT + 32 + CLASS_LOSS_AGED, aged);
+      if (aged != model.counters[2][CLASS_LOSS_AGED]) begin
+        if (!model.sweep_seen(num_banks, 60 + round, bench_cycle)) fail("sweeper loss counted before the gap aged");
+        break;
+      end
+      cycles(48);
+    end
+
+    registers.write(ADDR_LOG_MASK, 'h07FF);
+    registers.write(ADDR_STALE_LIMIT, 'hFFF);
+    registers.write(ADDR_LOSS_LIMIT, 'h800);
+    for (int address = ADDR_COUNT; address < ADDR_COUNT + 48; address++) begin
+      if (model.counter_mapped(address) && (address - ADDR_COUNT) % 16 != CLASS_ENTRY_PARITY &&
+          model.counters[(address - ADDR_COUNT) / 16][(address - ADDR_COUNT) % 16] == 0)
+        fail($sformatf("bench: counter %0d of source %0d not filled", (address - ADDR_COUNT) % 16,
+                       (address - ADDR_COUNT) / 16));
+    end
+    registers.counters_check();
+  endtask
+
+  // Writes one high address bit away from every counter, none of which may clear it. The data written leaves
+  // every register as it was.
+  task automatic counters_far_writes();
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit error;
+    bit known;
+    int address;
+    for (int k = 6; k < 10; k++) begin
+      for (int counter = ADDR_COUNT; counter < ADDR_COUNT + 48; counter++) begin
+        address = counter ^ (1 << k);
+        model.read_expect(address, data, mask, error, known);
+        if (address == ADDR_IRQ_STATUS || address == ADDR_FATAL_STATUS || address == ADDR_LOG_POP) data = '0;
+        registers.write(address, data);
+      end
+    end
+    registers.counters_check();
+  endtask
+
+  // Clears the counter addresses one at a time, in order, and after each reads the counters one address bit away
+  // that are not yet cleared
+  task automatic counters_clear_pass(input bit upward);
+    int address;
+    int neighbour;
+    for (int step = 0; step < 48; step++) begin
+      address = upward ? ADDR_COUNT + step : ADDR_COUNT + 47 - step;
+      registers.write(address, random.next());
+      registers.check(address);
+      for (int k = 0; k < 6; k++) begin
+        neighbour = address ^ (1 << k);
+        if ((neighbour > address) != upward || neighbour < ADDR_COUNT || neighbour >= ADDR_COUNT + 48) continue;
+        if (model.counter_mapped(neighbour) &&
+            model.counters[(neighbour - ADDR_COUNT) / 16][(neighbour - ADDR_COUNT) % 16] != 0)
+          registers.check(neighbour);
+      end
+    end
   endtask
 
   // Reset values and access types of every register
@@ -1418,12 +1761,13 @@ module levanzo_e2ec_tb;
     registers.check(ADDR_LOG_POP);
     registers.check(ADDR_STATUS);
 
-    // Counters clear on write, every one of them
+    // Counters clear on write, each one alone
     registers.counters_check();
-    for (int address = ADDR_COUNT; address < ADDR_COUNT + 48; address++) begin
-      registers.write(address, random.next());
-      if ((address - ADDR_COUNT) % 16 == CLASS_FRAMING) registers.check(address);
-    end
+    counters_fill(0);
+    counters_far_writes();
+    counters_clear_pass(1'b1);
+    counters_fill(1);
+    counters_clear_pass(1'b0);
     registers.counters_check();
 
     // Route table of both ports, with and without injected parity, bit 10 read only
@@ -1546,6 +1890,32 @@ module levanzo_e2ec_tb;
       registers.check(ADDR_COUNT + 16 + CLASS_CREDIT);
       registers.log_check();
     end
+
+    // A write waiting across a short core reset, at several points of its handshake. Once refused it must never be
+    // performed, and one performed before the reset is undone by it.
+    for (int offset = 0; offset < 8; offset++) begin
+      @(negedge reg_clk);
+      registers.drive(1'b1, ADDR_LOSS_LIMIT, 32'h2A0 + offset);
+      fork
+        registers.wait_ack(40, rdata, error, waited);
+        begin
+          repeat (offset) @(negedge reg_clk);
+          #(period_ns * 0.3 * (offset % 3));
+          rst_n = 1'b0;
+          unsure_until = 64'h7FFF_FFFF_FFFF;
+          repeat (2) @(posedge clk);
+          #(period_ns * 0.6);
+          rst_n = 1'b1;
+        end
+      join
+      if (rdata !== '0) fail("write across a short core reset answered with read data");
+      wait_initialized();
+      unsure_until = now_edge + 8;
+      registers.read(ADDR_LOSS_LIMIT, limit_word);
+      if (limit_word != 32'h800 && (error || limit_word != 32'h2A0 + offset))
+        fail($sformatf("LOSS_LIMIT %h after a write across a short core reset (reg_err %0d)", limit_word, error));
+      model.loss_limit = limit_word;
+    end
     registers.write(ADDR_LOSS_LIMIT, 'h800);
   endtask
 
@@ -1631,6 +2001,9 @@ module levanzo_e2ec_tb;
 
   task automatic test_random();
     e2ec_traffic made[2];
+    e2ec_registers status_writer;
+    e2ec_random writer_random;
+    longint phase_end;
     int mix;
     program_routes();
     registers.write(ADDR_LOSS_LIMIT, 40);
@@ -1638,6 +2011,8 @@ module levanzo_e2ec_tb;
     // Sweeper records stay out of the log here, since their place among port records in a full log depends on timing
     registers.write(ADDR_LOG_MASK, 32'h3BFF);
     registers.write(ADDR_IRQ_ENABLE, 32'h0600);
+    writer_random = new(seed + 1000);
+    status_writer = new(reg_bus, model, writer_random);
     for (int phase = 0; phase < 4; phase++) begin
       for (int p = 0; p < 2; p++) begin
         made[p] = new_traffic(p);
@@ -1658,13 +2033,24 @@ module levanzo_e2ec_tb;
       end
       traffic[0] = made[0];
       traffic[1] = made[1];
-      cycles(random_cycles);
+
+      // FATAL_STATUS writes among the events. No class is fatal here, so the writes must never set a bit. This
+      // master has its own generator, so that the traffic stays as the seed makes it.
+      phase_end = edge_count + random_cycles;
+      fork
+        cycles(random_cycles);
+        while (edge_count + 100 < phase_end) begin
+          status_writer.write(ADDR_FATAL_STATUS, 32'h3FFF);
+          repeat (60) if (edge_count + 100 < phase_end) cycles(1);
+        end
+      join
       traffic[0] = null;
       traffic[1] = null;
       wait_quiet();
       registers.log_check();
       registers.counters_check();
     end
+    status_writer.check(ADDR_FATAL_STATUS);
     for (int p = 0; p < 2; p++) begin
       bubble_pct[p] = 0;
       return_delay_max[p] = 1;
@@ -1789,6 +2175,7 @@ module levanzo_e2ec_tb;
     reg_checks = 1'b0;
     num_banks = 8;
     show_bubbles = $test$plusargs("bubbles");
+    status_held = 1'b0;
     max_latency = 0;
     best_tail = 1000;
     irq_last = 1'b0;
@@ -1797,8 +2184,11 @@ module levanzo_e2ec_tb;
     irq_rise_edge = -1;
     reg_last_ack = 1'b0;
     reg_req_sampled = 1'b0;
+    reg_req_before = 1'b0;
     reg_since_release = 0;
     reg_edge_count = 0;
+    reg_request_edge = 0;
+    reg_request_timed = 1'b0;
     for (int k = 0; k < 64; k++) begin
       irq_seen[k] = 1'b0;
       fatal_seen[k] = 1'b0;
