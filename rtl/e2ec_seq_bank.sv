@@ -35,10 +35,11 @@ module e2ec_seq_bank
 
   // Write register
   // Initialization and updates both write from here. The register always holds the newest value of its row, so
-  // a read that matches the row may take it whether or not its write has already taken place.
-  entry_t     write_entry;
-  logic [7:0] write_row;
-  logic       write_pending;
+  // a read that matches the row may take it whether or not its write has already taken place. It holds the entry
+  // without its two parity bits, which are formed on the way to the SRAM.
+  logic [29:0] write_entry;
+  logic [7:0]  write_row;
+  logic        write_pending;
 
   // Read cycle
   logic       sweep_read;
@@ -78,19 +79,23 @@ module e2ec_seq_bank
   end
 
   // SRAM
+  // Parity is formed in the write cycle, after the write register, to keep it out of the update. The SRAM's data
+  // inputs have a negative setup time, and the bypass never checks parity.
   logic        sram_enable;
   logic [7:0]  sram_address;
+  logic [31:0] sram_write_data;
   logic [31:0] sram_read_data;
 
   assign sram_enable = write_pending | read_valid;
   assign sram_address = write_pending ? write_row : read_row;
+  assign sram_write_data = {^write_entry[29:16], ^write_entry[15:0], write_entry};
 
   e2ec_sram_256x32 u_sram (
     .clk       (clk),
     .enable    (sram_enable),
     .write     (write_pending),
     .address   (sram_address),
-    .write_data(write_entry),
+    .write_data(sram_write_data),
     .read_data (sram_read_data)
   );
 
@@ -117,13 +122,11 @@ module e2ec_seq_bank
     end
   end
 
-  // Read data at the SRAM pins, and the bypass choice for the next cycle
-  // The write register cannot change in this cycle, because updates are only made in even slots.
+  // Read data at the SRAM pins
   entry_t     read_entry;
   logic       update_valid;
   logic       update_sweep;
   logic       update_port;
-  logic       update_bypass;
   logic [7:0] update_row;
   logic [7:0] update_seq;
 
@@ -133,7 +136,6 @@ module e2ec_seq_bank
       update_valid <= 1'b0;
       update_sweep <= 1'b0;
       update_port <= 1'b0;
-      update_bypass <= 1'b0;
       update_row <= '0;
       update_seq <= '0;
     end else begin
@@ -141,17 +143,43 @@ module e2ec_seq_bank
       update_valid <= access_valid;
       update_sweep <= access_sweep;
       update_port <= access_port;
-      update_bypass <= access_row == write_row;
       update_row <= access_row;
       update_seq <= access_seq;
     end
   end
 
+  // Bypass choice for the next cycle
+  // The write register cannot change in this cycle, because updates are only made in even slots. The choice is
+  // held in one register for each group of fields or results that it selects, so that none drives more than about
+  // ten loads in the update cycle. keep stops synthesis from merging the copies again.
+  localparam int BYPASS_ENTRY = 0;
+  localparam int BYPASS_EXPECTED = 1;
+  localparam int BYPASS_WINDOW = 2;
+  localparam int BYPASS_GAP_START = 3;
+  localparam int BYPASS_DISTANCE = 4;
+  localparam int BYPASS_NEAR = 5;
+  localparam int BYPASS_AHEAD = 6;
+  localparam int BYPASS_LOST = 7;
+  localparam int BYPASS_COPIES = 8;
+
+  logic [BYPASS_COPIES-1:0] update_bypass;
+
+  for (genvar g = 0; g < BYPASS_COPIES; g++) begin : g_bypass
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        update_bypass[g] <= 1'b0;
+      end else begin
+        update_bypass[g] <= access_row == write_row;
+      end
+    end
+  end
+
   // Time base copy
   // The copy at the bank keeps the long time base wires out of the update cycle. It lags the pins by three cycles.
+  // keep stops synthesis from merging the copies of all banks into one register that would drive every bank.
   logic [11:0] timebase_local;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timebase_local <= '0;
     end else begin
@@ -161,27 +189,99 @@ module e2ec_seq_bank
 
   // Entry and its parity check
   // Only the SRAM copy is checked, because the write register holds an entry made here.
+  entry_t written;
   entry_t entry;
   logic   parity_error;
 
-  assign entry = update_bypass ? write_entry : read_entry;
-  assign parity_error = !update_bypass & ((^read_entry[15:0] ^ read_entry.parity_low) |
-                                          (^read_entry[29:16] ^ read_entry.parity_high));
+  assign written = {2'b00, write_entry};
 
-  // Distance of the header from the expected number
-  logic [7:0]  distance;
-  logic [17:0] distance_is;
-  logic        behind;
-  logic        ahead_far;
-
-  assign distance = update_seq - entry.expected;
-
-  for (genvar k = 0; k < 18; k++) begin : g_distance
-    assign distance_is[k] = distance == 8'(k);
+  always_comb begin
+    entry = update_bypass[BYPASS_ENTRY] ? written : read_entry;
+    entry.expected = update_bypass[BYPASS_EXPECTED] ? written.expected : read_entry.expected;
+    entry.window = update_bypass[BYPASS_WINDOW] ? written.window : read_entry.window;
+    entry.gap_start = update_bypass[BYPASS_GAP_START] ? written.gap_start : read_entry.gap_start;
   end
 
-  assign behind = distance[7];
-  assign ahead_far = !behind & !(|distance_is);
+  assign parity_error = !update_bypass[BYPASS_ENTRY] & ((^read_entry[15:0] ^ read_entry.parity_low) |
+                                                        (^read_entry[29:16] ^ read_entry.parity_high));
+
+  // Distance of the header from the expected number
+  // Everything that depends on the distance is found from the SRAM word and from the write register at once, and
+  // the bypass then picks one of the two.
+  typedef struct packed {
+    logic [17:0] equal;
+    logic        behind;
+    logic        ahead_near;
+    logic        in_window;
+    logic        ahead_far;
+    logic        duplicate;
+    logic [7:0]  lost;
+  } distance_t;
+
+  function automatic logic [3:0] ones_below(logic [7:0] bits, int limit);
+    logic [3:0] count;
+    count = '0;
+    for (int m = 0; m < limit; m++) begin
+      count = count + 4'(bits[m]);
+    end
+    return count;
+  endfunction
+
+  // seq-expected equals k exactly when seq+~expected equals k-1. That sum is checked bit by bit against the carry
+  // that each bit would need, so the small distances do not wait for a carry chain.
+  function automatic logic distance_equals(logic [7:0] seq, logic [7:0] expected, int k);
+    logic [7:0] target;
+    logic [7:0] other;
+    logic       equal;
+    target = 8'(k - 1);
+    other = ~expected;
+    equal = !(seq[0] ^ other[0] ^ target[0]);
+    for (int i = 0; i < 7; i++) begin
+      logic carry;
+      carry = target[i] ? (seq[i] & other[i]) : (seq[i] | other[i]);
+      equal = equal & ((seq[i+1] ^ other[i+1] ^ target[i+1]) == carry);
+    end
+    return equal;
+  endfunction
+
+  // A header 9 to 17 ahead passes over the numbers from expected to expected+distance-9, and one further ahead
+  // passes over the whole window as well. The numbers not received among them are lost.
+  function automatic distance_t measured(logic [7:0] seq, logic [7:0] expected, logic [7:0] window);
+    distance_t  found;
+    logic [7:0] difference;
+    logic [7:0] lost_far;
+    logic [3:0] lost_near;
+    difference = seq - expected;
+    for (int k = 0; k < 18; k++) begin
+      found.equal[k] = distance_equals(seq, expected, k);
+    end
+    found.behind = difference[7];
+    found.ahead_near = |found.equal[17:9];
+    found.in_window = |found.equal[8:1];
+    found.ahead_far = !difference[7] & !(|found.equal);
+    found.duplicate = |(found.equal[8:1] & window);
+    lost_far = difference - 8'd8 - 8'(ones_below(window, 8));
+    lost_near = '0;
+    for (int n = 0; n < 9; n++) begin
+      lost_near = lost_near | ({4{found.equal[9+n]}} & (4'(n + 1) - ones_below(window, n)));
+    end
+    found.lost = found.ahead_far ? lost_far : 8'(lost_near);
+    return found;
+  endfunction
+
+  distance_t from_read;
+  distance_t from_write;
+  distance_t distance;
+
+  assign from_read = measured(update_seq, read_entry.expected, read_entry.window);
+  assign from_write = measured(update_seq, written.expected, written.window);
+
+  always_comb begin
+    distance = update_bypass[BYPASS_DISTANCE] ? from_write : from_read;
+    distance.equal[8:0] = update_bypass[BYPASS_NEAR] ? from_write.equal[8:0] : from_read.equal[8:0];
+    distance.equal[17:9] = update_bypass[BYPASS_AHEAD] ? from_write.equal[17:9] : from_read.equal[17:9];
+    distance.lost = update_bypass[BYPASS_LOST] ? from_write.lost : from_read.lost;
+  end
 
   // Window bits of the sweeper
   // fill has the clear bits below the lowest set bit made ones, so that the sweeper's advance is the same search
@@ -204,97 +304,125 @@ module e2ec_seq_bank
   end
 
   // Advance
-  // Bit j stands for number expected+1+j. The new expected number follows the first clear bit at or above the
-  // start: j = 0 for a header at the expected number and for the sweeper (on fill), j = distance-9 for a header 9
-  // to 17 ahead, whose own bit is then j = distance-1. Each position is a flat sum of products, not a chain.
-  logic [9:0]  start;
-  logic [8:0]  run;
-  logic [9:0]  reach;
-  logic [9:0]  stop;
-  logic [17:0] extended;
-
-  assign start[0] = update_sweep | distance_is[0] | distance_is[9];
-  assign start[9] = 1'b0;
-
-  for (genvar j = 1; j < 9; j++) begin : g_start
-    assign start[j] = !update_sweep & distance_is[9+j];
-  end
-
-  assign run[7:0] = update_sweep ? fill : window;
-  assign run[8] = !update_sweep & distance_is[9];
-  assign extended = {1'b0, distance_is[17:9] & {9{!update_sweep}}, window};
-
-  // Positions from low to high are reached by one start and the run of ones above it
-  function automatic logic reached(logic [9:0] starts, logic [8:0] ones, int position);
-    logic any;
-    any = 1'b0;
-    for (int i = 0; i <= position; i++) begin
-      logic carried;
-      carried = starts[i];
-      for (int m = i; m < position; m++) begin
-        carried = carried & ones[m];
+  // Bit p of an arrival vector stands for number expected+p. The advance stops at the first clear bit at or above
+  // its start, at expected+q for q = 1 to 10, and bit q-1 of the stop vector marks it. Every case that advances
+  // gets its own stop vector and window from the window alone, and the distance then picks one case. The cases are
+  // a header at the expected number, a header 9 to 17 ahead (its own bit at p = distance, start at distance-8) and
+  // the sweeper (on fill, start at 1).
+  function automatic logic [17:0] advanced(logic [18:0] arrival, int start);
+    logic [9:0] stop;
+    logic [7:0] window_after;
+    stop = '0;
+    window_after = '0;
+    for (int q = 1; q <= 10; q++) begin
+      if (q >= start) begin
+        logic run;
+        run = !arrival[q];
+        for (int m = start; m < q; m++) begin
+          run = run & arrival[m];
+        end
+        stop[q-1] = run;
       end
-      any = any | carried;
     end
-    return any;
+    for (int q = 1; q <= 10; q++) begin
+      window_after = window_after | ({8{stop[q-1]}} & arrival[q+1 +: 8]);
+    end
+    return {window_after, stop};
   endfunction
 
-  for (genvar j = 0; j < 10; j++) begin : g_reach
-    assign reach[j] = reached(start, run, j);
-    if (j < 9) begin : g_stop
-      assign stop[j] = reach[j] & !run[j];
-    end else begin : g_end
-      assign stop[j] = reach[j];
+  logic [9:0] case_select;
+  logic [9:0] case_stop [10];
+  logic [7:0] case_window [10];
+
+  assign case_select = {distance.equal[17:9], distance.equal[0]};
+
+  for (genvar c = 0; c < 10; c++) begin : g_case
+    logic [18:0] arrival;
+
+    if (c == 0) begin : g_in_order
+      assign arrival = {10'b0, window, 1'b1};
+    end else begin : g_ahead
+      assign arrival = {10'b0, window, 1'b0} | (19'd1 << (8 + c));
     end
+
+    assign {case_window[c], case_stop[c]} = advanced(arrival, c);
   end
 
-  logic [7:0] advance_expected;
-  logic [7:0] advance_window;
+  // A header's new expected number is taken from its own sequence number, which is known before the entry. With
+  // distance d, expected+q is seq+q-d, so case 0 lands on seq+q and case c on seq+q-c-8. Bit o of the offset
+  // vector stands for seq+o-8.
+  logic [17:0] header_offset;
+  logic [7:0]  header_window;
+  logic        header_gap_open;
 
   always_comb begin
-    advance_expected = '0;
-    advance_window = '0;
-    for (int j = 0; j < 10; j++) begin
-      advance_expected = advance_expected | ({8{stop[j]}} & (entry.expected + 8'(j + 1)));
-      advance_window = advance_window | ({8{stop[j]}} & extended[j+1 +: 8]);
+    header_offset = '0;
+    header_window = '0;
+    header_gap_open = 1'b0;
+    for (int c = 0; c < 10; c++) begin
+      for (int q = 1; q <= 10; q++) begin
+        if (c == 0) begin
+          header_offset[q+8] = header_offset[q+8] | (case_select[c] & case_stop[c][q-1]);
+        end else if (q >= c) begin
+          header_offset[q-c] = header_offset[q-c] | (case_select[c] & case_stop[c][q-1]);
+        end
+      end
+      header_window = header_window | ({8{case_select[c]}} & case_window[c]);
+      header_gap_open = header_gap_open | (case_select[c] & (|case_window[c]));
     end
   end
 
-  // Lost count of a header ahead of the window
-  // The numbers from expected to expected+distance-9 are passed over, and those not received are lost.
-  logic [3:0] window_ones;
-  logic [3:0] lost_near;
-  logic [7:0] lost_far;
-  logic [7:0] lost_count;
-
-  function automatic logic [3:0] ones_below(logic [7:0] bits, int limit);
-    logic [3:0] count;
-    count = '0;
-    for (int m = 0; m < limit; m++) begin
-      count = count + 4'(bits[m]);
-    end
-    return count;
-  endfunction
-
-  assign window_ones = ones_below(window, 8);
+  // The low half of the new number is picked from the low half of seq+offset, and the high half of seq then
+  // takes the carry or borrow of that pick.
+  logic [4:0] low_sum [18];
+  logic [3:0] expected_low;
+  logic       expected_carry;
+  logic       expected_borrow;
+  logic [7:0] header_expected;
 
   always_comb begin
-    lost_near = '0;
-    for (int n = 0; n < 9; n++) begin
-      lost_near = lost_near | ({4{distance_is[9+n]}} & (4'(n + 1) - ones_below(window, n)));
+    expected_low = '0;
+    expected_carry = 1'b0;
+    expected_borrow = 1'b0;
+    for (int o = 0; o < 18; o++) begin
+      low_sum[o] = {1'b0, update_seq[3:0]} + 5'(o) - 5'd8;
+      expected_low = expected_low | ({4{header_offset[o]}} & low_sum[o][3:0]);
+      if (o < 8) begin
+        expected_borrow = expected_borrow | (header_offset[o] & low_sum[o][4]);
+      end else begin
+        expected_carry = expected_carry | (header_offset[o] & low_sum[o][4]);
+      end
     end
   end
 
-  assign lost_far = distance - 8'd8 - 8'(window_ones);
-  assign lost_count = ahead_far ? lost_far : 8'(lost_near);
+  assign header_expected[3:0] = expected_low;
+  assign header_expected[7:4] = update_seq[7:4] + {{3{expected_borrow}}, expected_borrow | expected_carry};
+
+  // Sweeper's advance
+  logic [9:0] sweep_stop;
+  logic [7:0] sweep_window;
+  logic [7:0] sweep_expected;
+
+  assign {sweep_window, sweep_stop} = advanced({10'b0, fill, 1'b0}, 1);
+
+  always_comb begin
+    sweep_expected = '0;
+    for (int q = 1; q <= 10; q++) begin
+      sweep_expected = sweep_expected | ({8{sweep_stop[q-1]}} & (entry.expected + 8'(q)));
+    end
+  end
 
   // Sweeper test and loss count
-  logic [11:0] gap_age;
+  logic [11:0] gap_age_read;
+  logic [11:0] gap_age_write;
+  logic        over_limit;
   logic        aged;
   logic [3:0]  aged_count;
 
-  assign gap_age = timebase_local - entry.gap_start;
-  assign aged = sweep_enable & entry.valid & entry.gap_open & !parity_error & (gap_age > loss_limit);
+  assign gap_age_read = timebase_local - read_entry.gap_start;
+  assign gap_age_write = timebase_local - written.gap_start;
+  assign over_limit = update_bypass[BYPASS_ENTRY] ? gap_age_write > loss_limit : gap_age_read > loss_limit;
+  assign aged = sweep_enable & entry.valid & entry.gap_open & !parity_error & over_limit;
 
   always_comb begin
     aged_count = '0;
@@ -305,23 +433,17 @@ module e2ec_seq_bank
 
   // Header cases
   logic restart;
-  logic in_order;
-  logic ahead_near;
-  logic in_window;
-  logic window_duplicate;
   logic header_duplicate;
   logic header_loss;
 
   assign restart = parity_error | !entry.valid;
-  assign in_order = distance_is[0];
-  assign ahead_near = |distance_is[17:9];
-  assign in_window = |distance_is[8:1];
-  assign window_duplicate = |(distance_is[8:1] & window);
-  assign header_duplicate = !restart & (behind | window_duplicate);
-  assign header_loss = !restart & (ahead_near | ahead_far);
+  assign header_duplicate = !restart & (distance.behind | distance.duplicate);
+  assign header_loss = !restart & (distance.ahead_near | distance.ahead_far);
 
-  // New entry
+  // New entry, without its parity bits
+  // verilator lint_off UNUSEDSIGNAL
   entry_t next_entry;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
     next_entry = entry;
@@ -329,34 +451,32 @@ module e2ec_seq_bank
       if (parity_error) begin
         next_entry = '0;
       end else if (aged) begin
-        next_entry.expected = advance_expected;
-        next_entry.window = advance_window;
-        next_entry.gap_open = |advance_window;
+        next_entry.expected = sweep_expected;
+        next_entry.window = sweep_window;
+        next_entry.gap_open = |sweep_window;
         next_entry.gap_start = timebase_local;
       end
     end else if (restart) begin
       next_entry = '0;
       next_entry.valid = 1'b1;
       next_entry.expected = update_seq + 8'd1;
-    end else if (in_order || ahead_near) begin
-      next_entry.expected = advance_expected;
-      next_entry.window = advance_window;
-      next_entry.gap_open = |advance_window;
+    end else if (distance.equal[0] || distance.ahead_near) begin
+      next_entry.expected = header_expected;
+      next_entry.window = header_window;
+      next_entry.gap_open = header_gap_open;
       next_entry.gap_start = timebase_local;
-    end else if (in_window && !window_duplicate) begin
-      next_entry.window = window | distance_is[8:1];
+    end else if (distance.in_window && !distance.duplicate) begin
+      next_entry.window = window | distance.equal[8:1];
       next_entry.gap_open = 1'b1;
       if (!entry.gap_open) begin
         next_entry.gap_start = timebase_local;
       end
-    end else if (ahead_far) begin
+    end else if (distance.ahead_far) begin
       next_entry.expected = update_seq - 8'd8;
       next_entry.window = 8'h80;
       next_entry.gap_open = 1'b1;
       next_entry.gap_start = timebase_local;
     end
-    next_entry.parity_low = ^next_entry[15:0];
-    next_entry.parity_high = ^next_entry[29:16];
   end
 
   // Write register and initialization
@@ -375,7 +495,7 @@ module e2ec_seq_bank
     end else begin
       write_pending <= update_valid;
       if (update_valid) begin
-        write_entry <= next_entry;
+        write_entry <= next_entry[29:0];
         write_row <= update_row;
       end
     end
@@ -391,9 +511,7 @@ module e2ec_seq_bank
     header_result.resync = !parity_error & !entry.valid;
     header_result.duplicate = header_duplicate;
     header_result.loss_ahead = header_loss;
-    if (header_loss) begin
-      header_result.lost_count = lost_count;
-    end
+    header_result.lost_count = restart ? 8'd0 : distance.lost;
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_result
