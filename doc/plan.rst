@@ -196,9 +196,9 @@ cycle ``k`` holds its value in cycle ``k+1``.
    * - 4
      - SRAM access; read data registered at the pins at the end of the cycle
    * - 5
-     - entry update from the read data or the bypass; write data and sequence result registered
+     - entry update from the read data or the bypass; new entry and sequence result registered
    * - 6
-     - SRAM write of the new entry; result on the port's result bus into the verdict queue
+     - parity added and the new entry written to the SRAM; result on the port's result bus into the verdict queue
    * - 7
      - verdict complete; tail leaves the buffer into the egress register
    * - 8
@@ -380,6 +380,10 @@ update in place of the read data. The write register must keep its row and data 
 because the comparison is made in the cycle after that write. Headers and the sweeper share the pipeline and the
 bypass, and the sweeper writes its row back in every one of its slots, changed or not. Back-to-back headers of one stream
 thus see each other's result.
+
+The write register holds the new entry without its parity bits, which are formed in the write cycle on the way to
+the SRAM. This keeps the parity trees out of the update cycle, and the bypass never needs them. The update computes the
+cases of the table below side by side and selects one at the end.
 
 The write distance of three is the only one that works with one write register. At four a read and a write would meet in
 one cycle, and at five two updates would be pending at a read.
