@@ -48,3 +48,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      - 2050.1 x 1368.4 um core, 51.9% at floorplan, 57% placed
      - first_placement.rst
+   * - p3
+     - 70f2525
+     - detailed placement
+     - +0.07
+     - 0.00
+     - -0.38
+     - not routed
+     - not routed
+     - 2087.0 x 1394.8 um core, 51.9% at floorplan, 56% placed
+     - update_cycle.rst

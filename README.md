@@ -9,23 +9,25 @@ on IHP SG13G2 at 133 MHz.
 
 ![Placed layout](runs/placed.png)
 
-The picture shows the placed block (run p2): cell density in grey, the eight SRAMs in blue, the corridor's soft
+The picture shows the placed block (run p3): cell density in grey, the eight SRAMs in blue, the corridor's soft
 blockages in yellow, and the switch's pins along the north edge.
 
-**Status: not signed off.** The block is placed, not yet routed. The table gives every target of the requirements
-against its latest measured figure, with the run that measured it.
+**Status: not signed off.** The block is placed, not yet routed, and no clock tree is built. The table gives every
+target of the requirements against its latest measured figure, with the run that measured it (runs/index.rst). The
+bench figures come from the sign-off command's bench check on the named commit, which also gives 99.5% line and 98.8%
+branch coverage and 28 of 30 (and 17 of 20 control) mutants caught. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, 4e8d045 |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, 4e8d045 |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | placed WNS -1.09 ns (target after placement -0.375 ns) | p2 |
-| register clock | 50 MHz (20 ns), asynchronous | constrained; see p2 | p2 |
-| scan shift | 25 MHz (40 ns) | constraints checked; no timing yet | p2 |
-| standard cells | about 33,000 | 47,573 logic cells, 11,168 flip-flops | p2 |
-| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | p2 |
-| starting utilization | 52% | 51.9% at floorplan | p2 |
-| outline | 3:2, switch on the long north edge | 2,050.1 x 1,368.4 um core | p2 |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, 967e72f |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, 967e72f |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | placed, ideal clocks: WNS +0.07 ns, TNS 0 | p3 |
+| register clock | 50 MHz (20 ns), asynchronous | placed, ideal clocks: no failing path | p3 |
+| scan shift | 25 MHz (40 ns) | constraints checked by `signoff --early`; not timed after layout | p3 |
+| standard cells | about 33,000 | 52,416 cells, 11,292 flip-flops (open item) | p3 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | p3 |
+| starting utilization | 52% | 51.9% at floorplan, 56% placed | p3 |
+| outline | 3:2, switch on the long north edge | 2,087.0 x 1,394.8 um core | p3 |
 | core clock skew / insertion | 0.6 ns / 2.7 ns | no clock tree yet | |
 | static IR drop | 3% per rail | not analysed yet | |
 | setup and hold, both modes, both corners | met after extraction | not routed yet | |
