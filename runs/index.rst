@@ -58,3 +58,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      - 2087.0 x 1394.8 um core, 51.9% at floorplan, 56% placed
      - update_cycle.rst
+   * - c1
+     - d9e8235 with the back-end stages
+     - global route
+     - -1.50
+     - -20.9
+     - +0.02 (fast), +0.10 (slow)
+     - 7
+     - not routed
+     - 66% after the tree and repair
+     - clock_tree_first.rst

@@ -1,0 +1,32 @@
+# Detailed routing with antenna repair
+source flow/load.tcl
+source flow/figures.tcl
+open_stage 11_fill.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+
+set markers $build/reports/route_drc.rpt
+detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+
+# Antennas
+# Each repair reroutes the nets it touches, so up to three rounds are run.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+}
+set antenna_nets [check_antennas]
+
+# Figures after routing
+set violations 0
+if {[file exists $markers]} {
+    set report [open $markers]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+stage_figures route [dict create router_violations $violations antenna_nets $antenna_nets]
+save_stage 12_route.odb

@@ -1,0 +1,111 @@
+# Global routing, repair on its parasitics, antenna repair
+source flow/load.tcl
+source flow/figures.tcl
+open_stage 9_cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
+# Clock trunk rule
+# Every net of the clk network that drives a buffer or a clock gate lies between the root and the last buffer
+# level. The tree stage left no register on those nets, so the router, which keeps clock nets that drive no
+# register on the clock layers, routes exactly them on the trunk layers.
+source $build/grade/clock_ndr.tcl
+set trunk_range "[lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]"
+set_routing_layers -signal $signal_layers -clock $trunk_range
+
+set block [ord::get_db_block]
+set pending [list [[$block findBTerm clk] getNet]]
+set trunk_names {}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set next {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set passes [regexp {^sg13g2_(buf|inv)_\d+$} $master]
+        if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            set passes 1
+        }
+        set out NULL
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} {
+                set out [$pin getNet]
+            }
+        }
+        if {$passes && $out ne "NULL"} {
+            lappend next $out
+        }
+    }
+    if {[llength $next]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        lappend trunk_names [$net getName]
+    }
+    lappend pending {*}$next
+}
+puts "clock trunk: [llength $trunk_names] nets under clock_trunk on $trunk_range"
+
+# Layer adjustments
+# Chosen from the congestion map. With 0.45 on Metal2 and 0.30 on Metal3, or more, overflow stayed over the north
+# bank row and the router began to drop the trunk rule from clock nets (GRT-0273). These values converge with no
+# overflow, at about half the derated capacity used on Metal2 and Metal3 and under a fifth on Metal4 and Metal5.
+foreach {layer adjustment} {Metal2 0.30 Metal3 0.20 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion $build/reports/congestion.rpt
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_report_file $congestion -allow_congestion -verbose
+
+# Repair on routed parasitics
+# Cells that repair adds or moves are routed again incrementally.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+# The tree's cells stay where they are, so that legalization moves no trunk off the layers it was routed on.
+set tree_cells {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend tree_cells $inst
+            }
+        }
+    }
+}
+global_route -start_incremental
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+set antenna_nets [check_antennas]
+
+# Figures at global routing
+# Each marker of the congestion report is one overflowing edge of the routing grid.
+set overflow 0
+if {[file exists $congestion]} {
+    set report [open $congestion]
+    set overflow [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+estimate_parasitics -global_routing
+# The router may take the trunk rule off a clock net to relieve congestion (GRT-0273), so those are counted.
+set dropped 0
+foreach name $trunk_names {
+    if {[[$block findNet $name] getNonDefaultRule] eq "NULL"} {
+        incr dropped
+    }
+}
+stage_figures groute [dict create overflow $overflow antenna_nets $antenna_nets trunk_rule_dropped $dropped]
+save_stage 10_groute.odb

@@ -1,0 +1,104 @@
+# Clock tree, routing, fill, final views, ECO and the checks that sign-off does not make
+
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: cts groute route final gds eco backend check-utilization check-trunk check-clock check-scan check-reset \
+    backend-checks backend-cases
+
+# Clock gates split by placement, then the clock tree
+INPUTS_gates := flow/clock_gates.py $(COMMON)
+$(BUILD)/8_gates.odb: $(BUILD)/placed.odb $(STAMPS)/gates.sum
+	$(OPENROAD_PYTHON) flow/clock_gates.py > $(LOGS)/11_gates.log 2>&1 || { tail -20 $(LOGS)/11_gates.log; exit 1; }
+
+INPUTS_cts := flow/clock_tree.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+$(BUILD)/9_cts.odb: $(BUILD)/8_gates.odb $(GRADE) $(STAMPS)/cts.sum
+	$(OPENROAD_RUN) -log $(LOGS)/12_cts.log flow/clock_tree.tcl > /dev/null
+cts: $(BUILD)/9_cts.odb
+
+# Global routing
+INPUTS_groute := flow/global_route.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+$(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb $(GRADE) $(STAMPS)/groute.sum
+	$(OPENROAD_RUN) -log $(LOGS)/13_groute.log flow/global_route.tcl > /dev/null
+groute: $(BUILD)/10_groute.odb
+
+# Fill, then detailed routing from a global route without overflow and with setup close to met
+INPUTS_fill := flow/fill.tcl $(TCL_COMMON)
+$(BUILD)/11_fill.odb: $(BUILD)/10_groute.odb $(STAMPS)/fill.sum
+	$(OPENROAD_RUN) -log $(LOGS)/14_fill.log flow/fill.tcl > /dev/null || { grep -E "^Error|overflow" $(LOGS)/14_fill.log; exit 1; }
+
+INPUTS_route := flow/detail_route.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+$(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
+	$(OPENROAD_RUN) -log $(LOGS)/15_route.log flow/detail_route.tcl > /dev/null
+route: $(BUILD)/12_route.odb
+
+# Final database, DEF, netlist and parasitics, then GDS
+INPUTS_final := flow/final.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef
+$(FINAL) &: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/final.sum
+	$(OPENROAD_RUN) -log $(LOGS)/16_final.log flow/final.tcl > /dev/null
+final: $(FINAL)
+
+# The kit's SRAM GDS holds empty bit-cell placeholders, which may stay empty.
+GDS_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
+EMPTY_CELLS := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+INPUTS_gds := flow/stream.py $(GDS_LAYER_MAP) $(KIT_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+$(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/gds.sum
+	$(PYTHON) flow/stream.py --def $(BUILD)/final.def --top $(DESIGN) --layer-map $(GDS_LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(KIT_GDS) --allow-empty '$(EMPTY_CELLS)' --out $@ \
+	    > $(LOGS)/17_gds.log 2>&1 || { tail -5 $(LOGS)/17_gds.log; exit 1; }
+gds: $(BUILD)/final.gds
+
+# Timing ECO on the routed database, written as its own database
+INPUTS_eco := flow/eco.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+$(BUILD)/eco.odb: $(BUILD)/final.odb $(GRADE) $(STAMPS)/eco.sum
+	$(OPENROAD_RUN) -log $(LOGS)/18_eco.log flow/eco.tcl > /dev/null
+eco: $(BUILD)/eco.odb
+
+backend: gds
+
+# Own checks
+# Each prints its figure and fails on a miss, and each must catch the bad inputs kept under tests/cases.
+CHECK_STAGE ?= final.odb
+check-utilization: $(BUILD)/4_scan.odb
+	$(OPENROAD_PYTHON) scripts/check_utilization.py $(BUILD)/4_scan.odb
+
+check-trunk: $(BUILD)/$(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/check_clock_trunk.py $(BUILD)/$(CHECK_STAGE)
+
+check-clock: $(BUILD)/$(CHECK_STAGE) $(GRADE)
+	@mkdir -p $(LOGS)
+	CHECK_DATABASE=$(CHECK_STAGE) $(OPENROAD_RUN) -log $(LOGS)/check_clock.log scripts/check_clock_tree.tcl > /dev/null \
+	    || { grep -E "^(clk|  |FAIL)" $(LOGS)/check_clock.log; exit 1; }
+	@grep -E "^(clk|  )" $(LOGS)/check_clock.log
+
+# Scan shift through every chain and a four-state reset, on the netlist of the checked database
+SIM_DIR := $(BUILD)/sim
+check-scan: $(BUILD)/$(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/gate_sim.py scan $(BUILD)/$(CHECK_STAGE) --work $(SIM_DIR)/scan
+
+check-reset: $(BUILD)/$(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/gate_sim.py reset $(BUILD)/$(CHECK_STAGE) --work $(SIM_DIR)/reset
+
+backend-checks: check-utilization check-trunk check-clock check-scan check-reset
+
+backend-cases: $(BUILD)/4_scan.odb $(BUILD)/$(CHECK_STAGE) $(GRADE)
+	@for case in tests/cases/utilization/*.py; do \
+	    $(OPENROAD_PYTHON) scripts/check_utilization.py --case $$case $(BUILD)/4_scan.odb || exit 1; \
+	done
+	@for case in tests/cases/clock_trunk/*.py; do \
+	    $(OPENROAD_PYTHON) scripts/check_clock_trunk.py --case $$case $(BUILD)/$(CHECK_STAGE) || exit 1; \
+	done
+	@for case in tests/cases/scan/*.py; do \
+	    $(OPENROAD_PYTHON) scripts/gate_sim.py scan $(BUILD)/$(CHECK_STAGE) --work $(SIM_DIR)/scan_case --case $$case \
+	        || exit 1; \
+	done
+	@for case in tests/cases/reset/*.py; do \
+	    $(OPENROAD_PYTHON) scripts/gate_sim.py reset $(BUILD)/$(CHECK_STAGE) --work $(SIM_DIR)/reset_case --case $$case \
+	        || exit 1; \
+	done
+	@for case in tests/cases/clock_tree/*.tcl; do \
+	    CHECK_DATABASE=$(CHECK_STAGE) CHECK_CASE=$$case $(OPENROAD_RUN) -log $(LOGS)/check_clock_case.log \
+	        scripts/check_clock_tree.tcl > /dev/null; status=$$?; \
+	    grep -E "^case" $(LOGS)/check_clock_case.log; test $$status -eq 0 || exit 1; \
+	done

@@ -1,0 +1,36 @@
+First clock tree and global route
+=================================
+
+Run c1 took the placed database of the RTL at d9e8235, before the update-cycle change of run p3, through the first
+version of the stages after placement: clock gates split by placement, the clock tree with its trunk under the
+double-width rule, timing and hold repair at both corners, and global route. The figures come from the stages' own
+reports (``cts.json`` and ``groute.json`` in the flow's report folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - after global route
+   * - setup WNS, slow
+     - -0.85 ns
+     - -1.50 ns
+   * - setup TNS, slow
+     - -21.6 ns
+     - -20.9 ns
+   * - hold, slow and fast
+     - +0.03 and +0.02 ns
+     - +0.10 and +0.02 ns
+   * - global route overflow
+     -
+     - 7
+   * - utilization
+     - 65.9%
+     - 66.3%
+
+Hold was repaired at both corners, so the SRAM input hold of review R12 was met with delay cells in this run. Setup
+carries the entry-update paths that run p3 has since removed, and global route reads about 0.6 ns worse than after the
+tree, as the closing notes of the sign-off command warn. The run stopped before detailed routing because of the overflow
+and the setup miss, as the flow's rule for detailed routing requires. The next run repeats these stages on the RTL of run
+p3. Skew, insertion delay and the trunk check were not run on this database, and the detailed route, fill, final views,
+GDS and ECO stages have not run at all.

@@ -1,0 +1,180 @@
+"""Clock trunk of clk, from the root to the last buffer level: wire only on Metal4 and Metal5, under the trunk rule."""
+import argparse
+import importlib.util
+import pathlib
+import re
+import sys
+
+import odb
+
+CLOCK_PORT = "clk"
+TRUNK_LAYERS = ("Metal4", "Metal5")
+TRUNK_RULE = "clock_trunk"
+SCALE = 2.0
+
+parser = argparse.ArgumentParser()
+parser.add_argument("database", type=pathlib.Path)
+parser.add_argument("--case", type=pathlib.Path, help="a bad input: damages the design in memory and must fail")
+args = parser.parse_args()
+
+db = odb.dbDatabase.create()
+odb.read_db(db, str(args.database))
+block = db.getChip().getBlock()
+tech = db.getTech()
+unit = block.getDbUnitsPerMicron()
+
+case = None
+if args.case:
+    spec = importlib.util.spec_from_file_location("case", args.case)
+    case = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(case)
+    case.damage(block)
+
+failures = []
+
+
+def um(value):
+    return value / unit
+
+
+def is_tree_cell(master):
+    return re.match(r"sg13g2_(buf|inv)_\d+$", master.getName()) is not None
+
+
+def output_net(inst):
+    out = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
+    return out.getNet() if out is not None else None
+
+
+# Clock network of clk
+# Buffers, inverters and clock gates pass the clock on. A net that drives any of them lies above the last buffer
+# level and is trunk, and a net that drives only registers, SRAMs or other sinks is a leaf net.
+port = block.findBTerm(CLOCK_PORT)
+if port is None or port.getNet() is None:
+    sys.exit(f"FAIL: no net on port {CLOCK_PORT}")
+trunk, leaves = [], []
+mixed = 0
+seen = set()
+pending = [port.getNet()]
+while pending:
+    net = pending.pop()
+    if net.getName() in seen:
+        continue
+    seen.add(net.getName())
+    sinks = passed = 0
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        passes = is_tree_cell(master) or (inst.findITerm("GCLK") is not None and iterm.getMTerm().getName() == "CLK")
+        if passes and output_net(inst) is not None:
+            pending.append(output_net(inst))
+            passed += 1
+        else:
+            sinks += 1
+    (trunk if passed else leaves).append(net)
+    mixed += sinks > 0 and passed > 0
+if not trunk:
+    failures.append(f"{CLOCK_PORT} has no trunk: no clock tree is built")
+if mixed:
+    failures.append(f"{mixed} trunk nets also clock registers or SRAMs directly")
+
+# Trunk rule
+widths = {}
+for name in TRUNK_LAYERS:
+    layer = tech.findLayer(name)
+    widths[name] = layer.getWidth() * SCALE
+rule = block.findNonDefaultRule(TRUNK_RULE) or tech.findNonDefaultRule(TRUNK_RULE)
+if rule is None:
+    failures.append(f"no non-default rule {TRUNK_RULE} in the database")
+else:
+    for name in TRUNK_LAYERS:
+        layer_rule = rule.getLayerRule(tech.findLayer(name))
+        if layer_rule is None or layer_rule.getWidth() < widths[name]:
+            failures.append(f"rule {TRUNK_RULE} is not {SCALE:g} times the minimum width on {name}")
+
+# Access allowance
+# The via stack down to a buffer pin or to the clock port may need a short run on a lower layer. A run on another
+# layer that stays within one routing cell counts as access, and anything longer as trunk wire.
+grid = block.getGCellGrid()
+lines = list(grid.getGridX()) if grid is not None else []
+access = lines[1] - lines[0] if len(lines) > 1 else int(7.2 * unit)
+
+# Trunk wire
+# A routed net is judged by its wire shapes, width included. Before detailed routing a net is judged by its
+# global route guides.
+length = {}
+narrow = {}
+unrouted = []
+off_rule = []
+off_layer = set()
+guided = 0
+
+
+def tally(net, layer, long_side, short_side):
+    run = um(long_side - short_side)
+    length[layer] = length.get(layer, 0.0) + run
+    if layer not in TRUNK_LAYERS and long_side > access + short_side:
+        off_layer.add(net.getName())
+        return run
+    return 0.0
+
+
+outside = {}
+for net in trunk:
+    ndr = net.getNonDefaultRule()
+    if ndr is None or ndr.getName() != TRUNK_RULE:
+        off_rule.append(net.getName())
+    wire = net.getWire()
+    if wire is None:
+        guides = list(net.getGuides())
+        if not guides:
+            unrouted.append(net.getName())
+        else:
+            guided += 1
+        for guide in guides:
+            box = guide.getBox()
+            layer = guide.getLayer().getName()
+            run = tally(net, layer, max(box.dx(), box.dy()), min(box.dx(), box.dy()))
+            outside[layer] = outside.get(layer, 0.0) + run
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                continue
+            layer = box.getTechLayer().getName()
+            width = min(box.getDX(), box.getDY())
+            run = tally(net, layer, max(box.getDX(), box.getDY()), width)
+            outside[layer] = outside.get(layer, 0.0) + run
+            if layer in widths and width < widths[layer] and box.getDX() != box.getDY():
+                narrow[layer] = narrow.get(layer, 0.0) + um(max(box.getDX(), box.getDY()) - width)
+
+total = sum(length.values())
+on_trunk_layers = sum(length.get(name, 0.0) for name in TRUNK_LAYERS)
+if unrouted:
+    failures.append(f"{len(unrouted)} trunk nets have neither wire nor guides, for example {unrouted[:3]}")
+if off_rule:
+    failures.append(f"{len(off_rule)} trunk nets are not under {TRUNK_RULE}, for example {off_rule[:3]}")
+for layer, run in sorted(outside.items()):
+    if run > 0:
+        failures.append(f"{run:.1f} um of trunk wire on {layer}, in nets such as {sorted(off_layer)[:3]}")
+for layer, run in sorted(narrow.items()):
+    failures.append(f"{run:.1f} um of trunk wire on {layer} narrower than {um(widths[layer]):.2f} um")
+
+source = f"{guided} by global route guides" if guided else "all by routed wire"
+print(f"clock trunk of {CLOCK_PORT}: {len(trunk)} trunk nets ({source}), {len(leaves)} leaf nets; trunk wire {total:.1f} um, "
+      f"{on_trunk_layers:.1f} um on {' and '.join(TRUNK_LAYERS)} "
+      f"({', '.join(f'{layer} {run:.1f}' for layer, run in sorted(length.items()))})")
+if case is not None:
+    caught = [failure for failure in failures if case.EXPECT in failure]
+    print(f"case {args.case.name}: " + ("caught: " + caught[0] if caught else f"not caught, failures {failures}"))
+    sys.exit(0 if caught else 1)
+for failure in failures:
+    print(f"FAIL: {failure}")
+sys.exit(1 if failures else 0)
