@@ -32,5 +32,9 @@ Hold was repaired at both corners, so the SRAM input hold of review R12 was met 
 carries the entry-update paths that run p3 has since removed, and global route reads about 0.6 ns worse than after the
 tree, as the closing notes of the sign-off command warn. The run stopped before detailed routing because of the overflow
 and the setup miss, as the flow's rule for detailed routing requires. The next run repeats these stages on the RTL of run
-p3. Skew, insertion delay and the trunk check were not run on this database, and the detailed route, fill, final views,
-GDS and ECO stages have not run at all.
+p3. The clock check on the tree, with wire estimated from placement, gave::
+
+    clk at the slow corner (estimated from placement): 11095 registers, insertion 2.510 ns (limit 2.7), skew 0.358 ns (limit 0.6), mean 2.344 ns
+
+The trunk check was not run on this database, and the detailed route, fill, final views, GDS and ECO stages have not
+run at all.

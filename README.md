@@ -12,7 +12,8 @@ on IHP SG13G2 at 133 MHz.
 The picture shows the placed block (run p3): cell density in grey, the eight SRAMs in blue, the corridor's soft
 blockages in yellow, and the switch's pins along the north edge.
 
-**Status: not signed off.** The block is placed, not yet routed, and no clock tree is built. The table gives every
+**Status: not signed off.** The block is placed; a first clock tree and global route exist for the RTL before run p3,
+and nothing is detail-routed. The table gives every
 target of the requirements against its latest measured figure, with the run that measured it (runs/index.rst). The
 bench figures come from the sign-off command's bench check on the named commit, which also gives 99.5% line and 98.8%
 branch coverage and 28 of 30 (and 17 of 20 control) mutants caught. Open items stand in `signoff/pending`.
@@ -28,10 +29,10 @@ branch coverage and 28 of 30 (and 17 of 20 control) mutants caught. Open items s
 | SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | p3 |
 | starting utilization | 52% | 51.9% at floorplan, 56% placed | p3 |
 | outline | 3:2, switch on the long north edge | 2,087.0 x 1,394.8 um core | p3 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | no clock tree yet | |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | 0.358 ns / 2.51 ns, wire estimated from placement, pre-p3 RTL | c1 |
 | static IR drop | 3% per rail | not analysed yet | |
-| setup and hold, both modes, both corners | met after extraction | not routed yet | |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | rule generated, no tree yet | |
+| setup and hold, both modes, both corners | met after extraction | not routed; at global route (pre-p3 RTL) setup -1.50 ns, hold met at both corners | c1 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | rule applied by the tree; check not yet run on a routed database | c1 |
 
 ## Running
 
@@ -49,7 +50,8 @@ It calls `make ci`, which runs
   design to the floorplan and scan targets and is shown to fail on each case in `tests/cases/floorplan/`,
 - `signoff run --early` on the stitched database.
 
-Other targets: `make flow` (through detailed placement and the placed timing report), `make picture`, and `make model`
+Other targets: `make flow` (through detailed placement and the placed timing report), `make picture`, `make cts`
+and `make groute` (first version of the stages after placement; later stages are written but have not run), and `make model`
 (the Murphi models of the sequence tracker, outside CI; it installs the Debian package rumur if it is missing).
 
 ## Tools
