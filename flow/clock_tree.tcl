@@ -1,6 +1,7 @@
 # Clock trees, repair against the built tree, legal placement
 source flow/load.tcl
 source flow/figures.tcl
+source flow/clock_network.tcl
 open_stage 8_gates.odb
 read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -19,40 +20,14 @@ report_cts
 # early. Each of those sink groups gets a buffer of its own.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set pending [list [[$block findBTerm clk] getNet]]
 set split 0
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set sinks {}
-    set drives_tree 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set passes [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
-        if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-            set passes 1
-        }
-        set out NULL
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal]} {
-                set out [$pin getNet]
-            }
-        }
-        if {$passes && $out ne "NULL"} {
-            lappend pending $out
-            set drives_tree 1
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    if {!$drives_tree || ![llength $sinks]} {
+foreach entry [clock_network clk] {
+    lassign $entry net tree sinks
+    if {![llength $tree] || ![llength $sinks]} {
         continue
     }
-    set name "[$net getName]_sinks"
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sinks_$split"]
-    set leaf [odb::dbNet_create $block $name]
+    set leaf [odb::dbNet_create $block "[$net getName]_sinks"]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $leaf

@@ -11,11 +11,26 @@ set markers $build/reports/route_drc.rpt
 detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
 
 # Antennas
-# Each repair reroutes the nets it touches, so up to three rounds are run.
+# Each repair reroutes the nets it touches, so up to three rounds are run. The tree's cells stay where they are,
+# as at global routing, so that no trunk is routed again.
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend tree_cells $inst
+            }
+        }
+    }
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect
     detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+}
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
 }
 set antenna_nets [check_antennas]
 

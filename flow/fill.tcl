@@ -12,7 +12,8 @@ regexp {"overflow": ([0-9]+)} $figures -> overflow
 regexp {"setup_wns_ns": (-?[0-9.]+)} $figures -> wns
 set wns_floor -0.3
 if {$overflow > 0 || $wns < $wns_floor} {
-    error "global route has $overflow overflowing edges and setup WNS $wns ns (floor $wns_floor ns): not routed in detail"
+    puts "Error: global route has $overflow overflowing edges and setup WNS $wns ns (floor $wns_floor ns), so it is not routed in detail"
+    exit 1
 }
 
 # Fill

@@ -1,6 +1,7 @@
 # Global routing, repair on its parasitics, antenna repair
 source flow/load.tcl
 source flow/figures.tcl
+source flow/clock_network.tcl
 open_stage 9_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -15,36 +16,13 @@ set trunk_range "[lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
 set_routing_layers -signal $signal_layers -clock $trunk_range
 
 set block [ord::get_db_block]
-set pending [list [[$block findBTerm clk] getNet]]
 set trunk_names {}
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set next {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set passes [regexp {^sg13g2_(buf|inv)_\d+$} $master]
-        if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-            set passes 1
-        }
-        set out NULL
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal]} {
-                set out [$pin getNet]
-            }
-        }
-        if {$passes && $out ne "NULL"} {
-            lappend next $out
-        }
-    }
-    if {[llength $next]} {
+foreach entry [clock_network clk] {
+    lassign $entry net tree sinks
+    if {[llength $tree]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         lappend trunk_names [$net getName]
     }
-    lappend pending {*}$next
 }
 puts "clock trunk: [llength $trunk_names] nets under clock_trunk on $trunk_range"
 
@@ -57,6 +35,7 @@ foreach {layer adjustment} {Metal2 0.30 Metal3 0.20 Metal4 0.15 Metal5 0.15} {
 }
 
 set congestion $build/reports/congestion.rpt
+file delete -force $congestion
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_report_file $congestion -allow_congestion -verbose
 
 # Repair on routed parasitics
@@ -65,7 +44,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-# The tree's cells stay where they are, so that legalization moves no trunk off the layers it was routed on.
+
+# Legal placement and incremental routing
+# The tree's cells stay where they are through legalization and antenna repair. A tree net whose cell moves is
+# routed again incrementally, and that route ignores the trunk layers.
 set tree_cells {}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -80,13 +62,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-foreach inst $tree_cells {
-    $inst setPlacementStatus PLACED
-}
+file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 check_placement -verbose
 set antenna_nets [check_antennas]

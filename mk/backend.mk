@@ -10,13 +10,13 @@ INPUTS_gates := flow/clock_gates.py $(COMMON)
 $(BUILD)/8_gates.odb: $(BUILD)/placed.odb $(STAMPS)/gates.sum
 	$(OPENROAD_PYTHON) flow/clock_gates.py > $(LOGS)/11_gates.log 2>&1 || { tail -20 $(LOGS)/11_gates.log; exit 1; }
 
-INPUTS_cts := flow/clock_tree.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+INPUTS_cts := flow/clock_tree.tcl flow/clock_network.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/9_cts.odb: $(BUILD)/8_gates.odb $(GRADE) $(STAMPS)/cts.sum
 	$(OPENROAD_RUN) -log $(LOGS)/12_cts.log flow/clock_tree.tcl > /dev/null
 cts: $(BUILD)/9_cts.odb
 
 # Global routing
-INPUTS_groute := flow/global_route.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+INPUTS_groute := flow/global_route.tcl flow/clock_network.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb $(GRADE) $(STAMPS)/groute.sum
 	$(OPENROAD_RUN) -log $(LOGS)/13_groute.log flow/global_route.tcl > /dev/null
 groute: $(BUILD)/10_groute.odb
@@ -24,7 +24,7 @@ groute: $(BUILD)/10_groute.odb
 # Fill, then detailed routing from a global route without overflow and with setup close to met
 INPUTS_fill := flow/fill.tcl $(TCL_COMMON)
 $(BUILD)/11_fill.odb: $(BUILD)/10_groute.odb $(STAMPS)/fill.sum
-	$(OPENROAD_RUN) -log $(LOGS)/14_fill.log flow/fill.tcl > /dev/null || { grep -E "^Error|overflow" $(LOGS)/14_fill.log; exit 1; }
+	$(OPENROAD_RUN) -log $(LOGS)/14_fill.log flow/fill.tcl > /dev/null || { grep "^Error" $(LOGS)/14_fill.log; exit 1; }
 
 INPUTS_route := flow/detail_route.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum

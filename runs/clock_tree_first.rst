@@ -14,24 +14,27 @@ reports (``cts.json`` and ``groute.json`` in the flow's report folder).
      - after global route
    * - setup WNS, slow
      - -0.85 ns
-     - -1.50 ns
+     - -1.57 ns
    * - setup TNS, slow
-     - -21.6 ns
-     - -20.9 ns
+     - -17.4 ns
+     - -28.4 ns
    * - hold, slow and fast
      - +0.03 and +0.02 ns
-     - +0.10 and +0.02 ns
+     - +0.16 and +0.06 ns
    * - global route overflow
      -
-     - 7
+     - 0
    * - utilization
      - 65.9%
      - 66.3%
 
 Hold was repaired at both corners, so the SRAM input hold of review R12 was met with delay cells in this run. Setup
 carries the entry-update paths that run p3 has since removed, and global route reads about 0.6 ns worse than after the
-tree, as the closing notes of the sign-off command warn. The run stopped before detailed routing because of the overflow
-and the setup miss, as the flow's rule for detailed routing requires. The next run repeats these stages on the RTL of run
+tree, as the closing notes of the sign-off command warn. The final figures are those of the second global route, with the tree cells held in place and layer adjustments of
+0.30, 0.20, 0.15 and 0.15 on Metal2 to Metal5 (the closing notes' 0.65 and 0.50 on Metal2 and Metal3 did not converge
+over the north bank row). The fill stage refuses to continue while setup is below -0.3 ns at global route, so detailed
+routing did not run. Hold at the SRAM inputs (-0.74 ns slow, -0.35 ns fast after the tree) was met with delay cells, since
+their setup has 2.9 ns to spare and an early SRAM clock would need an offset that the tree builder does not keep. The next run repeats these stages on the RTL of run
 p3. The clock check on the tree, with wire estimated from placement, gave::
 
     clk at the slow corner (estimated from placement): 11095 registers, insertion 2.510 ns (limit 2.7), skew 0.358 ns (limit 0.6), mean 2.344 ns

@@ -61,10 +61,10 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
    * - c1
      - d9e8235 with the back-end stages
      - global route
-     - -1.50
-     - -20.9
-     - +0.02 (fast), +0.10 (slow)
-     - 7
+     - -1.57
+     - -28.4
+     - +0.06 (fast), +0.16 (slow)
+     - 0
      - not routed
      - 66% after the tree and repair
      - clock_tree_first.rst

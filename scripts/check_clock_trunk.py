@@ -48,7 +48,8 @@ def output_net(inst):
 
 # Clock network of clk
 # Buffers, inverters and clock gates pass the clock on. A net that drives any of them lies above the last buffer
-# level and is trunk, and a net that drives only registers, SRAMs or other sinks is a leaf net.
+# level and is trunk, and a net that drives only registers, SRAMs or other sinks is a leaf net. Antenna diodes
+# are neither.
 port = block.findBTerm(CLOCK_PORT)
 if port is None or port.getNet() is None:
     sys.exit(f"FAIL: no net on port {CLOCK_PORT}")
@@ -67,6 +68,8 @@ while pending:
             continue
         inst = iterm.getInst()
         master = inst.getMaster()
+        if master.getType() == "CORE_ANTENNACELL":
+            continue
         passes = is_tree_cell(master) or (inst.findITerm("GCLK") is not None and iterm.getMTerm().getName() == "CLK")
         if passes and output_net(inst) is not None:
             pending.append(output_net(inst))
@@ -167,7 +170,8 @@ for layer, run in sorted(outside.items()):
 for layer, run in sorted(narrow.items()):
     failures.append(f"{run:.1f} um of trunk wire on {layer} narrower than {um(widths[layer]):.2f} um")
 
-source = f"{guided} by global route guides" if guided else "all by routed wire"
+routed = len(trunk) - guided - len(unrouted)
+source = f"{routed} judged by routed wire, {guided} by global route guides"
 print(f"clock trunk of {CLOCK_PORT}: {len(trunk)} trunk nets ({source}), {len(leaves)} leaf nets; trunk wire {total:.1f} um, "
       f"{on_trunk_layers:.1f} um on {' and '.join(TRUNK_LAYERS)} "
       f"({', '.join(f'{layer} {run:.1f}' for layer, run in sorted(length.items()))})")

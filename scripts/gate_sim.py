@@ -47,6 +47,7 @@ if args.case:
 failures = []
 
 # Netlist
+args.work = args.work.resolve()
 if args.work.exists():
     shutil.rmtree(args.work)
 args.work.mkdir(parents=True)

@@ -31,7 +31,7 @@ branch coverage and 28 of 30 (and 17 of 20 control) mutants caught. Open items s
 | outline | 3:2, switch on the long north edge | 2,087.0 x 1,394.8 um core | p3 |
 | core clock skew / insertion | 0.6 ns / 2.7 ns | 0.358 ns / 2.51 ns, wire estimated from placement, pre-p3 RTL | c1 |
 | static IR drop | 3% per rail | not analysed yet | |
-| setup and hold, both modes, both corners | met after extraction | not routed; at global route (pre-p3 RTL) setup -1.50 ns, hold met at both corners | c1 |
+| setup and hold, both modes, both corners | met after extraction | not routed; at global route (pre-p3 RTL) setup -1.57 ns, hold met at both corners, no overflow | c1 |
 | clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | rule applied by the tree; check not yet run on a routed database | c1 |
 
 ## Running
