@@ -193,7 +193,8 @@ ratio is one.
 Registers
 ---------
 
-Addresses are word addresses on ``reg_addr``. Unlisted bits read as zero. All registers are in the core domain and are
+Addresses are word addresses on ``reg_addr``. Unlisted bits read as zero, and writes to them have no effect. No writable
+field reaches above bit 13, so ``reg_wdata[31:14]`` is not read. All registers are in the core domain and are
 reset by ``rst_n``.
 
 .. list-table::

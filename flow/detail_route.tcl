@@ -41,7 +41,8 @@ if {[file exists $markers]} {
     set violations [regexp -all -line {^violation type:} [read $report]]
     close $report
 }
+# The database is written before extraction, which drops the router's patches.
+save_stage 12_route.odb
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 stage_figures route [dict create router_violations $violations antenna_nets $antenna_nets]
-save_stage 12_route.odb

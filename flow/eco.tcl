@@ -1,22 +1,48 @@
 # Timing ECO on the routed database: setup and hold repair with incremental routing
+# The stage reads the routed database, repairs only where the extracted timing misses, and writes the result as the
+# database that the final views come from. With nothing to repair it writes the routed database unchanged.
 source flow/load.tcl
 source flow/figures.tcl
-open_stage final.odb
+open_stage 12_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 
-# Parasitics of the routed wires
+# Parasitics of the routed wires, from the kit's extraction rules, for both corners
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set setup_margin 0.05
+set hold_margin 0.05
+set misses {}
+foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    puts [format "eco: before, %s corner: setup %.3f ns, hold %.3f ns" $corner $setup $hold]
+    if {$setup < $setup_margin} {
+        lappend misses "setup $corner"
+    }
+    if {$hold < $hold_margin} {
+        lappend misses "hold $corner"
+    }
+}
+
+if {![llength $misses]} {
+    # The routed database is copied as it is, since extraction has dropped the router's patches from this session.
+    puts "eco: nothing to repair"
+    stage_figures eco [dict create cells_added 0 nets_rerouted 0]
+    file copy -force $build/12_route.odb $build/13_eco.odb
+    exit
+}
+puts "eco: repairing [join $misses {, }]"
 
 # Cells before the change
 # Every existing cell is locked, so detailed placement moves only what repair adds or resizes.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -25,8 +51,8 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -41,8 +67,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr added
-    }
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -59,14 +84,30 @@ dict for {name net} $touched {
 }
 puts "eco: $added cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+set markers $build/reports/eco_drc.rpt
+detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+
+# Antennas on the rerouted nets
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+}
+set antenna_nets [check_antennas]
 
 # Fill and supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+set violations 0
+if {[file exists $markers]} {
+    set report [open $markers]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+# The database is written before extraction, which drops the router's patches.
+save_stage 13_eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-stage_figures eco
-save_stage eco.odb
-write_def $build/eco.def
+stage_figures eco [dict create cells_added $added nets_rerouted [dict size $touched] router_violations $violations \
+    antenna_nets $antenna_nets]

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics
 source flow/load.tcl
 source flow/figures.tcl
-open_stage 12_route.odb
+open_stage 13_eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]

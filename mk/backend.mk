@@ -31,11 +31,17 @@ $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
 	$(OPENROAD_RUN) -log $(LOGS)/15_route.log flow/detail_route.tcl > /dev/null
 route: $(BUILD)/12_route.odb
 
+# Timing ECO on the routed database: repairs what extracted timing misses, else passes the database on
+INPUTS_eco := flow/eco.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+$(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
+	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
+eco: $(BUILD)/13_eco.odb
+
 # Final database, DEF, netlist and parasitics, then GDS
 INPUTS_final := flow/final.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
 FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef
-$(FINAL) &: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/final.sum
-	$(OPENROAD_RUN) -log $(LOGS)/16_final.log flow/final.tcl > /dev/null
+$(FINAL) &: $(BUILD)/13_eco.odb $(GRADE) $(STAMPS)/final.sum
+	$(OPENROAD_RUN) -log $(LOGS)/17_final.log flow/final.tcl > /dev/null
 final: $(FINAL)
 
 # The kit's SRAM GDS holds empty bit-cell placeholders, which may stay empty.
@@ -46,14 +52,8 @@ INPUTS_gds := flow/stream.py $(GDS_LAYER_MAP) $(KIT_GDS) $(TECH_LEF) $(CELL_LEF)
 $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/gds.sum
 	$(PYTHON) flow/stream.py --def $(BUILD)/final.def --top $(DESIGN) --layer-map $(GDS_LAYER_MAP) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(KIT_GDS) --allow-empty '$(EMPTY_CELLS)' --out $@ \
-	    > $(LOGS)/17_gds.log 2>&1 || { tail -5 $(LOGS)/17_gds.log; exit 1; }
+	    > $(LOGS)/18_gds.log 2>&1 || { tail -5 $(LOGS)/18_gds.log; exit 1; }
 gds: $(BUILD)/final.gds
-
-# Timing ECO on the routed database, written as its own database
-INPUTS_eco := flow/eco.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
-$(BUILD)/eco.odb: $(BUILD)/final.odb $(GRADE) $(STAMPS)/eco.sum
-	$(OPENROAD_RUN) -log $(LOGS)/18_eco.log flow/eco.tcl > /dev/null
-eco: $(BUILD)/eco.odb
 
 backend: gds
 
@@ -102,3 +102,34 @@ backend-cases: $(BUILD)/4_scan.odb $(BUILD)/$(CHECK_STAGE) $(GRADE)
 	        scripts/check_clock_tree.tcl > /dev/null; status=$$?; \
 	    grep -E "^case" $(LOGS)/check_clock_case.log; test $$status -eq 0 || exit 1; \
 	done
+
+# Hand-off views: GDS, final netlist, parasitics, abstract, a timing model for each corner, the constraints, the pin
+# order and the grade set-up with its generator
+HANDOFF := $(BUILD)/handoff
+INPUTS_handoff := flow/timing_model.tcl flow/abstract.tcl $(TCL_COMMON) $(SDC) flow/pin_order.txt flow/grade.py
+$(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/constraints $(HANDOFF)/grade
+	MODEL_CORNER=slow $(OPENROAD_RUN) -log $(LOGS)/19_model_slow.log flow/timing_model.tcl > /dev/null
+	MODEL_CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/19_model_fast.log flow/timing_model.tcl > /dev/null
+	$(OPENROAD_RUN) -log $(LOGS)/19_abstract.log flow/abstract.tcl > /dev/null
+	cp $(BUILD)/final.gds $(HANDOFF)/levanzo_e2ec.gds
+	cp $(BUILD)/final.v $(HANDOFF)/levanzo_e2ec.v
+	cp $(BUILD)/final.spef $(HANDOFF)/levanzo_e2ec.spef
+	cp $(SDC) $(HANDOFF)/constraints/
+	cp flow/pin_order.txt $(HANDOFF)/
+	cp $(GRADE) flow/grade.py $(HANDOFF)/grade/
+	@touch $@
+handoff: $(HANDOFF)/stamp
+
+# Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.
+# Every part runs even when an earlier one misses; the target fails if any of them did.
+OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset backend-cases
+.PHONY: signoff handoff
+signoff: handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	grep -E "^SIGNOFF " $(LOGS)/signoff.log || { echo "signoff gave no verdict"; tail -5 $(LOGS)/signoff.log; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check missed"; status=1; }; \
+	done; \
+	exit $$status
