@@ -511,7 +511,16 @@ module e2ec_port
   end
 
   // Egress register
-  logic [FLIT_WIDTH-1:0] departing_flit;
+  // Each quarter of the flit takes its own copy of the departure decision, formed with its own copy of the read
+  // pointer, so that no single net carries the decision to all 144 register bits at the pins.
+  logic [FLIT_WIDTH-1:0]  departing_flit;
+  logic [READ_COPIES-1:0] head_tail_copy;
+  logic [READ_COPIES-1:0] depart_copy;
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_depart_copy
+    assign head_tail_copy[c] = |(buffer_tail & read_select_data[c]);
+    assign depart_copy[c] = head_present & (egress_credits != 5'd0) & (!head_tail_copy[c] | verdict_ready);
+  end
 
   always_comb begin
     departing_flit = head_flit;
@@ -526,7 +535,9 @@ module e2ec_port
       out_flit <= '0;
     end else begin
       out_valid <= depart;
-      out_flit <= depart ? departing_flit : '0;
+      for (int c = 0; c < READ_COPIES; c++) begin
+        out_flit[COPY_WIDTH*c +: COPY_WIDTH] <= depart_copy[c] ? departing_flit[COPY_WIDTH*c +: COPY_WIDTH] : '0;
+      end
     end
   end
 
