@@ -1,6 +1,7 @@
 # Detailed routing with antenna repair
 source flow/load.tcl
 source flow/figures.tcl
+source flow/paths.tcl
 open_stage 11_fill.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -46,3 +47,4 @@ save_stage 12_route.odb
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 stage_figures route [dict create router_violations $violations antenna_nets $antenna_nets]
+stage_paths route

@@ -3,6 +3,7 @@
 # database that the final views come from. With nothing to repair it writes the routed database unchanged.
 source flow/load.tcl
 source flow/figures.tcl
+source flow/paths.tcl
 open_stage 12_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -27,6 +28,8 @@ foreach corner {slow fast} {
         lappend misses "hold $corner"
     }
 }
+
+stage_paths eco_before
 
 if {![llength $misses]} {
     # The routed database is copied as it is, since extraction has dropped the router's patches from this session.
@@ -111,3 +114,4 @@ save_stage 13_eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 stage_figures eco [dict create cells_added $added nets_rerouted [dict size $touched] router_violations $violations \
     antenna_nets $antenna_nets]
+stage_paths eco

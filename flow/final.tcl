@@ -1,6 +1,7 @@
 # Final database, DEF, netlist and parasitics
 source flow/load.tcl
 source flow/figures.tcl
+source flow/paths.tcl
 open_stage 13_eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -27,3 +28,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
 read_spef $build/final.spef
 stage_figures final
+stage_paths final

@@ -1,6 +1,7 @@
 # Global routing, repair on its parasitics, antenna repair
 source flow/load.tcl
 source flow/figures.tcl
+source flow/paths.tcl
 source flow/clock_network.tcl
 open_stage 9_cts.odb
 set ::clock_tree_built 1
@@ -91,4 +92,5 @@ foreach name $trunk_names {
     }
 }
 stage_figures groute [dict create overflow $overflow antenna_nets $antenna_nets trunk_rule_dropped $dropped]
+stage_paths groute
 save_stage 10_groute.odb

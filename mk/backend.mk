@@ -16,7 +16,7 @@ $(BUILD)/9_cts.odb: $(BUILD)/8_gates.odb $(GRADE) $(STAMPS)/cts.sum
 cts: $(BUILD)/9_cts.odb
 
 # Global routing
-INPUTS_groute := flow/global_route.tcl flow/clock_network.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+INPUTS_groute := flow/global_route.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb $(GRADE) $(STAMPS)/groute.sum
 	$(OPENROAD_RUN) -log $(LOGS)/13_groute.log flow/global_route.tcl > /dev/null
 groute: $(BUILD)/10_groute.odb
@@ -26,19 +26,19 @@ INPUTS_fill := flow/fill.tcl $(TCL_COMMON)
 $(BUILD)/11_fill.odb: $(BUILD)/10_groute.odb $(STAMPS)/fill.sum
 	$(OPENROAD_RUN) -log $(LOGS)/14_fill.log flow/fill.tcl > /dev/null || { grep "^Error" $(LOGS)/14_fill.log; exit 1; }
 
-INPUTS_route := flow/detail_route.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+INPUTS_route := flow/detail_route.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
 	$(OPENROAD_RUN) -log $(LOGS)/15_route.log flow/detail_route.tcl > /dev/null
 route: $(BUILD)/12_route.odb
 
 # Timing ECO on the routed database: repairs what extracted timing misses, else passes the database on
-INPUTS_eco := flow/eco.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+INPUTS_eco := flow/eco.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
 eco: $(BUILD)/13_eco.odb
 
 # Final database, DEF, netlist and parasitics, then GDS
-INPUTS_final := flow/final.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+INPUTS_final := flow/final.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
 FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef
 $(FINAL) &: $(BUILD)/13_eco.odb $(GRADE) $(STAMPS)/final.sum
 	$(OPENROAD_RUN) -log $(LOGS)/17_final.log flow/final.tcl > /dev/null
@@ -123,11 +123,13 @@ handoff: $(HANDOFF)/stamp
 
 # Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.
 # Every part runs even when an earlier one misses; the target fails if any of them did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset backend-cases
 .PHONY: signoff handoff
 signoff: handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -E "^SIGNOFF " $(LOGS)/signoff.log || { echo "signoff gave no verdict"; tail -5 $(LOGS)/signoff.log; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check missed"; status=1; }; \

@@ -50,9 +50,26 @@ It calls `make ci`, which runs
   design to the floorplan and scan targets and is shown to fail on each case in `tests/cases/floorplan/`,
 - `signoff run --early` on the stitched database.
 
-Other targets: `make flow` (through detailed placement and the placed timing report), `make picture`, `make cts`
-and `make groute` (first version of the stages after placement; later stages are written but have not run), and `make model`
-(the Murphi models of the sequence tracker, outside CI; it installs the Debian package rumur if it is missing).
+Other targets:
+
+| target | what it builds or checks |
+|---|---|
+| `make flow` | synthesis through detailed placement and the placed timing report |
+| `make cts`, `make groute`, `make route` | clock gates split by placement and the clock trees; global route with repair and antennas; fill and detailed route |
+| `make eco` | repair of what extracted timing misses on the routed database (passes it on unchanged when nothing misses) |
+| `make final`, `make gds` | final database, DEF, netlist and parasitics; the GDS streamed from the final DEF |
+| `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics, abstract LEF, a timing model for each corner, both SDC files, the pin order and the grade set-up with its generator |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` and the project's own checks below; it fails if any part fails, after running all of them |
+| `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
+| `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
+| `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
+| `make check-reset` | a four-state simulation in Icarus in which no control output is unknown after either reset |
+| `make check-utilization` | utilization of the scan netlist against the 52% start |
+| `make backend-cases` | each of those checks run on the bad inputs under `tests/cases/`, each of which must fail |
+| `make picture`, `make model` | the layout picture; the Murphi models of the sequence tracker (outside CI; installs the Debian package rumur if it is missing) |
+
+The sign-off command, not these checks, decides sign-off; the checks cover what it does not measure. Each prints its
+figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 ## Tools
 
