@@ -63,6 +63,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # registers, which keeps the read path's margin.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+# Setup once more, without removing buffers, so that the hold cells stay
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 
 # Legal placement
 # Tree, repair and hold cells fill the bit slices under the north pins to about two thirds. Where the padding

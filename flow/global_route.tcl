@@ -45,6 +45,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+# Setup once more, without removing buffers, so that the hold cells stay
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 
 # Legal placement and incremental routing
 # The tree's cells stay where they are through legalization and antenna repair. A tree net whose cell moves is

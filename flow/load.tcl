@@ -24,4 +24,8 @@ proc read_flow_constraints {} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
+    # Setup from the scan controls is judged in the shift mode, at 40 ns. At the functional period it only drew
+    # repair toward the scan enable's nets (-5.9 ns at the clock gates' SCE pins after the tree on d2682b6). Hold stays
+    # timed, so that shift paths still get hold repair.
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
