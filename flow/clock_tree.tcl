@@ -2,6 +2,7 @@
 source flow/load.tcl
 source flow/figures.tcl
 source flow/clock_network.tcl
+source flow/repair.tcl
 open_stage 8_gates.odb
 read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -62,9 +63,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # has about 2.9 ns to spare. Hold repair puts delay cells on them, and the SRAM clock stays balanced with the
 # registers, which keeps the read path's margin.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
 # Setup once more, without removing buffers, so that the hold cells stay
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+remove_rebuffer_chains
 
 # Legal placement
 # Tree, repair and hold cells fill the bit slices under the north pins to about two thirds. Where the padding

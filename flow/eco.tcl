@@ -4,6 +4,7 @@
 source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
+source flow/repair.tcl
 open_stage 12_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -54,7 +55,9 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+remove_rebuffer_chains
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst [$block getInsts] {

@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
 source flow/clock_network.tcl
+source flow/repair.tcl
 open_stage 9_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -44,9 +45,11 @@ global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_r
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
 # Setup once more, without removing buffers, so that the hold cells stay
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+remove_rebuffer_chains
 
 # Legal placement and incremental routing
 # The tree's cells stay where they are through legalization and antenna repair. A tree net whose cell moves is

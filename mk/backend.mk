@@ -10,13 +10,13 @@ INPUTS_gates := flow/clock_gates.py $(COMMON)
 $(BUILD)/8_gates.odb: $(BUILD)/placed.odb $(STAMPS)/gates.sum
 	$(OPENROAD_PYTHON) flow/clock_gates.py > $(LOGS)/11_gates.log 2>&1 || { tail -20 $(LOGS)/11_gates.log; exit 1; }
 
-INPUTS_cts := flow/clock_tree.tcl flow/clock_network.tcl flow/figures.tcl $(TCL_COMMON) $(SDC)
+INPUTS_cts := flow/clock_tree.tcl flow/clock_network.tcl flow/figures.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/9_cts.odb: $(BUILD)/8_gates.odb $(GRADE) $(STAMPS)/cts.sum
 	$(OPENROAD_RUN) -log $(LOGS)/12_cts.log flow/clock_tree.tcl > /dev/null
 cts: $(BUILD)/9_cts.odb
 
 # Global routing
-INPUTS_groute := flow/global_route.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
+INPUTS_groute := flow/global_route.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb $(GRADE) $(STAMPS)/groute.sum
 	$(OPENROAD_RUN) -log $(LOGS)/13_groute.log flow/global_route.tcl > /dev/null
 groute: $(BUILD)/10_groute.odb
@@ -32,7 +32,7 @@ $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
 route: $(BUILD)/12_route.odb
 
 # Timing ECO on the routed database: repairs what extracted timing misses, else passes the database on
-INPUTS_eco := flow/eco.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
+INPUTS_eco := flow/eco.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
 eco: $(BUILD)/13_eco.odb

@@ -1,0 +1,80 @@
+# Repair helpers shared by the stages after the clock tree
+
+# Chains of setup-repair buffers
+# repair_timing can string dozens of rebuffer cells, each driving the next alone, on a side path of a net that it
+# splits again and again, and then fail on that path. Such chains are removed, and the repair that follows buffers
+# the net once more from a clean start. Only cells named by the repair's rebuffer move are taken, and only in runs
+# of at least min_length, so that single repair buffers and the hold cells stay.
+proc remove_rebuffer_chains {{min_length 4}} {
+    set block [ord::get_db_block]
+    set in_chain {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set out [$inst findITerm X]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            dict set in_chain [$inst getName] 1
+            dict set in_chain [[lindex $loads 0] getName] 1
+        }
+    }
+    # Runs of linked cells
+    set names [dict keys $in_chain]
+    set removed {}
+    set chains 0
+    set seen {}
+    foreach name $names {
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        # Walk back to the start of the run, then forward to its end.
+        set start [$block findInst $name]
+        while 1 {
+            set driver [[[$start findITerm A] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set previous [$driver getInst]
+            if {![dict exists $in_chain [$previous getName]] || [dict exists $seen [$previous getName]]} {
+                break
+            }
+            set start $previous
+        }
+        set run {}
+        set cell $start
+        while {$cell ne "NULL" && [dict exists $in_chain [$cell getName]] && ![dict exists $seen [$cell getName]]} {
+            dict set seen [$cell getName] 1
+            lappend run [$cell getName]
+            set next NULL
+            set loads {}
+            foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] == 1} {
+                set next [lindex $loads 0]
+            }
+            set cell $next
+        }
+        if {[llength $run] >= $min_length} {
+            lappend removed {*}$run
+            incr chains
+        }
+    }
+    puts "rebuffer chains: $chains runs of $min_length or more, [llength $removed] cells removed"
+    # An empty argument would strip every buffer, the clock tree's too.
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    return [llength $removed]
+}
