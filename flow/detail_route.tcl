@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 
 set markers $build/reports/route_drc.rpt
-detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 
 # Antennas
 # Each repair reroutes the nets it touches, so up to three rounds are run. The tree's cells stay where they are,
@@ -28,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect
-    detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 }
 foreach inst $tree_cells {
     $inst setPlacementStatus PLACED

@@ -91,13 +91,13 @@ dict for {name net} $touched {
 puts "eco: $added cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
 set markers $build/reports/eco_drc.rpt
-detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 
 # Antennas on the rerouted nets
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect
-    detailed_route -output_drc $markers -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 }
 set antenna_nets [check_antennas]
 
