@@ -15,7 +15,8 @@ set_routing_layers -signal $signal_layers
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-set setup_margin 0.05
+# Extraction here is at the rules' nominal corner, while sign-off takes maximum RC at the slow corner.
+set setup_margin 0.1
 set hold_margin 0.05
 set misses {}
 foreach corner {slow fast} {
@@ -41,15 +42,23 @@ if {![llength $misses]} {
 }
 puts "eco: repairing [join $misses {, }]"
 
-# Cells before the change
-# Every existing cell is locked, so detailed placement moves only what repair adds or resizes.
+# Cells before the change, with their masters, places and nets
 set block [ord::get_db_block]
 set before {}
+set nets_before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
     }
+    set name [$inst getName]
+    dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+    set names {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend names [[$iterm getNet] getName]
+        }
+    }
+    dict set nets_before $name $names
 }
 
 # Repair
@@ -59,18 +68,30 @@ remove_rebuffer_chains
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set touched {}
-set added 0
+# Legal placement of what repair added or resized
+# Unchanged cells are locked around detailed placement, so that only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again, and so do the nets of removed cells.
+set touched {}
+set added 0
+set present {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
     if {![dict exists $before $name]} {
         incr added
     } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -83,12 +104,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set removed 0
+dict for {name names} $nets_before {
+    if {[dict exists $present $name]} {
+        continue
+    }
+    incr removed
+    foreach net_name $names {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            dict set touched $net_name $net
+        }
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $added cells added, [dict size $touched] nets routed again"
+puts "eco: $added cells added, $removed removed, [dict size $touched] nets routed again"
 global_route -end_incremental
 set markers $build/reports/eco_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
@@ -115,6 +149,6 @@ if {[file exists $markers]} {
 # The database is written before extraction, which drops the router's patches.
 save_stage 13_eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-stage_figures eco [dict create cells_added $added nets_rerouted [dict size $touched] router_violations $violations \
+stage_figures eco [dict create cells_added $added cells_removed $removed nets_rerouted [dict size $touched] router_violations $violations \
     antenna_nets $antenna_nets]
 stage_paths eco
