@@ -2,8 +2,9 @@
 
 # Chains of setup-repair buffers
 # repair_timing can string dozens of rebuffer cells, each driving the next alone, on a side path of a net that it
-# splits again and again, and then fail on that path. Such chains are removed, and the repair that follows buffers
-# the net once more from a clean start. Only cells named by the repair's rebuffer move are taken, and only in runs
+# splits again and again, and then fail on that path. Such chains are removed, and the net is buffered once more from
+# a clean start. Left without that, the chain's first gate drove 0.23 pF at a slew of 2.9 ns (global route of
+# 1b1954d). Only cells named by the repair's rebuffer move are taken, and only in runs
 # of at least min_length, so that single repair buffers and the hold cells stay.
 proc remove_rebuffer_chains {{min_length 4}} {
     set block [ord::get_db_block]
@@ -73,8 +74,11 @@ proc remove_rebuffer_chains {{min_length 4}} {
     }
     puts "rebuffer chains: $chains runs of $min_length or more, [llength $removed] cells removed"
     # An empty argument would strip every buffer, the clock tree's too.
+    # The nets that the chains served are then driven by their first gate alone, and may be long: electrical repair
+    # buffers them again as wires, before the next timing repair.
     if {[llength $removed]} {
         remove_buffers {*}$removed
+        repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
     }
     return [llength $removed]
 }
