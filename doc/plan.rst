@@ -553,6 +553,11 @@ area of its scan twin (sg13g2_sdfrbpq_1, 63.5 um2, against 49.0 um2 for sg13g2_d
 area. At the planned size this gives about 1,950 x 1,300 um of core. The run record of the first floorplan gives the
 figures.
 
+The outline is frozen with the RTL (RTL of d2682b6, 52,048 cells and 11,292 flip-flops from synthesis, 51.99% at the
+floorplan): the core is 2,086.56 x 1,391.04 um, and the die 2,105.76 x 1,406.16 um, with 9.60 um (20 sites) on the
+west and east sides and 7.56 um (two rows) on the north and south. The floorplan check holds every later database to
+these figures.
+
 ``clk`` enters at the middle of the north edge. Its trunk, from the root to the last buffer level, runs on Metal4 and
 Metal5 at twice the minimum width and spacing, and the leaves use the stock rule. The targets are 0.6 ns of skew and
 2.7 ns of insertion delay over the core registers. ``reg_clk`` clocks only the register front end at the west edge.

@@ -12,6 +12,9 @@ import odb
 UTILIZATION = (0.51, 0.53)
 PLACED_UTILIZATION_MAX = 0.65
 ASPECT = 1.5
+# Outline declared at RTL freeze (d2682b6): it no longer follows the netlist's size
+FROZEN_CORE_UM = (2086.56, 1391.04)
+FROZEN_DIE_UM = (2105.76, 1406.16)
 HALO_UM = 20.0
 CORRIDOR_MIN_UM = 120.0
 CHANNEL_UM = (230.0, 250.0)
@@ -66,6 +69,10 @@ width, height = um(core.dx()), um(core.dy())
 
 # Outline
 check(abs(width / height - ASPECT) < 0.01, f"core is {width:.1f} x {height:.1f} um, not 3:2")
+check(abs(width - FROZEN_CORE_UM[0]) < 0.01 and abs(height - FROZEN_CORE_UM[1]) < 0.01,
+      f"core is {width:.2f} x {height:.2f} um, not the frozen {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um")
+check(abs(um(die.dx()) - FROZEN_DIE_UM[0]) < 0.01 and abs(um(die.dy()) - FROZEN_DIE_UM[1]) < 0.01,
+      f"die is {um(die.dx()):.2f} x {um(die.dy()):.2f} um, not the frozen {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um")
 
 # Banks
 banks = {}
