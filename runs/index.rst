@@ -68,3 +68,23 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      - 66% after the tree and repair
      - clock_tree_first.rst
+   * - c2
+     - 1018699 (RTL of p3) with the flow of 5425b45
+     - global route
+     - -0.66
+     - -2.66
+     - +0.050 (fast), +0.105 (slow)
+     - 0
+     - not routed
+     - 65.0% at global route
+     - full_pass.rst
+   * - r1
+     - RTL d2682b6 with the flow of d0e391e
+     - detailed route, stopped in its second pass
+     - -0.57 at global route
+     - -12.3 at global route
+     - +0.051 (fast), +0.057 (slow)
+     - 0
+     - 40,618 markers after the first pass
+     - 65.3% at global route
+     - full_pass.rst

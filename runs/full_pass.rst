@@ -1,0 +1,74 @@
+First full pass
+===============
+
+Three runs took the block past placement in this pass. Run c2 repeated the tree and global route of run c1 on the RTL
+of run p3; run r1 did the same on the RTL of d2682b6, which is the frozen RTL, and began detailed routing; run r2 took
+the frozen RTL with the flow of 872e2c1 through every stage and the sign-off command. Figures after the tree and at
+global route come from the stages' own reports (``cts.json``, ``groute.json`` and ``groute_paths.rpt`` in the flow's
+report folder): slow corner for setup, both corners for hold, ``func`` with the scan controls free, wires estimated
+from placement after the tree and from the global route after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c2 (RTL 1018699, flow 5425b45)
+     - r1 (RTL d2682b6, flow d0e391e)
+     - r2 (RTL d2682b6, flow 872e2c1)
+   * - setup WNS / TNS after the tree
+     - -1.16 / -81.6 ns
+     - -1.96 / -30.1 ns
+     - -1.11 / -2.93 ns
+   * - hold after the tree, slow / fast
+     - +0.051 / +0.009 ns
+     - +0.060 / +0.005 ns
+     - +0.074 / +0.017 ns
+   * - setup WNS / TNS at global route
+     - -0.66 / -2.66 ns
+     - -0.57 / -12.3 ns
+     - -0.54 / -14.3 ns
+   * - hold at global route, slow / fast
+     - +0.105 / +0.050 ns
+     - +0.057 / +0.051 ns
+     - +0.045 / +0.051 ns
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+   * - cells, utilization at global route
+     - 76,181, 65.0%
+     - 76,054, 65.3%
+     - 75,852, 65.1%
+   * - trunk nets that lost the trunk rule
+     - 0
+     - 0
+     - 0
+
+What each run found
+-------------------
+
+**c2.** After the tree the worst paths (-0.85 ns on one corner, 2 ns of it in buffers) ended at the egress register of
+port 1: one departure decision reached all 144 register bits through a chain of fanout buffers and a gate driving
+0.11 pF. Commit d2682b6 gives each quarter of the egress register its own copy of the decision, formed with that
+quarter's copy of the read pointer (function unchanged; design and bench checks pass).
+
+**r1.** The egress paths left the list at global route. The worst path (-0.57 ns, port 1's CRC) ran through 27
+``rebuffer`` cells in series, each driving the next alone, which the repair had strung and then failed on. The repair
+log also showed that the flow's worst endpoints after the tree were clock gates' SCE pins at -5.9 ns: the flow leaves
+``scan_en`` free so that shift paths get hold repair, and setup from it was being timed at the functional period. The
+next endpoints were the entry updates and bank results of banks 0 and 2 (-0.2 to -0.47 ns), where the read register at
+the SRAM's pins, the update logic and the result register lie apart and two long wires cost about 1.6 ns. The clock
+check on this global route (wires estimated from placement) gave::
+
+    clk at the slow corner (estimated from placement): 11219 registers, insertion 2.705 ns (limit 2.7), skew 0.417 ns (limit 0.6), mean 2.460 ns
+
+Detailed routing first stopped at once on a deprecated router option (fixed in 094a17c). Restarted, its first pass took
+25 minutes on 8 threads and left 40,618 markers (shorts and spacing, mostly on Metal2 and Metal3); the run was stopped
+in its second pass so that r2 could have the cores.
+
+**r2.** The flow of 872e2c1 holds setup from ``scan_en`` and ``scan_mode`` false in the flow only (sign-off times it in
+the shift mode), repairs setup once more after hold, and removes chains of four or more ``rebuffer`` cells after each
+setup repair and buffers their nets again. Without that last step (1b1954d) the removed chain left its first gate
+driving 0.23 pF at a 2.9 ns slew and global route read -1.27 ns; with it, -0.54 ns. The worst endpoints at global route
+are the entry update of bank 2 and the bank results (-0.43 to -0.54 ns); hold is met at both corners with the 0.05 ns
+margin. Detailed routing, the ECO, the final views and sign-off of this run are recorded below.

@@ -34,6 +34,20 @@ branch coverage and 28 of 30 (and 17 of 20 control) mutants caught. Open items s
 | setup and hold, both modes, both corners | met after extraction | not routed; at global route (pre-p3 RTL) setup -1.57 ns, hold met at both corners, no overflow | c1 |
 | clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | rule applied by the tree; check not yet run on a routed database | c1 |
 
+## RTL freeze
+
+The RTL is frozen at d2682b6. The outline that 52% starting utilization gives for it (51.99% at the floorplan, 52,048
+cells and 11,292 flip-flops from synthesis) is fixed from then on:
+
+| | width | height |
+|---|---|---|
+| die | 2,105.76 um | 1,406.16 um |
+| core | 2,086.56 um | 1,391.04 um |
+
+The floorplan check, which CI runs, fails on any database whose die or core differs. After the freeze, an RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit. Coverage (sign-off's coverage
+check, 90% of lines and branches) runs in CI.
+
 ## Running
 
 The test command, which CI runs from a clean checkout:
