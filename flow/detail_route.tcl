@@ -25,8 +25,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+# The routed database is kept before antenna repair, so that a failure there does not cost the route.
+write_db $build/12_route_first_pass.odb
+# Diodes need free sites, so the fillers are taken out around each repair and put back after it.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 }
