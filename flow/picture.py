@@ -28,7 +28,8 @@ area = [[0.0] * width for _ in range(height)]
 pixel_area = (1.0 / scale) ** 2
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or not inst.isPlaced():
+    # Filler cells are left out, so that a routed block shows its logic density as a placed one does.
+    if master.isBlock() or not inst.isPlaced() or master.getType() == "CORE_SPACER":
         continue
     box = inst.getBBox()
     column, row = pixel((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)

@@ -47,8 +47,8 @@ from placement after the tree and from the global route after it.
 What each run found
 -------------------
 
-**c2.** After the tree the worst paths (-0.85 ns on one corner, 2 ns of it in buffers) ended at the egress register of
-port 1: one departure decision reached all 144 register bits through a chain of fanout buffers and a gate driving
+**c2.** After the tree the worst paths (-1.16 ns in the stage's session with both corners loaded, -0.85 ns with the
+slow corner alone, 2.8 ns of it in fanout buffers) ended at the egress register of port 1: one departure decision reached all 144 register bits through a chain of fanout buffers and a gate driving
 0.11 pF. Commit d2682b6 gives each quarter of the egress register its own copy of the decision, formed with that
 quarter's copy of the read pointer (function unchanged; design and bench checks pass).
 
@@ -72,3 +72,53 @@ setup repair and buffers their nets again. Without that last step (1b1954d) the 
 driving 0.23 pF at a 2.9 ns slew and global route read -1.27 ns; with it, -0.54 ns. The worst endpoints at global route
 are the entry update of bank 2 and the bank results (-0.43 to -0.54 ns); hold is met at both corners with the 0.05 ns
 margin. Detailed routing, the ECO, the final views and sign-off of this run are recorded below.
+
+Detailed route of run r2
+------------------------
+
+The first detailed route of r2 ended without a database: it reached no markers, and then its antenna repair could not
+place 76 diodes (DPL-0036) because the fillers, placed before routing, left no free site. From 1bd88a7 the fillers are
+taken out around each antenna round, and the routed database is written before the repair
+(``12_route_first_pass.odb``). The second attempt gave the same route, since the stage repeats exactly on 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before antenna repair
+   * - router markers after each pass
+     - 39,516, 12,600, 10,775, 178, 0
+   * - run time
+     - about 20 minutes of set-up and 53 minutes of routing on 14 threads
+   * - antenna violations
+     - 76 nets, 86 pins (check_antennas)
+   * - wire
+     - 5,687,256 um (Metal2 1,695,292, Metal3 2,648,478, Metal4 575,975, Metal5 767,508), 590,917 vias; no signal
+       wire on Metal1, TopMetal1 or TopMetal2
+   * - setup, slow corner, extracted
+     - WNS +0.46 ns, TNS 0 (worst: the SRAM read into bank 3's read register)
+   * - hold, extracted
+     - -0.44 ns slow, -0.19 ns fast, at SRAM data and address inputs
+   * - clock, extracted
+     - insertion 1.849 ns, skew 0.241 ns over 11,219 registers
+   * - clock trunk on Metal4 and Metal5
+     - 199,572 of 217,709 um; 894.8 um on Metal2 and 2,671.2 um on Metal3 beyond pin access fail the check
+
+Setup and hold here come from a session of their own on ``12_route_first_pass.odb``, with the kit's extraction rules
+at their single (nominal) corner for both corners and the scan controls held at 0; they are not sign-off's figures.
+Extraction takes about 0.6 ns less than the global route's estimate on the worst paths, as the closing notes of the
+sign-off command say, so the entry-update paths that missed at global route meet here. Hold at the SRAM inputs, met at
+global route with delay cells, misses once the wires are extracted; the ECO stage repairs hold on extracted wires, which
+is its purpose. The clock check's figures, from ``make check-clock`` on the same database::
+
+    clk at the slow corner (extracted): 11219 registers, insertion 1.849 ns (limit 2.7), skew 0.241 ns (limit 0.6), mean 1.694 ns
+
+and the trunk check's::
+
+    clock trunk of clk: 2712 trunk nets (2712 judged by routed wire, 0 by global route guides), 2665 leaf nets; trunk wire 217709.0 um, 199571.6 um on Metal4 and Metal5 (Metal2 6823.2, Metal3 11314.2, Metal4 108304.1, Metal5 91267.4)
+    FAIL: 894.8 um of trunk wire on Metal2, in nets such as ['clk', 'clknet_0_g_port\\[0\\].u_port.g_entry\\[0\\].entry_clock_1', ...]
+    FAIL: 2671.2 um of trunk wire on Metal3, in nets such as ['clk', 'clknet_0_g_port\\[0\\].u_port.g_entry\\[0\\].entry_clock_1', ...]
+
+The trunk wire off Metal4 and Metal5 lies on the port net ``clk`` and on the short nets from each clock gate to the
+first buffer of its branch, which the router takes down to Metal2 and Metal3. The picture ``routed.png`` shows this
+database without its fillers.

@@ -7,32 +7,36 @@ its place in its stream's sequence, tracked for 32 initiators x 64 transaction I
 leaves with a verdict code, and errors go to a log, saturating counters and two interrupt outputs. The block is flat,
 on IHP SG13G2 at 133 MHz.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placed block (run p3): cell density in grey, the eight SRAMs in blue, the corridor's soft
-blockages in yellow, and the switch's pins along the north edge.
+The picture shows the routed block before antenna repair (run r2): cell density in grey without fillers, the eight SRAMs
+in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: not signed off.** The block is placed; a first clock tree and global route exist for the RTL before run p3,
-and nothing is detail-routed. The table gives every
-target of the requirements against its latest measured figure, with the run that measured it (runs/index.rst). The
-bench figures come from the sign-off command's bench check on the named commit, which also gives 99.5% line and 98.8%
-branch coverage and 28 of 30 (and 17 of 20 control) mutants caught. Open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL and the outline are frozen (below). The frozen RTL has been taken through the clock
+tree, global route and detailed route (run r2); the ECO stage, the final views, the GDS and a whole `signoff run` have
+not yet run to their end on it, so no sign-off verdict exists, and `make signoff` has not yet run to its end. The table gives every target of the requirements against its latest
+measured figure, with the run that measured it (runs/index.rst). The bench figures come from the sign-off command's
+bench check, and coverage and mutants from its coverage and mutation checks, on the named commit. Open items stand in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, 967e72f |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, 967e72f |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | placed, ideal clocks: WNS +0.07 ns, TNS 0 | p3 |
-| register clock | 50 MHz (20 ns), asynchronous | placed, ideal clocks: no failing path | p3 |
-| scan shift | 25 MHz (40 ns) | constraints checked by `signoff --early`; not timed after layout | p3 |
-| standard cells | about 33,000 | 52,416 cells, 11,292 flip-flops (open item) | p3 |
-| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | p3 |
-| starting utilization | 52% | 51.9% at floorplan, 56% placed | p3 |
-| outline | 3:2, switch on the long north edge | 2,087.0 x 1,394.8 um core | p3 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | 0.358 ns / 2.51 ns, wire estimated from placement, pre-p3 RTL | c1 |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d2682b6 |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d2682b6 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 1bd88a7 (RTL of d2682b6) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | mutants, 1bd88a7 (RTL of d2682b6) |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | routed, own extraction at the rules' nominal corner: WNS +0.46 ns, TNS 0 (global route: -0.54 ns); sign-off timing not yet run | r2 |
+| register clock | 50 MHz (20 ns), asynchronous | routed, own extraction: no failing path | r2 |
+| scan shift | 25 MHz (40 ns) | constraints checked by `signoff --early`; not timed after layout | r2 |
+| hold, both corners | met after extraction | routed, own extraction: -0.44 ns slow, -0.19 ns fast at SRAM inputs, for the ECO stage (global route: +0.045, +0.051 ns) | r2 |
+| standard cells | about 33,000 | 52,048 cells and 11,292 flip-flops from synthesis; 75,852 after the tree and repair (open item) | r2 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r2 |
+| starting utilization | 52% | 51.99% at floorplan, 65.1% at global route | r2 |
+| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r2 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | 0.241 ns / 1.849 ns, routed and extracted (`make check-clock`) | r2 |
 | static IR drop | 3% per rail | not analysed yet | |
-| setup and hold, both modes, both corners | met after extraction | not routed; at global route (pre-p3 RTL) setup -1.57 ns, hold met at both corners, no overflow | c1 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | rule applied by the tree; check not yet run on a routed database | c1 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; detailed route with no router marker after five passes, 76 antenna nets before repair; signals on Metal2 to Metal5; kit DRC and LVS not yet run | r2 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | 199,572 of 217,709 um; 3,566 um beyond pin access on Metal2 and Metal3 (`make check-trunk` fails; open item) | r2 |
 
 ## RTL freeze
 
