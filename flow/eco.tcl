@@ -123,7 +123,11 @@ dict for {name net} $touched {
     }
 }
 puts "eco: $added cells added, $removed removed, [dict size $touched] nets routed again"
-global_route -end_incremental
+# The incremental route sees the routed wires as used capacity, so it may end with local congestion, which the
+# detailed router then resolves.
+set congestion $build/reports/eco_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 set markers $build/reports/eco_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 
