@@ -119,6 +119,16 @@ and the trunk check's::
     FAIL: 894.8 um of trunk wire on Metal2, in nets such as ['clk', 'clknet_0_g_port\\[0\\].u_port.g_entry\\[0\\].entry_clock_1', ...]
     FAIL: 2671.2 um of trunk wire on Metal3, in nets such as ['clk', 'clknet_0_g_port\\[0\\].u_port.g_entry\\[0\\].entry_clock_1', ...]
 
+Two antenna rounds (fillers out, diodes, fillers back, detailed route) left no antenna violation and no router
+marker, about 35 minutes in all. The stage's own figures at its end (``route.json``): setup +0.460 ns, TNS 0, hold
+-0.442 ns slow and -0.191 ns fast, 76,022 cells, 65.17% utilization, 0 router markers, 0 antenna nets.
+
+The ECO stage then found hold misses at both corners, added 128 hold cells and marked 255 nets for routing again, and
+stopped at the incremental global route with GRT-0116 (congestion), because that route counts the routed wires as used
+capacity. Its incremental route now allows congestion, as the global route stage's does (bf2c973), and the stage was
+started again.
+
 The trunk wire off Metal4 and Metal5 lies on the port net ``clk`` and on the short nets from each clock gate to the
-first buffer of its branch, which the router takes down to Metal2 and Metal3. The picture ``routed.png`` shows this
+first buffer of its branch, which the router takes down to Metal2 and Metal3. After the antenna rounds the check gives
+894.8 um on Metal2 and 2,641.4 um on Metal3 of 217,723.8 um (``12_route.odb``). The picture ``routed.png`` shows this
 database without its fillers.

@@ -90,11 +90,11 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - full_pass.rst
    * - r2
      - RTL d2682b6 with the flow of 872e2c1 (detailed route of 1bd88a7)
-     - detailed route; ECO and later stages not finished in this record
+     - detailed route with antenna repair; ECO and later stages not finished in this record
      - +0.46 routed, own extraction (-0.54 at global route)
      - 0.00 routed (-14.3 at global route)
      - -0.19 (fast), -0.44 (slow) routed, before the ECO's hold repair
      - 0
-     - 0 router markers; 76 antenna nets before repair; kit DRC not run
+     - 0 router markers, 0 antenna nets; kit DRC not run
      - 65.1% at global route
      - full_pass.rst
