@@ -132,3 +132,22 @@ The trunk wire off Metal4 and Metal5 lies on the port net ``clk`` and on the sho
 first buffer of its branch, which the router takes down to Metal2 and Metal3. After the antenna rounds the check gives
 894.8 um on Metal2 and 2,641.4 um on Metal3 of 217,723.8 um (``12_route.odb``). The picture ``routed.png`` shows this
 database without its fillers.
+
+Sign-off's layout checks on the routed database
+-----------------------------------------------
+
+``signoff run`` with ``--only placement,macros,grid,routing,antenna`` on a copy of the configuration whose
+``files.odb`` names ``12_route.odb`` of run r2 (before the ECO stage) passed all five checks::
+
+    PASS  placement    3 of 3 items passed, 47 s
+    PASS  antenna      1 of 1 items passed, 148 s
+    PASS  grid         7 of 7 items passed, 325 s
+    PASS  macros       7 of 7 items passed, 850 s
+    PASS  routing      6 of 6 items passed, 1024 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: die_area_um2=2.961e+06 core_area_um2=2.9025e+06 cell_area_um2=1.4957e+06 wire_length_um=5.6876e+06
+
+This is a partial run on a database that is not the final one: the ECO stage changes it, and the kit's DRC and LVS
+decks, timing, power, IR drop and the function checks on the final netlist have not run on the frozen RTL's layout.
+

@@ -35,7 +35,7 @@ bench check, and coverage and mutants from its coverage and mutation checks, on 
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r2 |
 | core clock skew / insertion | 0.6 ns / 2.7 ns | 0.241 ns / 1.849 ns, routed and extracted (`make check-clock`) | r2 |
 | static IR drop | 3% per rail | not analysed yet | |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; detailed route with no router marker and, after two antenna rounds, no antenna violation; signals on Metal2 to Metal5; kit DRC and LVS not yet run | r2 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; detailed route with no router marker and, after two antenna rounds, no antenna violation; sign-off's placement, macros, grid, routing and antenna checks pass on this database before the ECO; kit DRC and LVS not yet run | r2 |
 | clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | 199,628 of 217,724 um on Metal4 and Metal5; 3,536 um beyond pin access on Metal2 and Metal3 (`make check-trunk` fails; open item) | r2 |
 
 ## RTL freeze
