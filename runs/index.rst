@@ -90,7 +90,7 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - full_pass.rst
    * - r2
      - RTL d2682b6 with the flow of 872e2c1 (detailed route of 1bd88a7)
-     - detailed route with antenna repair; ECO and later stages not finished in this record
+     - detailed route with antenna repair; the ECO stage stopped with DRT-1010 on 35 nets
      - +0.46 routed, own extraction (-0.54 at global route)
      - 0.00 routed (-14.3 at global route)
      - -0.19 (fast), -0.44 (slow) routed, before the ECO's hold repair

@@ -13,8 +13,9 @@ The picture shows the routed block before antenna repair (run r2): cell density 
 in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
 **Status: not signed off.** The RTL and the outline are frozen (below). The frozen RTL has been taken through the clock
-tree, global route and detailed route (run r2); the ECO stage, the final views, the GDS and a whole `signoff run` have
-not yet run to their end on it, so no sign-off verdict exists, and `make signoff` has not yet run to its end. The table gives every target of the requirements against its latest
+tree, global route and detailed route with antenna repair (run r2). `make signoff` stopped in the ECO stage, whose
+detailed route met wires left on nets that hold repair had reconnected (runs/full_pass.rst); the final views, the GDS,
+the hand-off views and a whole `signoff run` have not run on the frozen RTL, so no sign-off verdict exists. The table gives every target of the requirements against its latest
 measured figure, with the run that measured it (runs/index.rst). The bench figures come from the sign-off command's
 bench check, and coverage and mutants from its coverage and mutation checks, on the named commit. Open items stand in
 `signoff/pending`.
