@@ -5,18 +5,32 @@ source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
 source flow/repair.tcl
+source flow/extraction.tcl
 open_stage 12_route.odb
+apply_lef_cut_resistance
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
+# Routing layers and adjustments as at global routing, for the guides that repair estimates new nets from
+# The trunk rule itself is in the database already; only its layers are read from the grade set-up.
+set grade [open $build/grade/clock_ndr.tcl]
+if {![regexp -line {^set clock_trunk_layers \{(\S+) (\S+)\}$} [read $grade] -> trunk_bottom trunk_top]} {
+    error "no clock_trunk_layers in $build/grade/clock_ndr.tcl"
+}
+close $grade
+set_routing_layers -signal $signal_layers -clock $trunk_bottom-$trunk_top
+foreach {layer adjustment} {Metal2 0.30 Metal3 0.20 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Parasitics of the routed wires, from the kit's extraction rules, for both corners
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics of the routed wires, from the kit's extraction rules, at maximum RC for the slow corner and minimum RC
+# for the fast one (flow/extraction.tcl). They are extracted in a session of their own (flow/eco_parasitics.tcl),
+# since extraction rewrites the wires that this session routes again.
+read_corner_spefs $build/12_route.spef
 
-# Extraction here is at the rules' nominal corner, while sign-off takes maximum RC at the slow corner.
-set setup_margin 0.1
+# Repair judges new and changed nets by global-route estimates until they are routed and extracted, so its setup
+# margin is four times that of the global route stage.
+set setup_margin 0.2
 set hold_margin 0.05
 set misses {}
 foreach corner {slow fast} {
@@ -31,10 +45,17 @@ foreach corner {slow fast} {
     }
 }
 
+# Slew and capacitance over Liberty's and the SDC's limits, at either corner
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, $electrical pins over their slew or capacitance limit"
+if {$electrical} {
+    lappend misses "electrical"
+}
+
 stage_paths eco_before
 
 if {![llength $misses]} {
-    # The routed database is copied as it is, since extraction has dropped the router's patches from this session.
+    # The routed database is copied as it is.
     puts "eco: nothing to repair"
     stage_figures eco [dict create cells_added 0 nets_rerouted 0]
     file copy -force $build/12_route.odb $build/13_eco.odb
@@ -42,32 +63,47 @@ if {![llength $misses]} {
 }
 puts "eco: repairing [join $misses {, }]"
 
-# Cells before the change, with their masters, places and nets
-set block [ord::get_db_block]
-set before {}
-set nets_before {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        continue
-    }
-    set name [$inst getName]
-    dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
-    set names {}
+# Cells before the change, with their masters, places and the signal net on each pin
+proc cell_state {inst} {
+    set pins {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            lappend names [[$iterm getNet] getName]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
         }
     }
-    dict set nets_before $name $names
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict set before [$inst getName] [cell_state $inst]
+    }
 }
 
 # Repair
+# The routed database's guides are those of the first global route; cells that legalization and antenna repair moved
+# or added later are not covered by them. A fresh global route gives every net guides that reach its pins, and repair
+# estimates the nets that it changes from that route. Every other net keeps its extracted parasitics, read again over
+# the estimates. The routed wires stay, and only the nets that repair changes are routed again.
+# With an incremental global route started ahead of repair instead, repair stopped on a net that it had changed
+# (RSZ-0074, found route to 1 pins) and again on each new start (r2 routed database).
 remove_fillers
-global_route -start_incremental
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+read_corner_spefs $build/12_route.spef
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
+foreach corner {slow fast} {
+    puts [format "eco: after repair, %s corner: setup %.3f ns, hold %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+puts "eco: after repair, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over\
+    their slew or capacitance limit"
 
 # Legal placement of what repair added or resized
 # Unchanged cells are locked around detailed placement, so that only new and resized cells move.
@@ -75,46 +111,51 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            && [lrange [dict get $before $name] 0 1] eq [lrange [cell_state $inst] 0 1]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+global_route -start_incremental
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again, and so do the nets of removed cells.
+# Nets routed again: every net on a pin of a new cell, of a removed cell, and of a cell whose master, place or
+# pin connections changed (buffering moves loads to new nets, pin swaps exchange nets), before and after the change.
 set touched {}
 set added 0
 set present {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    if {![dict exists $before $name]} {
-        incr added
-    } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] $net
+proc touch {names} {
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} {
+            dict set ::touched $name $net
         }
     }
 }
-set removed 0
-dict for {name names} $nets_before {
-    if {[dict exists $present $name]} {
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
-    incr removed
-    foreach net_name $names {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL"} {
-            dict set touched $net_name $net
-        }
+    set name [$inst getName]
+    dict set present $name 1
+    set state [cell_state $inst]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] eq $state} {
+        continue
+    } else {
+        touch [dict values [lindex [dict get $before $name] 2]]
+    }
+    touch [dict values [lindex $state 2]]
+}
+set removed 0
+dict for {name state} $before {
+    if {![dict exists $present $name]} {
+        incr removed
+        touch [dict values [lindex $state 2]]
     }
 }
 dict for {name net} $touched {
@@ -128,6 +169,15 @@ puts "eco: $added cells added, $removed removed, [dict size $touched] nets route
 set congestion $build/reports/eco_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+set unguided {}
+dict for {name net} $touched {
+    if {![llength [$net getGuides]]} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets to route have no guides, such as [lrange $unguided 0 2]"
+}
 set markers $build/reports/eco_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 
@@ -150,9 +200,15 @@ if {[file exists $markers]} {
     set violations [regexp -all -line {^violation type:} [read $report]]
     close $report
 }
-# The database is written before extraction, which drops the router's patches.
+# The database is written before extraction, which rewrites the wires. The figures come from the corner views of
+# the new extraction, as before repair.
 save_stage 13_eco.odb
+define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-stage_figures eco [dict create cells_added $added cells_removed $removed nets_rerouted [dict size $touched] router_violations $violations \
-    antenna_nets $antenna_nets]
+write_spef $build/13_eco.spef
+write_corner_spefs $build/13_eco.spef
+read_corner_spefs $build/13_eco.spef
+stage_figures eco [dict create cells_added $added cells_removed $removed nets_rerouted [dict size $touched] \
+    router_violations $violations antenna_nets $antenna_nets \
+    pins_over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 stage_paths eco

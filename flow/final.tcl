@@ -2,7 +2,9 @@
 source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
+source flow/extraction.tcl
 open_stage 13_eco.odb
+apply_lef_cut_resistance
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -22,10 +24,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $fillers $build/final.v
 
-# Parasitics from the kit's extraction rules
+# Parasitics from the kit's extraction rules: the extraction itself, and its views at maximum RC for the slow corner
+# and minimum RC for the fast one, which the figures and the timing models use
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_spef $build/final.spef
+write_corner_spefs $build/final.spef
+read_corner_spefs $build/final.spef
 stage_figures final
 stage_paths final

@@ -9,5 +9,6 @@ read_flow_constraints
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+# Parasitics at the corner's RC: maximum for slow, minimum for fast (flow/extraction.tcl)
+read_spef $build/final_$corner.spef
 write_timing_model -library_name levanzo_e2ec_$corner -cell_name levanzo_e2ec $build/handoff/levanzo_e2ec_$corner.lib

@@ -32,14 +32,17 @@ $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
 route: $(BUILD)/12_route.odb
 
 # Timing ECO on the routed database: repairs what extracted timing misses, else passes the database on
-INPUTS_eco := flow/eco.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
+# Parasitics are extracted in a session of their own, since extraction rewrites the wires that the ECO reroutes.
+INPUTS_eco := flow/eco.tcl flow/eco_parasitics.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
+	$(OPENROAD_RUN) -log $(LOGS)/16_eco_parasitics.log flow/eco_parasitics.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
 eco: $(BUILD)/13_eco.odb
 
 # Final database, DEF, netlist and parasitics, then GDS
-INPUTS_final := flow/final.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
-FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef
+INPUTS_final := flow/final.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
+FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef \
+    $(BUILD)/final_fast.spef
 $(FINAL) &: $(BUILD)/13_eco.odb $(GRADE) $(STAMPS)/final.sum
 	$(OPENROAD_RUN) -log $(LOGS)/17_final.log flow/final.tcl > /dev/null
 final: $(FINAL)
@@ -115,6 +118,8 @@ $(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
 	cp $(BUILD)/final.gds $(HANDOFF)/levanzo_e2ec.gds
 	cp $(BUILD)/final.v $(HANDOFF)/levanzo_e2ec.v
 	cp $(BUILD)/final.spef $(HANDOFF)/levanzo_e2ec.spef
+	cp $(BUILD)/final_slow.spef $(HANDOFF)/levanzo_e2ec_slow.spef
+	cp $(BUILD)/final_fast.spef $(HANDOFF)/levanzo_e2ec_fast.spef
 	cp $(SDC) $(HANDOFF)/constraints/
 	cp flow/pin_order.txt $(HANDOFF)/
 	cp $(GRADE) flow/grade.py $(HANDOFF)/grade/

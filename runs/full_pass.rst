@@ -95,21 +95,20 @@ taken out around each antenna round, and the routed database is written before t
    * - wire
      - 5,687,256 um (Metal2 1,695,292, Metal3 2,648,478, Metal4 575,975, Metal5 767,508), 590,917 vias; no signal
        wire on Metal1, TopMetal1 or TopMetal2
-   * - setup, slow corner, extracted
+   * - setup, slow corner, "extracted" (withdrawn, see below)
      - WNS +0.46 ns, TNS 0 (worst: the SRAM read into bank 3's read register)
-   * - hold, extracted
+   * - hold, "extracted" (withdrawn)
      - -0.44 ns slow, -0.19 ns fast, at SRAM data and address inputs
-   * - clock, extracted
+   * - clock, "extracted" (withdrawn)
      - insertion 1.849 ns, skew 0.241 ns over 11,219 registers
    * - clock trunk on Metal4 and Metal5
      - 199,572 of 217,709 um; 894.8 um on Metal2 and 2,671.2 um on Metal3 beyond pin access fail the check
 
-Setup and hold here come from a session of their own on ``12_route_first_pass.odb``, with the kit's extraction rules
-at their single (nominal) corner for both corners and the scan controls held at 0; they are not sign-off's figures.
-Extraction takes about 0.6 ns less than the global route's estimate on the worst paths, as the closing notes of the
-sign-off command say, so the entry-update paths that missed at global route meet here. Hold at the SRAM inputs, met at
-global route with delay cells, misses once the wires are extracted; the ECO stage repairs hold on extracted wires, which
-is its purpose. The clock check's figures, from ``make check-clock`` on the same database::
+Setup, hold and the clock figures here came from sessions that ran ``extract_parasitics`` and then timed the design
+in the same session. Such a session leaves every driver without parasitics (``report_parasitic_annotation``: 76,376
+unannotated drivers on ``12_route.odb``), so these are figures without any wire load, and they are withdrawn. The
+figures of the same database with its extraction written as SPEF and read back, and sign-off's own, are in the section
+on the ECO below. The clock check's figures, from ``make check-clock`` on the same database, were::
 
     clk at the slow corner (extracted): 11219 registers, insertion 1.849 ns (limit 2.7), skew 0.241 ns (limit 0.6), mean 1.694 ns
 
@@ -120,8 +119,9 @@ and the trunk check's::
     FAIL: 2671.2 um of trunk wire on Metal3, in nets such as ['clk', 'clknet_0_g_port\\[0\\].u_port.g_entry\\[0\\].entry_clock_1', ...]
 
 Two antenna rounds (fillers out, diodes, fillers back, detailed route) left no antenna violation and no router
-marker, about 35 minutes in all. The stage's own figures at its end (``route.json``): setup +0.460 ns, TNS 0, hold
--0.442 ns slow and -0.191 ns fast, 76,022 cells, 65.17% utilization, 0 router markers, 0 antenna nets.
+marker, about 35 minutes in all. The stage's own figures at its end (``route.json``): 76,022 cells, 65.17%
+utilization, 0 router markers, 0 antenna nets; its setup and hold figures (+0.460 ns, TNS 0, hold -0.442 ns slow and
+-0.191 ns fast) come from the same unannotated session and are withdrawn.
 
 The ECO stage then found hold misses at both corners, added 128 hold cells and marked 255 nets for routing again, and
 stopped at the incremental global route with GRT-0116 (congestion), because that route counts the routed wires as used

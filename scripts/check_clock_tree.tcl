@@ -15,7 +15,10 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 # Parasitics
-# A routed database is extracted with the kit's rules, a placed one is estimated from placement.
+# A routed database is extracted with the kit's rules and read back at maximum RC (flow/extraction.tcl), a placed one
+# is estimated from placement. Extraction alone leaves the timer without parasitics in this session (every driver
+# unannotated), so the SPEF is written and read back, and the check fails if drivers stay unannotated.
+source flow/extraction.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -26,7 +29,28 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set source "extracted"
+    file mkdir $::build/reports
+    set spef $::build/reports/check_clock.spef
+    write_spef $spef
+    write_corner_spefs $spef
+    read_spef -corner slow [file rootname $spef]_slow.spef
+    tee -quiet -variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        puts "FAIL: no parasitic annotation report"
+        exit 1
+    }
+    set drivers 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+            incr drivers
+        }
+    }
+    # Nets without a load, such as the unread register write-data bits, have no parasitics to read.
+    if {$unannotated > 0.01 * $drivers} {
+        puts "FAIL: $unannotated of $drivers nets have no parasitics after extraction"
+        exit 1
+    }
+    set source "extracted, maximum RC"
 } else {
     estimate_parasitics -placement
     set source "estimated from placement"
