@@ -96,5 +96,11 @@ Hand-off views
 
 The views to be handed over are the GDS, the LEF abstract, Liberty timing models for the slow, typical and fast
 corners, the final netlist, SPEF, the SDC of each mode, the pin order and the grade set-up scripts (``flow/grade.py``),
-so that the chip applies the same derates, transition limits and clock trunk rule. The flow does not yet route the
-block, so only the pin order, the SDCs and the grade set-up exist today, and the README's status says what is missing.
+so that the chip applies the same derates, transition limits and clock trunk rule.
+
+``make handoff`` writes them to ``build/flow/levanzo_e2ec/handoff/``. The SPEF comes three times: as extracted with
+the kit's rules, which are nominal only, and at maximum and minimum RC (capacitance times 1.12 and 0.88) for the slow
+and the fast corner. Each timing model is written in a session that loads only its own corner and reads that corner's
+SPEF, because with both corners loaded a fast model can take the slow corner's clock-to-output delays, which would
+hide hold misses at the chip's level. The typical model is not built yet. The README's status gives the run that the
+views come from and what is still open in it.
