@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
 source flow/extraction.tcl
-open_stage 14_eco.odb
+open_stage 13_eco.odb
 apply_lef_cut_resistance
 set ::clock_tree_built 1
 read_flow_constraints

@@ -37,25 +37,13 @@ INPUTS_eco := flow/eco.tcl flow/eco_parasitics.tcl flow/extraction.tcl flow/figu
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco_parasitics.log flow/eco_parasitics.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
-
-# Second ECO round: the same stage on the first round's result, in a folder of its own. Rerouting the first round's
-# nets moved hold at SRAM inputs by up to 0.2 ns once they were extracted (r2), which this round repairs.
-ECO2 := $(BUILD)/eco2
-$(BUILD)/14_eco.odb: $(BUILD)/13_eco.odb $(GRADE) $(STAMPS)/eco.sum
-	@rm -rf $(ECO2); mkdir -p $(ECO2)
-	cp -r $(BUILD)/grade $(ECO2)/
-	cp $(BUILD)/13_eco.odb $(ECO2)/12_route.odb
-	BUILD_DIR=$(ECO2) $(OPENROAD_RUN) -log $(LOGS)/16_eco2_parasitics.log flow/eco_parasitics.tcl > /dev/null
-	BUILD_DIR=$(ECO2) $(OPENROAD_RUN) -log $(LOGS)/16_eco2.log flow/eco.tcl > /dev/null
-	cp $(ECO2)/13_eco.odb $@
-	@rm -f $(ECO2)/12_route.odb $(ECO2)/*.spef
-eco: $(BUILD)/14_eco.odb
+eco: $(BUILD)/13_eco.odb
 
 # Final database, DEF, netlist and parasitics, then GDS
 INPUTS_final := flow/final.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
 FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef \
     $(BUILD)/final_fast.spef
-$(FINAL) &: $(BUILD)/14_eco.odb $(GRADE) $(STAMPS)/final.sum
+$(FINAL) &: $(BUILD)/13_eco.odb $(GRADE) $(STAMPS)/final.sum
 	$(OPENROAD_RUN) -log $(LOGS)/17_final.log flow/final.tcl > /dev/null
 final: $(FINAL)
 

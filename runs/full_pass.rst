@@ -123,15 +123,12 @@ marker, about 35 minutes in all. The stage's own figures at its end (``route.jso
 utilization, 0 router markers, 0 antenna nets; its setup and hold figures (+0.460 ns, TNS 0, hold -0.442 ns slow and
 -0.191 ns fast) come from the same unannotated session and are withdrawn.
 
-The ECO stage then found hold misses at both corners, added 128 hold cells and marked 255 nets for routing again, and
-stopped at the incremental global route with GRT-0116 (congestion), because that route counts the routed wires as used
-capacity. Its incremental route now allows congestion, as the global route stage's does (bf2c973), and the stage was
-started again. The second attempt passed the incremental global route and stopped in the detailed router with
-DRT-1010 (unsupported non-orthogonal wire) on 35 nets: nets that now join a hold cell to an SRAM input near the bank
-rows' pin edges (y 126.21 and 366.79 um), the port net ``reg_rdata[31]`` and the clock leaf net ``clknet_leaf_252_clk``.
-These nets kept wires whose ends no longer meet their pins, so the list of nets whose wires the stage destroys misses
-some of those that hold repair reconnects. The ECO stage, the final views, the GDS, the hand-off views and the whole
-sign-off run have therefore not run on the frozen RTL; mending the ECO's list of touched nets is the next step.
+The ECO stage of bf2c973 then found hold misses at both corners on those wire-free figures, added 128 hold cells and
+marked 255 nets for routing again. It stopped first at the incremental global route with GRT-0116 (congestion), and,
+once that route allowed congestion, in the detailed router with DRT-1010 (unsupported non-orthogonal wire) on 35 nets
+that end at SRAM pins near the bank rows' pin edges (y 126.21 and 366.79 um). That stage had extracted the routed
+database in its own session before repair, and extraction rewrites the wires it reads. The ECO stage that followed is
+described in the next section.
 
 The trunk wire off Metal4 and Metal5 lies on the port net ``clk`` and on the short nets from each clock gate to the
 first buffer of its branch, which the router takes down to Metal2 and Metal3. After the antenna rounds the check gives
