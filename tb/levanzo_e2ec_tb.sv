@@ -1081,6 +1081,102 @@ module levanzo_e2ec_tb;
     end
   endtask
 
+  // Headers of one stream: a resynchronization so that it expects first, the window bits given, the probes, then
+  // every number that its window still lacks and nine more in order, which show any bit or number left wrong
+  function automatic void distance_stream(input e2ec_model planner, input int initiator, input int id,
+                                          input int first, input int window, input int probes[$], ref int seqs[$]);
+    logic [NUM_CLASSES-1:0] classes;
+    int lost;
+    int next;
+
+    seqs.push_back((first + 255) % 256);
+    for (int k = 0; k < 8; k++) if (window[k]) seqs.push_back((first + 1 + k) % 256);
+    foreach (probes[k]) seqs.push_back((first + probes[k]) % 256);
+    foreach (seqs[k]) planner.sequence_update(0, initiator, id, seqs[k], 0, classes, lost);
+
+    while (planner.entries[initiator][id].window != 0) begin
+      next = planner.entries[initiator][id].expected;
+      seqs.push_back(next);
+      planner.sequence_update(0, initiator, id, next, 0, classes, lost);
+    end
+    next = planner.entries[initiator][id].expected;
+    for (int k = 0; k < 9; k++) seqs.push_back((next + k) % 256);
+  endfunction
+
+  // Headers k-2^b ahead of the expected number, for every case boundary k from 0 to 17 and every bit b, on streams
+  // that expect a number whose low seven bits are ones, so that seq-expected borrows through all of them. Headers
+  // behind the window come on an empty window, and each one from 0 to 15 ahead on its own stream with every other
+  // window bit set. Every bank takes them twice: on initiator b with each stream's headers back to back, so that each
+  // header finds its stream's previous update not yet written, and on initiator b+num_banks with the streams of
+  // each bank interleaved.
+  task automatic distance_cases();
+    e2ec_model planner;
+    bit taken[256];
+    int behind[$];
+    int probe[$];
+    int stream[$];
+    int seqs[$];
+    int first[$];
+    int length[$];
+    int port_of[$];
+    int initiator_of[$];
+    int id_of[$];
+    int d;
+    int window;
+    int longest;
+    planner = new(model.num_initiators, 0);
+
+    foreach (taken[k]) taken[k] = 1'b0;
+    for (int b = 1; b <= 7; b++) begin
+      for (int k = 0; k <= 17; k++) begin
+        d = (k - (1 << b) + 256) % 256;
+        if (d >= 128 && !taken[d]) behind.push_back(d);
+        taken[d] = 1'b1;
+      end
+    end
+
+    for (int interleaved = 0; interleaved < 2; interleaved++) begin
+      for (int bank = 0; bank < num_banks; bank++) begin
+        for (int s = 0; s < 17 + interleaved; s++) begin
+          port_of.push_back(bank % 2);
+          initiator_of.push_back(bank + num_banks * interleaved);
+          id_of.push_back(16 + s);
+          first.push_back(seqs.size());
+          stream.delete();
+          if (s >= 16) begin
+            distance_stream(planner, initiator_of[$], id_of[$], (s == 16) ? 127 : 255, 0, behind, stream);
+          end else begin
+            probe = {s};
+            window = (s >= 1 && s <= 8) ? 'hFF & ~(1 << (s - 1)) : 'hFF;
+            distance_stream(planner, initiator_of[$], id_of[$], 127, window, probe, stream);
+          end
+          foreach (stream[k]) seqs.push_back(stream[k]);
+          length.push_back(stream.size());
+        end
+      end
+    end
+
+    // Back to back, a stream at a time
+    foreach (first[k]) begin
+      if (initiator_of[k] >= num_banks) continue;
+      for (int step = 0; step < length[k]; step++)
+        send(port_of[k], packet(port_of[k], initiator_of[k], id_of[k], seqs[first[k] + step], 1));
+    end
+    wait_quiet();
+
+    // Interleaved, a step of every stream in turn
+    longest = 0;
+    foreach (length[k]) if (length[k] > longest) longest = length[k];
+    for (int step = 0; step < longest; step++) begin
+      foreach (first[k]) begin
+        if (initiator_of[k] < num_banks || step >= length[k]) continue;
+        send(port_of[k], packet(port_of[k], initiator_of[k], id_of[k], seqs[first[k] + step], 1));
+      end
+    end
+    wait_quiet();
+    registers.counters_check();
+  endtask
+
   task automatic test_sequence();
     window_case_t logged[$];
     window_case_t quiet[$];
@@ -1122,6 +1218,7 @@ module levanzo_e2ec_tb;
     registers.write(ADDR_LOG_MASK, 0);
     window_send(quiet, logged.size());
     wait_quiet();
+    distance_cases();
     registers.write(ADDR_LOG_MASK, 32'h07FF);
   endtask
 
