@@ -462,8 +462,8 @@ module levanzo_e2ec_tb;
   always @(negedge reg_clk) begin
     if (reg_checks) begin
       if (reg_bus.ack !== 1'b0 && reg_bus.ack !== 1'b1) fail("reg_ack unknown");
-      if (reg_bus.ack === 1'b1 && (reg_rst_n !== 1'b1 || reg_since_release <= 2))
-        fail("reg_ack during or within two cycles of the register reset");
+      if (reg_bus.ack === 1'b1 && (reg_rst_n !== 1'b1 || reg_since_release <= 10))
+        fail("reg_ack during or within ten cycles of the register reset");
       if (reg_bus.ack === 1'b1 && !reg_req_sampled) fail("reg_ack without a request");
       if (reg_bus.ack === 1'b1 && reg_last_ack) fail("reg_ack high for two cycles");
       if (reg_bus.ack !== 1'b1 && reg_bus.rdata !== '0) fail("reg_rdata not zero without reg_ack");
@@ -1939,6 +1939,16 @@ module levanzo_e2ec_tb;
       registers.drive(1'b0, ADDR_ID, 0);
       registers.wait_ack(5, rdata, error, waited);
       if (!error || rdata !== '0) fail("read during core reset was not refused with zero data");
+
+      // A register reset within the core reset, with a read from the first reg_clk cycle after it
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      repeat (1 + round) @(negedge reg_clk);
+      #5.3;
+      reg_rst_n = 1'b1;
+      registers.drive(1'b0, ADDR_ID, 0);
+      registers.wait_ack(16, rdata, error, waited);
+      if (!error || rdata !== '0) fail("read after a register reset within a core reset was not refused");
       cycles(10);
 
       // Release with a flit and an egress credit in the first cycle, and a register write in the first reg_clk cycle
