@@ -820,6 +820,7 @@ module levanzo_e2ec_tb;
     tails.expect_verdict(0, 3, 2, 1, VERDICT_PASS);
     registers.write(ADDR_CTRL, 32'h3);
     sweep_every_bank();
+    sweep_meets_header();
     registers.write(ADDR_LOSS_LIMIT, 'h800);
   endtask
 
@@ -885,6 +886,139 @@ module levanzo_e2ec_tb;
         for (int number = first_of[k]; number <= next_of[k]; number++)
           send(port_of[k], packet(port_of[k], initiator_of[k], id_of[k], number % 256, 1));
       end
+    end
+    wait_quiet();
+    registers.write(ADDR_LOG_MASK, 'h07FF);
+  endtask
+
+  // A header and the sweeper on one entry, on every bank. Gaps open under a high LOSS_LIMIT, which then drops below
+  // their age shortly before their rows are swept, so each must be reported at that sweep. Stream X keeps its gap
+  // start through an in-window header that follows another stream's update in the bank, and stream Y takes
+  // duplicates all around its sweep, so that a header of Y makes the bank's last update before the sweep.
+  task automatic sweep_meets_header();
+    logic [31:0] rdata;
+    bit error;
+    longint start;
+    longint swept;
+    longint due;
+    longint sweep_x;
+    int row_x;
+    int row_y;
+    int first_aged;
+    bit fresh;
+    int port;
+    int initiator_x[$];
+    int initiator_y[$];
+
+    if (model.open_gaps.size() != 0) fail("bench: a gap is open before the sweeps that meet headers");
+    registers.write(ADDR_LOSS_LIMIT, 4000);
+    registers.write(ADDR_LOG_MASK, 0);
+
+    // Sweep time of row 64: once the limit drops, every bank reports its gap on that row, and the first report
+    // raises err_irq a few cycles after the earliest of those sweeps
+    for (int b = 0; b < num_banks; b++) begin
+      send(b % 2, packet(b % 2, b + num_banks, 0, 0, 1));
+      send(b % 2, packet(b % 2, b + num_banks, 0, 2, 1));
+    end
+    wait_quiet();
+    cycles(12 * TICK_CYCLES);
+    first_aged = model.counters[SOURCE_SWEEPER][CLASS_LOSS_AGED];
+    registers.write(ADDR_IRQ_STATUS, 1 << CLASS_LOSS_AGED);
+    registers.write(ADDR_IRQ_ENABLE, 1 << CLASS_LOSS_AGED);
+    irq_rise_edge = -1;
+    registers.write(ADDR_LOSS_LIMIT, 10);
+    start = edge_count;
+    while (irq_rise_edge < 0 && edge_count < start + SWEEP_SPAN) cycles(1);
+    if (irq_rise_edge < 0) fail("gaps on row 64 were never reported");
+    swept = irq_rise_edge;
+    forever begin
+      registers.read(ADDR_COUNT + 32 + CLASS_LOSS_AGED, rdata);
+      if (rdata >= first_aged + num_banks || edge_count > start + 2 * SWEEP_SPAN) break;
+      cycles(32);
+    end
+    for (int b = 0; b < num_banks; b++)
+      if (!model.sweep_seen(b + num_banks, 0, bench_cycle)) fail("bench: a gap on row 64 was not open");
+    registers.check(ADDR_COUNT + 32 + CLASS_LOSS_AGED);
+    registers.write(ADDR_IRQ_ENABLE, 0);
+    registers.write(ADDR_IRQ_STATUS, 1 << CLASS_LOSS_AGED);
+    registers.write(ADDR_LOSS_LIMIT, 4000);
+
+    // Rows X and X+1, on streams not yet seen in any bank, whose sweep comes soonest after 1,300 cycles from now.
+    // Stream Z is on row 66.
+    for (int b = 0; b < num_banks; b++) if (model.entries[b + num_banks][2].valid) fail("bench: stream Z already seen");
+    row_x = -1;
+    sweep_x = 0;
+    for (int delta = 3; delta < 255; delta++) begin
+      due = swept + 16 * delta;
+      while (due < edge_count + 1300) due += 4096;
+      fresh = 1'b1;
+      for (int b = 0; b < num_banks; b++) begin
+        for (int r = 64 + delta; r <= 65 + delta; r++)
+          if (model.entries[b + num_banks * ((r % 256) / 64)][r % 64].valid) fresh = 1'b0;
+      end
+      if (fresh && (row_x < 0 || due < sweep_x)) begin
+        row_x = (64 + delta) % 256;
+        sweep_x = due;
+      end
+    end
+    if (row_x < 0) fail("bench: no fresh rows for the sweeps that meet headers");
+    row_y = (row_x + 1) % 256;
+    for (int b = 0; b < num_banks; b++) begin
+      initiator_x.push_back(b + num_banks * (row_x / 64));
+      initiator_y.push_back(b + num_banks * (row_y / 64));
+    end
+
+    // X and Y open their gaps 1,200 cycles before X is swept, and Z starts in order
+    while (edge_count < sweep_x - 1200) cycles(1);
+    for (int b = 0; b < num_banks; b++) begin
+      port = b % 2;
+      send(port, packet(port, b + num_banks, 2, 100, 1));
+      send(port, packet(port, initiator_x[b], row_x % 64, 0, 1));
+      send(port, packet(port, initiator_x[b], row_x % 64, 2, 1));
+      send(port, packet(port, initiator_y[b], row_y % 64, 0, 1));
+      send(port, packet(port, initiator_y[b], row_y % 64, 2, 1));
+    end
+
+    // 350 cycles before X is swept, Z's next header and then X's in-window header, which keeps X's start
+    while (edge_count < sweep_x - 350) cycles(1);
+    for (int b = 0; b < num_banks; b++) begin
+      port = b % 2;
+      send(port, packet(port, b + num_banks, 2, 101, 1));
+      send(port, packet(port, initiator_x[b], row_x % 64, 3, 1));
+    end
+    cycles(24);
+
+    // 40 ticks is below the age of X's and Y's gaps at their sweeps, about 75 ticks, and above the 22 ticks since
+    // Z's header. Only the block takes the new limit for now, because the model refuses headers on a gap that it
+    // may see swept, and Y's duplicates below leave with the same verdict whatever the sweeper does.
+    registers.access(1'b1, ADDR_LOSS_LIMIT, 40, rdata, error);
+
+    // Y's duplicates, a bank at a time on each port, from 48 cycles before Y's sweep to 48 after
+    while (edge_count < sweep_x + 16 - 48) cycles(1);
+    for (int k = 0; k < 12; k++) begin
+      for (int b = 0; b < num_banks; b++) send(b % 2, packet(b % 2, initiator_y[b], row_y % 64, 2, 1));
+    end
+    wait_quiet();
+    while (edge_count < sweep_x + 16 + 100) cycles(1);
+
+    // Every X and Y gap was reported at its sweep
+    void'(model.write_apply(ADDR_LOSS_LIMIT, 40));
+    first_aged = model.counters[SOURCE_SWEEPER][CLASS_LOSS_AGED];
+    for (int b = 0; b < num_banks; b++) begin
+      if (!model.sweep_seen(initiator_x[b], row_x % 64, bench_cycle) ||
+          !model.sweep_seen(initiator_y[b], row_y % 64, bench_cycle))
+        fail("bench: a gap that meets a header was not open");
+    end
+    registers.read(ADDR_COUNT + 32 + CLASS_LOSS_AGED, rdata);
+    if (rdata != model.counters[SOURCE_SWEEPER][CLASS_LOSS_AGED])
+      fail($sformatf("%0d of %0d gaps reported at the first sweep after LOSS_LIMIT dropped below their age",
+                     rdata - first_aged, 2 * num_banks));
+
+    // The numbers reported lost are duplicates now
+    for (int b = 0; b < num_banks; b++) begin
+      port = b % 2;
+      send(port, packet(port, initiator_x[b], row_x % 64, 1, 1));
+      send(port, packet(port, initiator_y[b], row_y % 64, 1, 1));
     end
     wait_quiet();
     registers.write(ADDR_LOG_MASK, 'h07FF);
