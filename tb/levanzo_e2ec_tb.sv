@@ -1247,6 +1247,7 @@ module levanzo_e2ec_tb;
     e2ec_model planner;
     bit taken[256];
     int behind[$];
+    int twice[$];
     int probe[$];
     int stream[$];
     int seqs[$];
@@ -1257,6 +1258,7 @@ module levanzo_e2ec_tb;
     int id_of[$];
     int d;
     int window;
+    int streams;
     int longest;
     planner = new(model.num_initiators, 0);
 
@@ -1269,20 +1271,32 @@ module levanzo_e2ec_tb;
       end
     end
 
+    // Back to back, every probe comes twice, because the header after a sweeper slot finds the sweep's update in
+    // the bank and not its stream's. A port that keeps one bank busy meets that slot after every seventh header, so
+    // the two copies of a probe that moves its stream stand a number of headers apart that is not a multiple of
+    // seven.
+    foreach (behind[k]) begin
+      twice.push_back(behind[k]);
+      twice.push_back(behind[k]);
+    end
     for (int interleaved = 0; interleaved < 2; interleaved++) begin
+      streams = interleaved ? 18 : 33;
       for (int bank = 0; bank < num_banks; bank++) begin
-        for (int s = 0; s < 17 + interleaved; s++) begin
+        for (int s = 0; s < streams; s++) begin
           port_of.push_back(bank % 2);
           initiator_of.push_back(bank + num_banks * interleaved);
           id_of.push_back(16 + s);
           first.push_back(seqs.size());
           stream.delete();
-          if (s >= 16) begin
-            distance_stream(planner, initiator_of[$], id_of[$], (s == 16) ? 127 : 255, 0, behind, stream);
+          if (s >= streams - 1 - interleaved) begin
+            distance_stream(planner, initiator_of[$], id_of[$], (s == 17) ? 255 : 127, 0,
+                            interleaved ? behind : twice, stream);
           end else begin
-            probe = {s};
-            window = (s >= 1 && s <= 8) ? 'hFF & ~(1 << (s - 1)) : 'hFF;
+            d = interleaved ? s : s / 2;
+            probe = {d};
+            window = (d >= 1 && d <= 8) ? 'hFF & ~(1 << (d - 1)) : 'hFF;
             distance_stream(planner, initiator_of[$], id_of[$], 127, window, probe, stream);
+            if (!interleaved && s % 2 == 0 && stream.size() % 7 == 0) stream.push_back((stream[$] + 1) % 256);
           end
           foreach (stream[k]) seqs.push_back(stream[k]);
           length.push_back(stream.size());
