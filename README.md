@@ -24,8 +24,8 @@ bench check, and coverage and mutants from its coverage and mutation checks, on 
 |---|---|---|---|
 | throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d2682b6 |
 | latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d2682b6 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 1bd88a7 (RTL of d2682b6) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | mutants, 1bd88a7 (RTL of d2682b6) |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6) |
 | core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | routed, own extraction at the rules' nominal corner: WNS +0.46 ns, TNS 0 (global route: -0.54 ns); sign-off timing not yet run | r2 |
 | register clock | 50 MHz (20 ns), asynchronous | routed, own extraction: no failing path | r2 |
 | scan shift | 25 MHz (40 ns) | constraints checked by `signoff --early`; not timed after layout | r2 |
