@@ -28,8 +28,8 @@ foreach {layer adjustment} {Metal2 0.30 Metal3 0.20 Metal4 0.15 Metal5 0.15} {
 # since extraction rewrites the wires that this session routes again.
 read_corner_spefs $build/12_route.spef
 
-# Repair judges new and changed nets by global-route estimates until they are routed and extracted, so its setup
-# margin is four times that of the global route stage.
+# Repair judges new and changed nets by placement estimates until they are routed and extracted, so its setup margin
+# is four times that of the global route stage.
 set setup_margin 0.2
 set hold_margin 0.05
 set misses {}
@@ -83,15 +83,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The routed database's guides are those of the first global route; cells that legalization and antenna repair moved
-# or added later are not covered by them. A fresh global route gives every net guides that reach its pins, and repair
-# estimates the nets that it changes from that route. Every other net keeps its extracted parasitics, read again over
-# the estimates. The routed wires stay, and only the nets that repair changes are routed again.
-# With an incremental global route started ahead of repair instead, repair stopped on a net that it had changed
-# (RSZ-0074, found route to 1 pins) and again on each new start (r2 routed database).
+# Repair estimates the nets that it changes from placement, and every other net keeps its extracted parasitics, read
+# again over the estimates. The global route starts only after repair, from the routed database's own guides, so that
+# only the changed nets get new guides. An incremental route started ahead of repair stopped it on RSZ-0074 (found
+# route to 1 pins) on the routed database of run r2.
 remove_fillers
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_corner_spefs $build/12_route.spef
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 remove_rebuffer_chains
@@ -169,9 +166,54 @@ puts "eco: $added cells added, $removed removed, [dict size $touched] nets route
 set congestion $build/reports/eco_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# Guides for new nets that the incremental route left out
+# The incremental route gives no guides to nets that repair created before it began (34 on the routed database of
+# run r2). Each gets one box over its pins' routing cells on Metal2 and Metal3, with the pin cells on Metal1, for the
+# detailed router to route in.
+set tech [ord::get_db_tech]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+proc cell_box {box} {
+    global grid_x grid_y pitch_x pitch_y
+    set x0 [lindex $grid_x 0]
+    set y0 [lindex $grid_y 0]
+    set rect [odb::Rect]
+    $rect init [expr {$x0 + ([$box xMin] - $x0) / $pitch_x * $pitch_x}] [expr {$y0 + ([$box yMin] - $y0) / $pitch_y * $pitch_y}] \
+        [expr {$x0 + (([$box xMax] - $x0) / $pitch_x + 1) * $pitch_x}] [expr {$y0 + (([$box yMax] - $y0) / $pitch_y + 1) * $pitch_y}]
+    return $rect
+}
+set guided 0
+dict for {name net} $touched {
+    if {[llength [$net getGuides]] || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set span {}
+    foreach iterm [$net getITerms] {
+        set cell [cell_box [$iterm getBBox]]
+        odb::dbGuide_create $net [$tech findLayer Metal1] [$tech findLayer Metal2] $cell 0
+        odb::dbGuide_create $net [$tech findLayer Metal2] [$tech findLayer Metal3] $cell 0
+        if {![llength $span]} {
+            set span [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        } else {
+            lassign $span x0 y0 x1 y1
+            set span [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+                [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
+        }
+    }
+    set rect [odb::Rect]
+    $rect init {*}$span
+    odb::dbGuide_create $net [$tech findLayer Metal2] [$tech findLayer Metal2] $rect 0
+    odb::dbGuide_create $net [$tech findLayer Metal3] [$tech findLayer Metal3] $rect 0
+    incr guided
+}
+puts "eco: $guided new nets given guides over their pins"
 set unguided {}
 dict for {name net} $touched {
-    if {![llength [$net getGuides]]} {
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] >= 2} {
         lappend unguided $name
     }
 }
@@ -200,15 +242,28 @@ if {[file exists $markers]} {
     set violations [regexp -all -line {^violation type:} [read $report]]
     close $report
 }
-# The database is written before extraction, which rewrites the wires. The figures come from the corner views of
-# the new extraction, as before repair.
-save_stage 13_eco.odb
+# The database is written before extraction, which rewrites the wires, and takes its stage name only once its nets
+# are found closed. The figures come from the corner views of the new extraction, as before repair.
+save_stage 13_eco_unchecked.odb
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/13_eco.spef
 write_corner_spefs $build/13_eco.spef
 read_corner_spefs $build/13_eco.spef
+
+# Every loaded net must carry its extraction in full. A net that is only partly annotated is open: on the routed
+# database of run r2 the detailed route of this stage left about 190 clock trunk nets open, with fresh guides for
+# every net and with the routed ones alike, and the stage must stop on that.
+tee -quiet -variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
+    error "eco: no parasitic annotation report"
+}
+puts "eco: $unannotated drivers without parasitics, $partial partly annotated"
 stage_figures eco [dict create cells_added $added cells_removed $removed nets_rerouted [dict size $touched] \
-    router_violations $violations antenna_nets $antenna_nets \
+    router_violations $violations antenna_nets $antenna_nets partly_annotated_nets $partial \
     pins_over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 stage_paths eco
+if {$partial} {
+    error "eco: $partial nets are open after routing"
+}
+file rename -force $build/13_eco_unchecked.odb $build/13_eco.odb
