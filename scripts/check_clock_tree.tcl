@@ -17,8 +17,10 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # Parasitics
 # A routed database is extracted with the kit's rules and read back at maximum RC (flow/extraction.tcl), a placed one
 # is estimated from placement. Extraction alone leaves the timer without parasitics in this session (every driver
-# unannotated), so the SPEF is written and read back, and the check fails if drivers stay unannotated.
+# unannotated), so the SPEF is written and read back, and the check fails if drivers stay unannotated or any net is
+# only partly annotated.
 source flow/extraction.tcl
+set opens {}
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -35,9 +37,15 @@ if {$routed} {
     write_corner_spefs $spef
     read_spef -corner slow [file rootname $spef]_slow.spef
     tee -quiet -variable annotation {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> \
+            unannotated partial]} {
         puts "FAIL: no parasitic annotation report"
         exit 1
+    }
+    # A partly annotated net is open, and the arrivals behind it are those of a broken tree. The figures are still
+    # given, and the check fails.
+    if {$partial} {
+        lappend opens "$partial nets are only partly annotated after extraction, so open"
     }
     set drivers 0
     foreach net [[ord::get_db_block] getNets] {
@@ -86,7 +94,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     }
 }
 
-set failures {}
+set failures $opens
 if {![llength $registers]} {
     lappend failures "no register of clk found"
 } else {
