@@ -153,3 +153,161 @@ Sign-off's layout checks on the routed database
 This is a partial run on a database that is not the final one: the ECO stage changes it, and the kit's DRC and LVS
 decks, timing, power, IR drop and the function checks on the final netlist have not run on the frozen RTL's layout.
 
+
+Sign-off's figures on the routed database, and the ECO
+------------------------------------------------------
+
+A whole ``signoff run`` was started on the routed database of r2 before any ECO (a scratch configuration whose
+``files.odb`` and ``files.gds`` came from ``flow/final.tcl`` and ``flow/stream.py`` on ``12_route.odb``), to see what
+the ECO had to mend. It was stopped after 90 minutes, inside the kit's DRC deck, to give the cores to the run of
+record. By then these checks had ended::
+
+    PASS  lock, design, size, structure, placement, bench, coverage, crossings, antenna, equiv, grid, parasitics,
+          corners, macros, lvs, exceptions, constrained, clocks, sdc, routing, power
+    FAIL  electrical   11 of 19 items passed, 832 s
+            fail slew/func/slow_1p08V_125C: 231 pins over; worst wire32112/A 1.669 ns (at most 1), place15555/X 1.654 ns (at most 1)
+            fail capacitance/func/slow_1p08V_125C: 12 pins over; worst g_bank[3].u_seq_bank.u_sram.u_macro/A_DOUT[30] 150.5 fF (at most 64), ...
+    OPEN  slack        41 of 42 items passed, 850 s
+            fail setup/func/slow_1p08V_125C: -1.0694 ns (at least 0), g_bank[2].u_seq_bank.read_entry[29]_reg/Q to g_bank[2].u_seq_bank.write_entry[17]_reg/D; 144 of 23951 endpoints miss, by 56.1 ns in all
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+
+Hold was met in every mode and at every corner. The worst path starts at a read register below bank 2's SRAM, whose
+output net also feeds a gate above the SRAM: the net runs 1,144 um around the macro (889 um on Metal3) for 200 um of
+distance, and its ``sdfrbpq_1`` drives 244 fF at a 1.53 ns slew. Global route had the same detour (1,015 um of Metal3
+guides), so it is a placement matter: logic of one bank on both sides of its SRAM row.
+
+The flow's own figures on this database had been far off (setup +0.46 ns, hold -0.44 ns at SRAM inputs) because the
+sessions that extracted and then timed in place had no parasitics at all. Written as SPEF and read back, with the
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, the same extraction gives -1.0694 ns and
+TNS -56.10 ns, sign-off's figures to the picosecond. The nominal SPEF equals sign-off's typical one byte for byte.
+From e4a2d18 the ECO stage, the final stage and the clock check read their extraction back this way.
+
+The ECO stage of e4a2d18 extracts in a session of its own (extraction rewrites the wires of the session it runs in),
+runs a fresh global route so that every net has guides reaching its pins, and repairs with estimates from that route
+for the nets it changes and the extracted parasitics for all others. An incremental route started ahead of repair had
+stopped it on RSZ-0074 (found route to 1 pins) on a net around bank 0's SRAM. The nets routed again are those of new,
+removed, moved, resized or reconnected cells. Its run on ``12_route.odb`` in ``make signoff`` (12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (extracted)
+     - after repair (estimated)
+     - after the ECO's route (extracted)
+   * - setup WNS / TNS, slow
+     - -1.069 / -56.1 ns
+     - -0.106 ns
+     - -0.186 / -2.51 ns
+   * - hold, slow / fast
+     - +0.112 / +0.020 ns
+     - +0.112 / +0.050 ns
+     - -0.181 / -0.112 ns
+   * - pins over a slew or capacitance limit
+     - 243
+     - 31
+     - 96
+   * - cells
+     - 76,022
+     -
+     - 76,179 (65.25%)
+
+Repair design resized 87 cells and put 67 buffers on 133 nets, setup repair added 44 buffers, upsized 86 cells and
+swapped pins on 38, and hold repair added 9 delay cells. Of 2,104 nets routed again, the router left 8,399 markers
+after its first pass and none after the eighth; 20 nets then broke the antenna rule and one round mended them (720
+markers, none after four passes). The whole stage took about 50 minutes.
+
+The hold misses at bank 6's SRAM inputs are not a repair effect. Timed on ``12_route.odb`` and on ``13_eco.odb``,
+the path from ``g_bank[6].u_seq_bank.write_entry[8]_reg`` to the SRAM's ``A_DIN[8]`` has the same data cells, but
+its launch clock arrives 0.24 ns earlier after the ECO (1.035 against 0.794 ns at the fast corner), because trunk
+nets such as ``clknet_3_4_0_clk_regs`` lost their wire load (0.134 pF against 0.019 pF). ``report_parasitic_annotation``
+gives 192 partly annotated drivers, all on clock nets, and a connectivity walk over the wire shapes of
+``clknet_3_4_0_clk_regs`` finds three pieces, its driver and its load on different ones, where ``12_route.odb`` has
+one. The ECO's detailed route left those trunk nets open. Sign-off's routing and LVS checks find the same 192 opens
+(below).
+
+A scratch run of the next form of the stage (repair on placement estimates, the incremental route started after
+repair from the routed database's own guides, guides of their own for the 34 nets that repair created) repaired to
+-0.133 ns setup and 16 pins over a limit by its estimates, routed its 1,528 nets to no marker, and then found 188
+partly annotated clock nets of its own: the opens do not come from the fresh guides. That form of the stage, committed
+after this record, stops with an error when any net is partly annotated after its route, so that no open database
+passes on to the final views. A trial that takes the open nets' wires off and routes them again is the next step.
+
+Sign-off of run r2
+------------------
+
+``make signoff`` on d25811b (the ECO on 12 threads, the later stages and the command on 11) ran its stages from the ECO
+on, then
+``signoff run`` for 2 hours 5 minutes, most of it in one part of the kit's DRC deck. The verdict::
+
+    SIGNOFF FAIL levanzo_e2ec (not signed off): 22 passed; failed: rtl, routing, drc, lvs, parasitics, electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The whole output is in ``r2_signoff.txt``; the figures of the run are in ``signoff.csv`` (written by ``--record``).
+In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, placement, bench, coverage, mutants, crossings, equiv, gatesim, antenna, grid,
+       macros, corners, clocks, constrained, exceptions, sdc, power, ir, goals
+     - pass (power 96.9 mW; static drop 0.25%, 3.0 mV; clock latency 2.07 ns, skew 0.35 ns at the slow corner)
+   * - parasitics, routing, lvs
+     - fail: the 192 clock nets that the ECO left open, and 155 Metal4 and 197 Metal5 minimum-area markers and one
+       Metal4 spacing marker on their stubs
+   * - drc
+     - fail: the same stubs (M4.d 155, M5.d 197, M4.b 1); no other rule of the kit's deck fails, and density was not
+       checked
+   * - electrical
+     - fail: 85 pins over the 1.0 ns slew limit at the slow corner (worst 1.33 ns at clock gates of port 1's entries),
+       11 SRAM data outputs over their 64 fF limit (worst 86.5 fF)
+   * - slack
+     - open (on the pending list): setup -0.186 ns in ``func`` at the slow corner, 27 endpoints; hold -0.181 ns slow,
+       -0.143 ns typical, -0.112 ns fast at bank 6's SRAM inputs in both modes
+   * - rtl
+     - fail: 139 registers' next states differ from the RTL, and one SRAM input is undecided
+
+The ``rtl`` check's differences lie between the RTL and synthesis, since ``equiv`` (final netlist against the
+synthesised one) and ``gatesim`` pass. Per-module proofs in a scratch folder (Yosys ``equiv_induct`` between each
+module's RTL and its synthesis by the flow's script) found no functional difference. Synthesis recodes the register
+port's state machine one-hot and merges its answer bit into ``reg_ack``, merges each port's ``ue_packet`` with the
+header stage's uncorrectable bit, and merges the bank number bits of a sweep event that are always equal to its valid
+bit. Every register in the list reads one of those. The check pairs registers by name and so cannot follow these
+changes. ``synth -nofsm`` and a ``keep`` on RTL registers through the generic passes (13 more flip-flops) made the
+proofs match by name in that folder. Those proofs cover the register port, one port and each bank alone; a proof of
+the whole block was stopped unfinished, and one point of it (``u_reg_port.answer_read_data[13]``) failed alike on the
+flow's netlist and the cured one and was not followed up. The cure needs a new synthesis and layout, and is not in the
+flow yet.
+
+The project's own checks, run after the command on the same ``final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization
+     - 51.99% at the floorplan, start 52%: pass
+   * - clock trunk
+     - fail: 2,060.5 um on Metal2 and 6,240.5 um on Metal3 beyond pin access, of 208,266 um (894.8 and 2,641.4 um
+       before the ECO)
+   * - clock skew and insertion
+     - 0.365 ns and 2.390 ns at the slow corner, over clock nets of which 192 are open and partly annotated, so not
+       the figures of a closed tree (0.387 and 2.490 ns on the routed database before the ECO). The check passed them
+       then; from the commit after this record it also fails on any partly annotated net, which it did on this
+       ``final.odb`` (192 nets), while its bad-input case is still caught on ``12_route.odb``
+   * - scan shift
+     - 24 chains, 11,292 flip-flops, 552 shift cycles, no chain failed
+   * - reset
+     - 8 control outputs over 400 core cycles after both resets, none unknown
+   * - bad-input cases
+     - the utilization, trunk, scan and reset cases caught on this database; the clock-tree case broke off
+       (STA-0341) because the check's script was being edited while it ran, and was caught with the edited check on
+       ``12_route.odb`` (skew 1.309 ns)
+
+The make run did not reach its own checks by itself. The loop that calls them starts a make for each, and the ECO
+stage's script had been edited in the working tree meanwhile, so the first of them began the ECO again. That run was
+stopped before it wrote anything but its logs, and the checks were run with the ECO's and the route's databases held
+as they were (``make -o``). The ECO's own log of this run was overwritten by the restarted one; its figures above come
+from its reports (``eco.json``, ``eco_paths.rpt``), which were not.

@@ -89,12 +89,22 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - 65.3% at global route
      - full_pass.rst
    * - r2
-     - RTL d2682b6 with the flow of 872e2c1 (detailed route of 1bd88a7)
-     - detailed route with antenna repair; the ECO stage stopped with DRT-1010 on 35 nets
-     - +0.46 routed, own extraction (-0.54 at global route)
-     - 0.00 routed (-14.3 at global route)
-     - -0.19 (fast), -0.44 (slow) routed, before the ECO's hold repair
+     - RTL d2682b6 with the flow of 872e2c1 (detailed route of 1bd88a7, ECO and final views of d25811b)
+     - ``make signoff`` to its end; SIGNOFF FAIL
+     - -0.186 sign-off after the ECO (-1.069 before it, -0.54 at global route)
+     - -2.51 sign-off after the ECO (-56.1 before it, -14.3 at global route)
+     - -0.112 (fast), -0.181 (slow) sign-off after the ECO, from 192 open clock nets; met before it
      - 0
-     - 0 router markers, 0 antenna nets; kit DRC not run
-     - 65.1% at global route
+     - 0 router markers before the ECO; after it 192 open clock nets and 353 markers on their stubs (sign-off routing)
+     - 76,179 cells, 65.25% final
+     - full_pass.rst
+   * - r3
+     - ECO stage of the commit after the r2 record, on the routed database of r2 (scratch)
+     - ECO stopped by its own check: 188 clock nets open after its route
+     - -0.289 after the ECO's route (-0.133 estimated after repair)
+     - -4.88 after the ECO's route
+     - -0.111 (fast), -0.181 (slow) after the ECO's route, with the open clock nets
+     - 0
+     - 0 router markers, 0 antenna nets; 188 nets partly annotated
+     - 76,149 cells, 65.25%
      - full_pass.rst
