@@ -231,7 +231,12 @@ repair from the routed database's own guides, guides of their own for the 34 net
 -0.133 ns setup and 16 pins over a limit by its estimates, routed its 1,528 nets to no marker, and then found 188
 partly annotated clock nets of its own: the opens do not come from the fresh guides. That form of the stage, committed
 after this record, stops with an error when any net is partly annotated after its route, so that no open database
-passes on to the final views. A trial that takes the open nets' wires off and routes them again is the next step.
+passes on to the final views.
+
+A second trial took that run's database as it stood, destroyed the wires of its 188 open nets, and ran the detailed
+route once more (fillers out and back, 8 threads): 653 markers after the first pass, none after the fourth, no
+antenna violation, and 15 nets still partly annotated on extraction in a fresh session. Rerouting the open nets
+in rounds, each judged in a session of its own, is the step to build into the ECO stage next.
 
 Sign-off of run r2
 ------------------
