@@ -1,11 +1,14 @@
-# Timing ECO on the routed database: setup and hold repair with incremental routing
+# Timing ECO on the routed database: electrical, setup and hold repair, incremental global route, new detailed route
 # The stage reads the routed database, repairs only where the extracted timing misses, and writes the result as the
-# database that the final views come from. With nothing to repair it writes the routed database unchanged.
+# database that the final views come from. With nothing to repair it writes the routed database unchanged. The
+# changed nets get new guides from an incremental global route, every other net keeps its guides, and the detailed
+# route starts from the guides alone. Nets that extraction then finds open get further rounds (flow/eco_reroute.tcl).
 source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
 source flow/repair.tcl
 source flow/extraction.tcl
+source flow/eco_close.tcl
 open_stage 12_route.odb
 apply_lef_cut_resistance
 set ::clock_tree_built 1
@@ -57,6 +60,7 @@ stage_paths eco_before
 if {![llength $misses]} {
     # The routed database is copied as it is.
     puts "eco: nothing to repair"
+    file delete -force $build/13_eco_open.txt
     stage_figures eco [dict create cells_added 0 nets_rerouted 0]
     file copy -force $build/12_route.odb $build/13_eco.odb
     exit
@@ -90,7 +94,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 estimate_parasitics -placement
 read_corner_spefs $build/12_route.spef
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Electrical repair judges new nets by placement estimates too, and the routes came out longer: on the routed database
+# of run r2, 16 pins over a limit by estimate after repair were 58 once routed and extracted (scratch run r3). Its
+# margins here are therefore 25% where the stages before routing keep 10%.
+set eco_slew_margin 25
+set eco_cap_margin 25
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 remove_rebuffer_chains
@@ -119,8 +128,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets routed again: every net on a pin of a new cell, of a removed cell, and of a cell whose master, place or
+# Nets given new guides: every net on a pin of a new cell, of a removed cell, and of a cell whose master, place or
 # pin connections changed (buffering moves loads to new nets, pin swaps exchange nets), before and after the change.
+# Their wires are taken off ahead of the incremental global route, which guides them again.
 set touched {}
 set added 0
 set present {}
@@ -160,7 +170,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $added cells added, $removed removed, [dict size $touched] nets routed again"
+puts "eco: $added cells added, $removed removed, [dict size $touched] nets changed"
 # The incremental route sees the routed wires as used capacity, so it may end with local congestion, which the
 # detailed router then resolves.
 set congestion $build/reports/eco_congestion.rpt
@@ -211,59 +221,37 @@ dict for {name net} $touched {
     incr guided
 }
 puts "eco: $guided new nets given guides over their pins"
+# Every net is routed again from its guides
+# A detailed route over the routed wires left open nets each time it ran on run r2's database: 192 clock nets in the
+# ECO of e4a2d18, 188 in the scratch run r3 (their guides and pins unchanged, their wires rerouted by the router), and
+# 15 after one more route of those 188. From no wires at all, the route stage closed every net. So every wire is
+# taken off, and the router starts from the guides alone, as in the route stage.
 set unguided {}
-dict for {name net} $touched {
-    if {![llength [$net getGuides]] && [llength [$net getITerms]] >= 2} {
-        lappend unguided $name
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unguided [$net getName]
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
 }
 if {[llength $unguided]} {
     error "eco: [llength $unguided] nets to route have no guides, such as [lrange $unguided 0 2]"
 }
+puts "eco: wires taken off $cleared nets"
 set markers $build/reports/eco_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
+set antenna_nets [eco_antennas $markers]
 
-# Antennas on the rerouted nets
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_connect
-    detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
-}
-set antenna_nets [check_antennas]
-
-# Fill and supplies
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-set violations 0
-if {[file exists $markers]} {
-    set report [open $markers]
-    set violations [regexp -all -line {^violation type:} [read $report]]
-    close $report
-}
-# The database is written before extraction, which rewrites the wires, and takes its stage name only once its nets
-# are found closed. The figures come from the corner views of the new extraction, as before repair.
-save_stage 13_eco_unchecked.odb
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/13_eco.spef
-write_corner_spefs $build/13_eco.spef
-read_corner_spefs $build/13_eco.spef
-
-# Every loaded net must carry its extraction in full. A net that is only partly annotated is open: on the routed
-# database of run r2 the detailed route of this stage left about 190 clock trunk nets open, with fresh guides for
-# every net and with the routed ones alike, and the stage must stop on that.
-tee -quiet -variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
-    error "eco: no parasitic annotation report"
-}
-puts "eco: $unannotated drivers without parasitics, $partial partly annotated"
-stage_figures eco [dict create cells_added $added cells_removed $removed nets_rerouted [dict size $touched] \
-    router_violations $violations antenna_nets $antenna_nets partly_annotated_nets $partial \
-    pins_over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
-stage_paths eco
-if {$partial} {
-    error "eco: $partial nets are open after routing"
-}
-file rename -force $build/13_eco_unchecked.odb $build/13_eco.odb
+# Figures for the stage and for its rerouting rounds
+set figures [dict create cells_added $added cells_removed $removed nets_changed [dict size $touched] \
+    nets_routed $cleared antenna_nets $antenna_nets reroute_rounds 0]
+set out [open $build/reports/eco_repair.tcl w]
+puts $out $figures
+close $out
+eco_close $markers $figures

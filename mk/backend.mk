@@ -33,10 +33,21 @@ route: $(BUILD)/12_route.odb
 
 # Timing ECO on the routed database: repairs what extracted timing misses, else passes the database on
 # Parasitics are extracted in a session of their own, since extraction rewrites the wires that the ECO reroutes.
-INPUTS_eco := flow/eco.tcl flow/eco_parasitics.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
+# A net that the stage's extraction finds open is routed again in up to three rounds, each a session of its own; the
+# stage fails if one is still open after them.
+INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/eco_parasitics.tcl flow/extraction.tcl \
+    flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
+	rm -f $@ $(BUILD)/13_eco_open.txt
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco_parasitics.log flow/eco_parasitics.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
+	for round in 1 2 3; do \
+	    test -f $@ && break; \
+	    test -f $(BUILD)/13_eco_open.txt || { echo "eco: no database and no list of open nets" >&2; exit 1; }; \
+	    ECO_ROUND=$$round $(OPENROAD_RUN) -log $(LOGS)/16_eco_reroute_$$round.log flow/eco_reroute.tcl > /dev/null \
+	        || exit 1; \
+	done; \
+	test -f $@ || { echo "eco: nets still open after three rerouting rounds, listed in $(BUILD)/13_eco_open.txt" >&2; exit 1; }
 eco: $(BUILD)/13_eco.odb
 
 # Final database, DEF, netlist and parasitics, then GDS

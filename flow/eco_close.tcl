@@ -1,0 +1,82 @@
+# Closing steps of the ECO stage, shared by its first session (flow/eco.tcl) and its rerouting rounds
+# (flow/eco_reroute.tcl)
+
+# Antenna repair on the rerouted nets, as in the route stage: the tree's cells are held where they are, so that no
+# trunk is routed again for a diode.
+proc eco_antennas {markers} {
+    set tree_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus FIRM
+                    lappend tree_cells $inst
+                }
+            }
+        }
+    }
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 1
+        global_connect
+        detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
+    }
+    foreach inst $tree_cells {
+        $inst setPlacementStatus PLACED
+    }
+    return [check_antennas]
+}
+
+# Fill, save under a scratch name, extract, and judge the nets' closure
+# The database is written before extraction, which rewrites the wires, and takes its stage name only once every
+# loaded net is found closed. A net that is only partly annotated is open. Its driver pins are then written to
+# 13_eco_open.txt for the next rerouting round, and the stage's database is not written.
+proc eco_close {markers figures} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    set violations 0
+    if {[file exists $markers]} {
+        set report [open $markers]
+        set violations [regexp -all -line {^violation type:} [read $report]]
+        close $report
+    }
+    save_stage 13_eco_unchecked.odb
+    define_process_corner -ext_model_index 0 slow
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::build/13_eco.spef
+    write_corner_spefs $::build/13_eco.spef
+    read_corner_spefs $::build/13_eco.spef
+
+    tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+            $annotation -> unannotated - partial listing]} {
+        error "eco: no parasitic annotation report"
+    }
+    # The listing gives each partly annotated driver at one space's indent and its unannotated loads at two.
+    set open_drivers {}
+    foreach line [split $listing "\n"] {
+        if {[regexp {^ (\S.*)$} $line -> pin]} {
+            lappend open_drivers $pin
+        }
+    }
+    if {[llength $open_drivers] != $partial} {
+        error "eco: $partial partly annotated drivers reported, [llength $open_drivers] listed"
+    }
+    puts "eco: $unannotated drivers without parasitics, $partial partly annotated"
+    dict set figures router_violations $violations
+    dict set figures partly_annotated_nets $partial
+    dict set figures pins_over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    stage_figures eco $figures
+    stage_paths eco
+    set listed $::build/13_eco_open.txt
+    file delete -force $listed
+    if {$partial} {
+        set out [open $listed w]
+        puts $out [join $open_drivers "\n"]
+        close $out
+        puts "eco: $partial nets are open after routing, listed in $listed"
+        return 0
+    }
+    file rename -force $::build/13_eco_unchecked.odb $::build/13_eco.odb
+    return 1
+}
