@@ -123,7 +123,30 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-detailed_placement
+if {[catch {detailed_placement} failure]} {
+    # With every unchanged cell locked, a resized flop found no room within the placer's reach on run r2's routed
+    # database (DPL-0036, stored_flit[135]_reg of port 1's entry 5). Every cell but the tree's buffers and gates may
+    # then move; a moved cell counts as changed below, so its nets get new guides like the rest.
+    puts "eco: detailed placement with unchanged cells locked failed ($failure); the tree's cells alone stay locked"
+    set tree_cells {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                dict set tree_cells [$inst getName] 1
+            }
+        }
+    }
+    set kept {}
+    foreach inst $locked {
+        if {[dict exists $tree_cells [$inst getName]]} {
+            lappend kept $inst
+        } else {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set locked $kept
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
