@@ -138,6 +138,8 @@ $(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
 handoff: $(HANDOFF)/stamp
 
 # Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.
+# The own checks run while the command runs (they read the same final database and write only under sim/ and logs/);
+# the command's verdict is printed once both have ended.
 # Every part runs even when an earlier one misses; the target fails if any of them did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -145,9 +147,13 @@ OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset b
 .PHONY: signoff handoff
 signoff: handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
-	grep -E "^SIGNOFF " $(LOGS)/signoff.log || { echo "signoff gave no verdict"; tail -5 $(LOGS)/signoff.log; status=1; }; \
+	( signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(LOGS)/signoff.rc ) & \
+	command_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check missed"; status=1; }; \
 	done; \
+	wait $$command_pid; \
+	test "$$(cat $(LOGS)/signoff.rc 2>/dev/null)" = 0 || status=1; \
+	grep -E "^SIGNOFF " $(LOGS)/signoff.log || { echo "signoff gave no verdict"; tail -5 $(LOGS)/signoff.log; status=1; }; \
 	exit $$status
