@@ -316,3 +316,61 @@ stage's script had been edited in the working tree meanwhile, so the first of th
 stopped before it wrote anything but its logs, and the checks were run with the ECO's and the route's databases held
 as they were (``make -o``). The ECO's own log of this run was overwritten by the restarted one; its figures above come
 from its reports (``eco.json``, ``eco_paths.rpt``), which were not.
+
+Run r4: the ECO stage that routes every net again
+-------------------------------------------------
+
+Run r3 and the trial after it showed that a detailed route over the routed wires leaves clock nets with a non-default
+rule open (192, 188 and then 15 nets). From 0879185 the ECO stage destroys the wires of every net after its
+incremental global route and routes the whole block again from the guides, with up to three rounds of rerouting for
+nets that its extraction, read back in a session of its own, still finds open. Repair holds slew and capacitance 25%
+inside their limits, since run r3 went from 16 pins over a limit by repair's estimates to 58 after its route. From
+5ebf975, when legalization fails with the unchanged cells locked, all but the clock tree's cells are freed and
+legalized again.
+
+``make signoff`` of 5ebf975 (14 threads) reran the stages from the ECO on, on the routed database of r2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (extracted)
+     - after repair (estimated)
+     - after the ECO's route (extracted)
+   * - setup WNS / TNS, slow
+     - -1.069 / -56.1 ns
+     - -0.133 ns
+     - -0.318 / -7.76 ns
+   * - setup WNS, fast
+     -
+     -
+     - +2.625 ns
+   * - hold, slow / fast
+     - +0.112 / +0.020 ns
+     - +0.112 / +0.050 ns
+     - +0.109 / +0.043 ns
+   * - pins over a slew or capacitance limit
+     - 243
+     - 9
+     - 25
+   * - nets partly annotated after extraction
+     -
+     -
+     - 0 (18 unannotated: the unused inputs ``reg_wdata[31:14]``)
+   * - cells, utilization
+     - 76,022
+     -
+     - 76,330, 65.32%
+
+Repair design resized 298 cells and put 159 buffers on 243 nets; setup repair added 50 buffers, upsized 70 cells and
+swapped pins on 29; hold repair added 8 delay cells. Legalization with the unchanged cells locked failed (DPL-0036 at
+a register of port 1's entry 5); the retry with only the tree's cells locked placed all 70,790 cells, the largest move
+108.4 um. The detailed route from the guides left 40,072 markers after its first pass, about 117 from the fifth to the
+29th, then nine Metal5 shorts, and none after the 53rd (about 67 minutes). Antenna rounds put 114 and then 4 diodes,
+and left no violation. No rerouting round was needed: every net was whole on extraction. The stage ran from 12:01 to
+13:37 on 14 threads.
+
+The worst setup paths after the route run from port 1's flit register through a chain of ``xnor2_1`` cells into the
+bank scheduler's queue entries (``u_bank_sched.g_queue[1].entries``), and into the entry update of banks 2 and 3 and
+the sweep event. The final views, the GDS and the hand-off views followed. The machine stopped during the sign-off
+command, so run r4 has no verdict; its build folder was lost with the machine.

@@ -108,3 +108,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - 0 router markers, 0 antenna nets; 188 nets partly annotated
      - 76,149 cells, 65.25%
      - full_pass.rst
+   * - r4
+     - 5ebf975 (ECO of 5ebf975 on the routed database of r2)
+     - ``make signoff``: stages to the hand-off views; the machine stopped in the sign-off command, no verdict
+     - -0.318 after the ECO's route (-0.133 estimated after repair)
+     - -7.76 after the ECO's route
+     - +0.043 (fast), +0.109 (slow) after the ECO's route
+     - 0
+     - 0 router markers, 0 antenna nets, no net open on extraction (flow's figures)
+     - 76,330 cells, 65.32%
+     - full_pass.rst
