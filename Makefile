@@ -24,6 +24,8 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACRO_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
 export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+# Typical views, read only for the typical timing model of the hand-off
+export LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export SET_RC := $(PLATFORM_DIR)/setRC.tcl
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(LIB_SLOW) $(LIB_FAST)
 

@@ -117,14 +117,15 @@ backend-cases: $(BUILD)/4_scan.odb $(BUILD)/$(CHECK_STAGE) $(GRADE)
 	    grep -E "^case" $(LOGS)/check_clock_case.log; test $$status -eq 0 || exit 1; \
 	done
 
-# Hand-off views: GDS, final netlist, parasitics, abstract, a timing model for each corner, the constraints, the pin
-# order and the grade set-up with its generator
+# Hand-off views: GDS, final netlist, parasitics, abstract, a timing model for the slow, typical and fast corners,
+# the constraints, the pin order and the grade set-up with its generator
 HANDOFF := $(BUILD)/handoff
-INPUTS_handoff := flow/timing_model.tcl flow/abstract.tcl $(TCL_COMMON) $(SDC) flow/pin_order.txt flow/grade.py
+INPUTS_handoff := flow/timing_model.tcl flow/abstract.tcl $(TCL_COMMON) $(SDC) flow/pin_order.txt flow/grade.py $(LIB_TYP)
 $(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/constraints $(HANDOFF)/grade
 	MODEL_CORNER=slow $(OPENROAD_RUN) -log $(LOGS)/19_model_slow.log flow/timing_model.tcl > /dev/null
 	MODEL_CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/19_model_fast.log flow/timing_model.tcl > /dev/null
+	MODEL_CORNER=typ $(OPENROAD_RUN) -log $(LOGS)/19_model_typ.log flow/timing_model.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(LOGS)/19_abstract.log flow/abstract.tcl > /dev/null
 	cp $(BUILD)/final.gds $(HANDOFF)/levanzo_e2ec.gds
 	cp $(BUILD)/final.v $(HANDOFF)/levanzo_e2ec.v

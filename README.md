@@ -79,7 +79,7 @@ Other targets:
 | `make cts`, `make groute`, `make route` | clock gates split by placement and the clock trees; global route with repair and antennas; fill and detailed route |
 | `make eco` | repair of what extracted timing, slew and capacitance miss on the routed database, with incremental routing (passes it on unchanged when nothing misses) |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
-| `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow and the fast corner, both SDC files, the pin order and the grade set-up with its generator |
+| `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
 | `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` and the project's own checks below; it fails if any part fails, after running all of them |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
