@@ -374,3 +374,79 @@ The worst setup paths after the route run from port 1's flit register through a 
 bank scheduler's queue entries (``u_bank_sched.g_queue[1].entries``), and into the entry update of banks 2 and 3 and
 the sweep event. The final views, the GDS and the hand-off views followed. The machine stopped during the sign-off
 command, so run r4 has no verdict; its build folder was lost with the machine.
+
+Run r5: ``make signoff`` from an empty build folder
+---------------------------------------------------
+
+The build folder of run r4 was lost with its machine, so run r5 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record``
+of ee60baf (the flow of 5ebf975, and the own checks started beside the sign-off command) in a clean clone with an empty
+build folder: every stage from synthesis. Times are those of the run (UTC, 2026-12-21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures (slow corner unless named)
+   * - synthesis to detailed placement
+     - 14:11 to 14:21
+     - 57% placed
+   * - clock tree and repair
+     - 14:21 to 14:24
+     - tree built: setup -3.607 ns, hold -0.449 ns slow and -0.223 ns fast before repair; after repair -1.111 ns (TNS
+       -2.90 ns), hold +0.074 ns slow and +0.017 ns fast, 75,364 cells, 64.88%
+   * - global route and repair
+     - 14:24 to 14:36
+     - no overflow (Metal2 50.0%, Metal3 56.2%, Metal4 15.5%, Metal5 17.1% of the adjusted capacity); setup -0.314 ns,
+       TNS -6.56 ns (bank 2's entry update, the bank results, bank 3's read register, the sweep events); hold +0.110 ns
+       slow, +0.049 ns fast; 75,853 cells, 65.14%
+   * - fill, detailed route and antennas
+     - 14:36 to 16:01
+     - 39,047 markers after the first pass, 255, 162, then none; one antenna net left for the ECO; 75,959 cells, 65.16%
+   * - ECO
+     - 16:01 to 18:25
+     - see below
+   * - final views, GDS and hand-off views
+     - 18:25 to 18:29
+     - setup -0.293 ns, TNS -0.61 ns; hold +0.115 ns slow, +0.040 ns fast; 76,247 cells, 65.31%
+   * - sign-off command, with the own checks beside it
+     - from 18:29
+     - below
+
+The ECO stage, on the extracted routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (extracted)
+     - after repair (estimated)
+     - after the ECO's route (extracted)
+   * - setup WNS / TNS, slow
+     - -1.310 ns
+     - -0.311 ns
+     - -0.293 / -0.61 ns
+   * - setup WNS, fast
+     - +2.592 ns
+     - +2.592 ns
+     - +2.588 ns
+   * - hold, slow / fast
+     - +0.121 / +0.004 ns
+     - +0.121 / +0.050 ns
+     - +0.115 / +0.040 ns
+   * - pins over a slew or capacitance limit (the flow's count, 25% margin)
+     - 247
+     - 21
+     - 39
+   * - nets partly annotated after extraction
+     -
+     -
+     - 0 (18 unannotated: the unused inputs ``reg_wdata[31:14]``)
+
+Repair design resized 287 cells and put 146 buffers on 235 nets; setup repair added 47 buffers, upsized 65 cells and
+swapped pins on 28; hold repair added 11 delay cells. Legalization passed with the unchanged cells locked. 180 cells
+were added and 2 removed, 2,891 nets changed, 62 new nets were given guides over their pins, and the wires of 73,646
+nets were taken off. The detailed route from the guides left 40,259 markers after its first pass and about 186
+(Metal4 shorts, mostly) up to its 30th pass; one pass then ran 25.5 minutes on a single thread and left 12 Metal5
+shorts, and the 58th pass left none. Antenna rounds put 108 and then 2 diodes, and left no violation. No rerouting round was
+needed. The detailed route of this stage is its slowest part (about 110 of its 144 minutes).
