@@ -62,9 +62,10 @@ run that covers the case.
      - high
      - A 160 um channel between the bank rows holds 50,000 um2 of slices at about 88% after the tree and repair.
      - Channel of about 240 um.
-     - placed runs p1 to p3; global route of runs c2, r1 and r2 without overflow (r2: Metal2 50%, Metal3 56% of the
-       adjusted capacity); detailed route of run r2 with no router marker, and sign-off's routing and LVS checks passed
-       on it before the ECO; the ECO of that run then left 192 clock nets open (sign-off of run r2)
+     - placed runs p1 to p3; global route of runs c2, r1, r2 and r5 without overflow (r5: Metal2 50.0%, Metal3 56.2%
+       of the adjusted capacity); detailed route and ECO of run r5 with no router marker and no open net, and
+       sign-off's routing, antenna and parasitics checks pass on its final database (its DRC deck and LVS had not
+       ended when this was written; the ECO of run r2 had left 192 clock nets open)
    * - R8
      - medium
      - A stream reordered steadily (0, 2, 4, 1, 6, 3, ...) never empties its window, the gap start stays at the first
@@ -82,8 +83,8 @@ run that covers the case.
      - medium
      - An outline sized before scan reaches 56 to 58% once 9,000 flops take their scan twins.
      - The outline is sized with every flip-flop at its scan twin's area and never narrower than the bank row.
-     - floorplan check in CI (runs p1 to p3); the frozen outline of d2682b6 is 51.99% at the floorplan, 65.1% at
-       global route and 65.25% in the final database of run r2 (sign-off's placement check passes)
+     - floorplan check in CI (runs p1 to p3); the frozen outline of d2682b6 is 51.99% at the floorplan, 65.14% at
+       global route and 65.31% in the final database of run r5 (sign-off's placement check passes)
    * - R11
      - medium
      - The size rule picks 40 initiators and ten banks, which need a wider row than the core.
@@ -94,10 +95,10 @@ run that covers the case.
      - The SRAM inputs need 0.85 to 0.94 ns of hold at the slow corner against 0.35 ns of clock-to-output.
      - Delay cells on the SRAM inputs (decided from run c1: their setup has 2.9 ns to spare, and the tree builder keeps no
        SRAM clock offset).
-     - decided in run c1: delay cells. Hold met at both corners after the tree and at global route in runs c2, r1
-       and r2 (r2: +0.045 ns slow, +0.051 ns fast at global route), and in sign-off's timing of r2's routed database
-       before its ECO. After that ECO, bank 6's SRAM inputs miss by up to 0.18 ns because 192 clock nets were left
-       open (sign-off of run r2), so R12 is not yet closed on a final database
+     - decided in run c1: delay cells. Hold met at both corners after the tree and at global route in runs c2, r1,
+       r2 and r5, and in sign-off's timing of run r5's final database in both modes at the slow, typical and fast
+       corners (clk: +0.115 ns slow, +0.040 ns fast). Run r2's misses at bank 6's SRAM inputs came from the clock
+       nets that its ECO left open
    * - S1
      - high
      - A stream expects 10 and 10 is lost. 11 to 18 fill the window, and 19 and the next 246 packets are called

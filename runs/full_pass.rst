@@ -450,3 +450,65 @@ nets were taken off. The detailed route from the guides left 40,259 markers afte
 (Metal4 shorts, mostly) up to its 30th pass; one pass then ran 25.5 minutes on a single thread and left 12 Metal5
 shorts, and the 58th pass left none. Antenna rounds put 108 and then 2 diodes, and left no violation. No rerouting round was
 needed. The detailed route of this stage is its slowest part (about 110 of its 144 minutes).
+
+Sign-off of run r5
+------------------
+
+``signoff run`` started at 18:29 with the project's own checks beside it. This record was made while the kit's DRC
+deck and LVS were still running, so run r5 has no verdict here; ``r5_signoff.txt`` holds the command's output up to
+that point, and ``signoff.csv`` is still that of run r2 (``--record`` writes it only at the end of a run). The checks that
+had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, placement, bench, structure, grid, antenna, macros, crossings, equiv, corners, coverage, mutants,
+       gatesim, exceptions, clocks, constrained, sdc, power, ir
+     - pass (static drop 0.19%, 2.3 mV, on VDD and 0.13%, 1.6 mV, on VSS, from the ir check's logs)
+   * - parasitics, routing
+     - fail only on their pending rows, which run r2 needed and r5 does not: every other item passed, so no net is
+       open; the rows are removed in the commit after ee60baf
+   * - slack
+     - open: setup -0.293 ns in ``func`` at the slow corner, 7 of 23,951 endpoints, TNS -0.61 ns (bank 3's SRAM output
+       ``A_DOUT[6]`` through six buffers of long wire to ``read_entry[6]``); every other item met. From the command's
+       reports: ``reg_clk`` setup +6.81 ns slow; hold on ``clk`` +0.115 ns slow and +0.040 ns fast, on ``reg_clk``
+       +0.330 and +0.086 ns; shift mode setup +25.80 ns slow on ``clk``
+   * - electrical
+     - open: at the slow corner 33 pins over their slew limit (six SRAM inputs over 0.595 ns, worst 0.825 ns at bank 2's
+       ``A_DIN[14]``, and 27 standard-cell pins over 1.0 ns, worst 1.165 ns) and 6 SRAM data outputs over 64 fF (worst
+       161.8 fF at bank 3's ``A_DOUT[30]``)
+   * - rtl
+     - open: the same 139 registers and one undecided SRAM input as in run r2
+   * - lvs, drc, goals, levels, faults, record
+     - not ended when this record was made
+
+The project's own checks, on the same ``final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization
+     - 51.99% at the floorplan, start 52%: pass
+   * - clock trunk
+     - fail: 1,057.3 um on Metal2 and 2,822.4 um on Metal3 beyond pin access, of 217,812 um (199,333.6 um on Metal4 and
+       Metal5)
+   * - clock skew and insertion
+     - 0.384 ns and 2.486 ns at the slow corner with maximum RC over 11,219 registers, no net partly annotated: pass;
+       the SRAM clocks arrive at 2.054 to 2.139 ns
+   * - scan shift
+     - 24 chains, 11,292 flip-flops, 552 shift cycles, no chain failed: pass
+   * - reset
+     - 8 control outputs over 400 core cycles after both resets, none unknown: pass
+   * - bad-input cases
+     - every case caught: utilization (core shrunk, 57.77%), trunk (rule removed, single width, trunk on Metal3), scan (a
+       test enable tied low: chain 21 failed, 31 wrong bits of 64), reset (a credit counter without reset: ``in0_credit`` unknown in 400 of 400 cycles) and clock tree (leaf delay,
+       skew 1.310 ns)
+
+The hand-off views of run r5 hold the timing models of ee60baf, written with the SDC's driving cell on every input.
+From 50052ee the models are written without it and a typical model is added; written that way from r5's final database
+in a scratch folder, the slow model's clock-to-output of ``out0_valid`` is 0.37 ns shorter (2.286 against 2.657 ns
+at the smallest load), the delay of the ``sg13g2_buf_2`` that the SDC puts on the clock port.

@@ -118,3 +118,14 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - 0 router markers, 0 antenna nets, no net open on extraction (flow's figures)
      - 76,330 cells, 65.32%
      - full_pass.rst
+   * - r5
+     - ee60baf (flow of 5ebf975), from an empty build folder
+     - ``make signoff``: every stage, the own checks, and the sign-off command up to its DRC deck and LVS (no verdict
+       when recorded)
+     - -0.293 sign-off (-1.310 before the ECO, -0.314 at global route)
+     - -0.61 sign-off (-6.56 at global route)
+     - +0.040 (fast), +0.115 (slow) sign-off, both modes
+     - 0
+     - 0 router markers, 0 antenna nets, no open net (sign-off's routing check); kit's DRC deck not ended
+     - 76,247 cells, 65.31% final
+     - full_pass.rst

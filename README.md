@@ -7,39 +7,41 @@ its place in its stream's sequence, tracked for 32 initiators x 64 transaction I
 leaves with a verdict code, and errors go to a log, saturating counters and two interrupt outputs. The block is flat,
 on IHP SG13G2 at 133 MHz.
 
-![Routed layout](runs/routed.png)
+![Final layout](runs/final.png)
 
-The picture shows the routed block before antenna repair (run r2): cell density in grey without fillers, the eight SRAMs
-in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
+The picture shows the final database of run r5: cell density in grey without fillers, the eight SRAMs in blue, the
+corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: not signed off.** The RTL and the outline are frozen (below). `make signoff` has run through its stages and
-the sign-off command once, on the frozen RTL with the flow of d25811b (run r2), and the verdict was SIGNOFF FAIL. Its
-ECO stage had left 192 clock trunk nets open, which the parasitics, routing, LVS and DRC checks all found, and its
-rtl check does not follow synthesis's recoded state machine and merged registers. The ECO stage has been reworked
-since; in a scratch run its route still left 188 clock nets open, and the stage now stops on any open net, so
-`make signoff` stops there until that is mended (runs/full_pass.rst). The table gives every target of the
-requirements against its latest measured figure, with the run that measured it (runs/index.rst). The bench figures
-come from the sign-off command's bench check, and coverage and mutants from its coverage and mutation checks, on the
-named commit. Open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL and the outline are frozen (below). The latest run, r5, is `make signoff` of
+ee60baf from an empty build folder: every stage from synthesis to GDS and the hand-off views ran, the ECO stage left no
+net open, router marker or antenna violation, and the project's own checks ran beside the sign-off command. Of the
+sign-off command's checks, 25 had ended when this record was made: 20 pass (among them placement, grid, macros,
+antenna, equiv, gatesim, clocks, power and ir), slack, electrical and rtl are open on the pending list, and
+parasitics and routing failed only on their pending rows, which r5 no longer needs and which were still listed in that
+commit (removed since): every other item of both passed. The kit's DRC deck and LVS had not ended, so run r5 has no verdict; the last whole
+verdict is that of run r2 (SIGNOFF FAIL, d25811b). Of the own checks, only the clock trunk check misses. The table
+gives every target of the requirements against its latest measured figure, with the run that measured it
+(runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
+coverage and mutation checks, on the named commit. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d25811b (sign-off of r2) |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d25811b (sign-off of r2) |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6) |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off, before the ECO (partial run on the routed database): -1.069 ns, 144 endpoints, TNS -56.1 ns; after the ECO: -0.186 ns, 27 endpoints, TNS -2.51 ns (with 192 open clock nets) | r2 |
-| register clock | 50 MHz (20 ns), asynchronous | sign-off: setup +6.83 ns slow; hold +0.31 ns slow, +0.079 ns fast | r2 |
-| scan shift | 25 MHz (40 ns) | sign-off, shift mode: setup +6.03 ns slow; hold misses as in func, at the SRAM inputs | r2 |
-| hold, both corners | met after extraction | sign-off, before the ECO: met; after it: -0.181 ns slow, -0.112 ns fast at bank 6's SRAM inputs, from the open clock nets | r2 |
-| standard cells | about 33,000 | 52,048 cells and 11,292 flip-flops from synthesis; 76,179 in the final database (open item) | r2 |
-| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r2 |
-| starting utilization | 52% | 51.99% at floorplan, 65.25% final | r2 |
-| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r2 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | routed database before the ECO, maximum RC: 0.387 ns / 2.490 ns (`make check-clock`) | r2 |
-| static IR drop | 3% per rail | sign-off: 0.25% (3.0 mV), static, fed at the TopMetal1 pins; power 96.9 mW | r2 |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; before the ECO, sign-off's routing, antenna and LVS checks pass (a partial run on the routed database); after it, 192 open clock nets, and the kit's DRC deck finds only the 353 minimum-area and spacing markers on their stubs | r2 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 184,554 of 208,266 um on Metal4 and Metal5, and 8,301 um beyond pin access on Metal2 and Metal3 (3,536 um before the ECO); `make check-trunk` fails (open item) | r2 |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6); coverage passes on ee60baf (r5) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6); mutants pass on ee60baf (r5) |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: -0.293 ns, 7 of 23,951 endpoints, TNS -0.61 ns (bank 3's SRAM output to its read register; open item) | r5, ee60baf |
+| register clock | 50 MHz (20 ns), asynchronous | sign-off, func: setup +6.81 ns slow; hold +0.330 ns slow, +0.086 ns fast | r5, ee60baf |
+| scan shift | 25 MHz (40 ns) | sign-off, shift mode: setup +25.80 ns slow on clk; hold +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
+| hold, both corners | met after extraction | sign-off: met in both modes at every corner it times; clk +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
+| standard cells | about 33,000 | 52,048 cells and 11,292 flip-flops from synthesis; 76,247 in the final database (open item) | r5 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r5 |
+| starting utilization | 52% | 51.99% at floorplan (`make check-utilization`), 65.31% final | r5 |
+| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r5 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.384 ns / 2.486 ns over 11,219 registers (`make check-clock`) | r5 |
+| static IR drop | 3% per rail | sign-off: 0.19% (2.3 mV) on VDD, 0.13% (1.6 mV) on VSS, static, fed at the TopMetal1 pins | r5 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing, antenna and parasitics checks pass on the final database; the kit's DRC deck and LVS had not ended when this record was made (open) | r5 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 199,334 of 217,812 um on Metal4 and Metal5, and 3,880 um beyond pin access on Metal2 and Metal3; `make check-trunk` fails (open item) | r5 |
 
 ## RTL freeze
 
@@ -80,7 +82,7 @@ Other targets:
 | `make eco` | repair of what extracted timing, slew and capacitance miss on the routed database, with incremental routing (passes it on unchanged when nothing misses) |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` and the project's own checks below; it fails if any part fails, after running all of them |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 4 hours 18 minutes to the sign-off command on 14 threads (run r5), and the command about 2 hours more (run r2) |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
