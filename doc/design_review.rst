@@ -64,8 +64,8 @@ run that covers the case.
      - Channel of about 240 um.
      - placed runs p1 to p3; global route of runs c2, r1, r2 and r5 without overflow (r5: Metal2 50.0%, Metal3 56.2%
        of the adjusted capacity); detailed route and ECO of run r5 with no router marker and no open net, and
-       sign-off's routing, antenna and parasitics checks pass on its final database (its DRC deck and LVS had not
-       ended when this was written; the ECO of run r2 had left 192 clock nets open)
+       sign-off's routing, antenna, parasitics and LVS checks pass on its final database (the kit's DRC deck had
+       not ended when this was written; the ECO of run r2 had left 192 clock nets open)
    * - R8
      - medium
      - A stream reordered steadily (0, 2, 4, 1, 6, 3, ...) never empties its window, the gap start stays at the first

@@ -455,7 +455,7 @@ Sign-off of run r5
 ------------------
 
 ``signoff run`` started at 18:29 with the project's own checks beside it. This record was made while the kit's DRC
-deck and LVS were still running, so run r5 has no verdict here; ``r5_signoff.txt`` holds the command's output up to
+deck was still running, so run r5 has no verdict here; ``r5_signoff.txt`` holds the command's output up to
 that point, and ``signoff.csv`` is still that of run r2 (``--record`` writes it only at the end of a run). The checks that
 had ended:
 
@@ -467,9 +467,9 @@ had ended:
    * - design, size, placement, bench, structure, grid, antenna, macros, crossings, equiv, corners, coverage, mutants,
        gatesim, exceptions, clocks, constrained, sdc, power, ir
      - pass (static drop 0.19%, 2.3 mV, on VDD and 0.13%, 1.6 mV, on VSS, from the ir check's logs)
-   * - parasitics, routing
+   * - parasitics, routing, lvs
      - fail only on their pending rows, which run r2 needed and r5 does not: every other item passed, so no net is
-       open; the rows are removed in the commit after ee60baf
+       open and the layout matches the final netlist (the SRAMs as black boxes); the rows are removed after ee60baf
    * - slack
      - open: setup -0.293 ns in ``func`` at the slow corner, 7 of 23,951 endpoints, TNS -0.61 ns (bank 3's SRAM output
        ``A_DOUT[6]`` through six buffers of long wire to ``read_entry[6]``); every other item met. From the command's
@@ -481,7 +481,7 @@ had ended:
        161.8 fF at bank 3's ``A_DOUT[30]``)
    * - rtl
      - open: the same 139 registers and one undecided SRAM input as in run r2
-   * - lvs, drc, goals, levels, faults, record
+   * - drc, goals, levels, faults, record
      - not ended when this record was made
 
 The project's own checks, on the same ``final.odb``:

@@ -15,10 +15,11 @@ corridor's soft blockages in yellow, and the switch's pins along the north edge.
 **Status: not signed off.** The RTL and the outline are frozen (below). The latest run, r5, is `make signoff` of
 ee60baf from an empty build folder: every stage from synthesis to GDS and the hand-off views ran, the ECO stage left no
 net open, router marker or antenna violation, and the project's own checks ran beside the sign-off command. Of the
-sign-off command's checks, 25 had ended when this record was made: 20 pass (among them placement, grid, macros,
+sign-off command's checks, 26 had ended when this record was made: 20 pass (among them placement, grid, macros,
 antenna, equiv, gatesim, clocks, power and ir), slack, electrical and rtl are open on the pending list, and
-parasitics and routing failed only on their pending rows, which r5 no longer needs and which were still listed in that
-commit (removed since): every other item of both passed. The kit's DRC deck and LVS had not ended, so run r5 has no verdict; the last whole
+parasitics, routing and lvs failed only on their pending rows, which r5 no longer needs and which were still listed in
+that commit (removed since): every other item of the three passed. The kit's DRC deck had not ended, so run r5 has no
+verdict; the last whole
 verdict is that of run r2 (SIGNOFF FAIL, d25811b). Of the own checks, only the clock trunk check misses. The table
 gives every target of the requirements against its latest measured figure, with the run that measured it
 (runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
@@ -40,7 +41,7 @@ coverage and mutation checks, on the named commit. Open items stand in `signoff/
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r5 |
 | core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.384 ns / 2.486 ns over 11,219 registers (`make check-clock`) | r5 |
 | static IR drop | 3% per rail | sign-off: 0.19% (2.3 mV) on VDD, 0.13% (1.6 mV) on VSS, static, fed at the TopMetal1 pins | r5 |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing, antenna and parasitics checks pass on the final database; the kit's DRC deck and LVS had not ended when this record was made (open) | r5 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing, antenna, parasitics and LVS checks pass on the final database but for their stale pending rows; the kit's DRC deck had not ended when this record was made (open) | r5 |
 | clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 199,334 of 217,812 um on Metal4 and Metal5, and 3,880 um beyond pin access on Metal2 and Metal3; `make check-trunk` fails (open item) | r5 |
 
 ## RTL freeze
