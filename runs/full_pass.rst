@@ -508,6 +508,14 @@ The project's own checks, on the same ``final.odb``:
        test enable tied low: chain 21 failed, 31 wrong bits of 64), reset (a credit counter without reset: ``in0_credit`` unknown in 400 of 400 cycles) and clock tree (leaf delay,
        skew 1.310 ns)
 
+The setup and SRAM-pin misses share one cause. The upper bank row (banks 0 to 3, orientation R0) has its pins on
+its south edge, facing the channel, yet a count over r5's ``final.odb`` (an OpenDB script run in a scratch folder, not
+committed) puts 10, 0, 36 and 35 of the 62 read and write entry registers of banks 0 to 3 north of the row, beyond the
+SRAM's far edge; the lower row's banks have none there. The worst path (bank 3's ``A_DOUT[6]`` to ``read_entry[6]``,
+six buffers of long wire), the largest SRAM output load (bank 3's ``A_DOUT[30]``, 161.8 fF, to a register at y 512 um
+over a pin at y 367 um) and the SRAM input slews at bank 2 all lie at these two banks. Holding each bank's entry
+registers in the channel at placement is the next step; it has not been tried.
+
 The hand-off views of run r5 hold the timing models of ee60baf, written with the SDC's driving cell on every input.
 From 50052ee the models are written without it and a typical model is added; written that way from r5's final database
 in a scratch folder, the slow model's clock-to-output of ``out0_valid`` is 0.37 ns shorter (2.286 against 2.657 ns
