@@ -514,7 +514,19 @@ committed) puts 10, 0, 36 and 35 of the 62 read and write entry registers of ban
 SRAM's far edge; the lower row's banks have none there. The worst path (bank 3's ``A_DOUT[6]`` to ``read_entry[6]``,
 six buffers of long wire), the largest SRAM output load (bank 3's ``A_DOUT[30]``, 161.8 fF, to a register at y 512 um
 over a pin at y 367 um) and the SRAM input slews at bank 2 all lie at these two banks. Holding each bank's entry
-registers in the channel at placement is the next step; it has not been tried.
+registers in the channel at placement was tried in two scratch runs (scripts in a scratch folder, not committed):
+
+- a ``dbRegion`` over the channel below each upper SRAM, holding that bank's entry registers, before global placement
+  (8 threads): global placement ignored it, and the counts north of the row stayed 10, 0, 36 and 35;
+- the 81 registers moved after global placement to the channel below the SRAM pin they connect to, then the flow's
+  stages from scan chains to global route (run t1, 8 threads): none north of the row after detailed placement;
+  -1.003 ns after the tree's repair (r5: -1.111 ns), but at global route -0.555 ns, TNS -8.35 ns (r5: -0.314 ns,
+  -6.56 ns), hold +0.086 ns slow and +0.034 ns fast, no overflow, 65.40%. The worst endpoints moved to the bank result
+  registers (``bank_result[197]`` -0.53 ns): the long wire from the channel to the logic north of the row is not
+  removed, only moved from the SRAM's output to the register's.
+
+So moving the registers alone is not the cure; the logic that the entry registers feed and are fed by has to come to
+the channel with them, or the path has to give the wire a cycle. Neither has been tried.
 
 The hand-off views of run r5 hold the timing models of ee60baf, written with the SDC's driving cell on every input.
 From 50052ee the models are written without it and a typical model is added; written that way from r5's final database

@@ -129,3 +129,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - 0 router markers, 0 antenna nets, no open net (sign-off's routing check); kit's DRC deck not ended
      - 76,247 cells, 65.31% final
      - full_pass.rst
+   * - t1
+     - scratch trial on r5's global placement: 81 entry registers of banks 0, 2 and 3 moved into the channel
+     - global route
+     - -0.555
+     - -8.35
+     - +0.034 (fast), +0.086 (slow)
+     - 0
+     - not routed
+     - 76,230 cells, 65.40% at global route
+     - full_pass.rst
