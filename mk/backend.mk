@@ -144,6 +144,9 @@ handoff: $(HANDOFF)/stamp
 # Every part runs even when an earlier one misses; the target fails if any of them did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+# The own checks are called through a variable of their own: GNU make runs a recipe line that names $(MAKE) directly
+# even under -n, which would start the sign-off command from a dry run.
+OWN_CHECK_MAKE = $(MAKE)
 OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset backend-cases
 .PHONY: signoff handoff
 signoff: handoff
@@ -152,9 +155,9 @@ signoff: handoff
 	  echo $$? > $(LOGS)/signoff.rc ) & \
 	command_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check missed"; status=1; }; \
+	    echo "== $$check"; $(OWN_CHECK_MAKE) --no-print-directory $$check || { echo "== $$check missed"; status=1; }; \
 	done; \
 	wait $$command_pid; \
 	test "$$(cat $(LOGS)/signoff.rc 2>/dev/null)" = 0 || status=1; \
-	grep -E "^SIGNOFF " $(LOGS)/signoff.log || { echo "signoff gave no verdict"; tail -5 $(LOGS)/signoff.log; status=1; }; \
+	grep -a -E "^SIGNOFF " $(LOGS)/signoff.log || { echo "signoff gave no verdict"; tail -5 $(LOGS)/signoff.log; status=1; }; \
 	exit $$status
