@@ -63,9 +63,9 @@ run that covers the case.
      - A 160 um channel between the bank rows holds 50,000 um2 of slices at about 88% after the tree and repair.
      - Channel of about 240 um.
      - placed runs p1 to p3; global route of runs c2, r1, r2 and r5 without overflow (r5: Metal2 50.0%, Metal3 56.2%
-       of the adjusted capacity); detailed route and ECO of run r5 with no router marker and no open net, and
-       sign-off's routing, antenna, parasitics and LVS checks pass on its final database (the kit's DRC deck had
-       not ended when this was written; the ECO of run r2 had left 192 clock nets open)
+       of the adjusted capacity); detailed route and ECO of run r5 with no router marker and no open net; on its
+       final database, sign-off of run r6 passes routing, antenna, parasitics and LVS, and the kit's DRC deck finds
+       no violation (density not checked; the ECO of run r2 had left 192 clock nets open)
    * - R8
      - medium
      - A stream reordered steadily (0, 2, 4, 1, 6, 3, ...) never empties its window, the gap start stays at the first
@@ -96,9 +96,12 @@ run that covers the case.
      - Delay cells on the SRAM inputs (decided from run c1: their setup has 2.9 ns to spare, and the tree builder keeps no
        SRAM clock offset).
      - decided in run c1: delay cells. Hold met at both corners after the tree and at global route in runs c2, r1,
-       r2 and r5, and in sign-off's timing of run r5's final database in both modes at the slow, typical and fast
-       corners (clk: +0.115 ns slow, +0.040 ns fast). Run r2's misses at bank 6's SRAM inputs came from the clock
-       nets that its ECO left open
+       r2 and r5, and in sign-off's timing of run r5's final database (runs r5 and r6) in both modes at the slow,
+       typical and fast corners (clk: +0.115 ns slow, +0.040 ns fast). Run r2's misses at bank 6's SRAM inputs came
+       from the clock nets that its ECO left open. An early SRAM clock was tried again in scratch trial t2 (the tree
+       builder's delay buffers on SRAM-only branches taken out): the SRAMs came 0.23 to 0.34 ns before the
+       registers' mean at the slow corner but after some registers at the fast one, and global route was worse
+       (-0.976 ns, hold -0.183 ns fast), so delay cells stand
    * - S1
      - high
      - A stream expects 10 and 10 is lost. 11 to 18 fill the window, and 19 and the next 246 packets are called

@@ -532,3 +532,138 @@ The hand-off views of run r5 hold the timing models of ee60baf, written with the
 From 50052ee the models are written without it and a typical model is added; written that way from r5's final database
 in a scratch folder, the slow model's clock-to-output of ``out0_valid`` is 0.37 ns shorter (2.286 against 2.657 ns
 at the smallest load), the delay of the ``sg13g2_buf_2`` that the SDC puts on the clock port.
+
+Run r6: the verdict on r5's final database
+------------------------------------------
+
+Run r6 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` of f083587 in a clean clone whose build folder was r5's.
+Every stage's content stamp from synthesis to the GDS equalled r5's, so make reran only the hand-off views (changed
+in 50052ee; 20:00 to 20:04, UTC, 2026-12-21) and then the sign-off command with the own checks beside it (20:24 to
+22:25). The final database, GDS and netlist are r5's. A first attempt at 20:00 found another sign-off run on the same
+output folder and stopped: ``make -n signoff``, run to list the stages, had started the command, because GNU make
+runs a recipe line that names ``$(MAKE)`` even under ``-n``. That run was stopped, f083587 calls the own checks
+through a variable of its own so that a dry run starts nothing, and r6 was started afresh.
+
+The verdict (``r6_signoff.txt``; figures in ``signoff.csv``, written by ``--record``):
+
+    SIGNOFF FAIL levanzo_e2ec (not signed off): 24 passed; failed: drc; open: rtl, slack, electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, placement, bench, structure, antenna, grid, macros, crossings, parasitics, equiv, corners,
+       coverage, mutants, gatesim, exceptions, constrained, clocks, sdc, power, ir, routing, lvs, goals
+     - pass; lvs 10 of 10 items (the SRAMs as black boxes), routing 6 of 6
+   * - drc
+     - fails only on its pending row, which no longer has a miss under it ("nothing fails under the pending row
+       levanzo_e2ec:drc: remove the row"): the kit's deck found no violation in 7,262 s; density was not checked.
+       The row is removed after f083587
+   * - slack, electrical, rtl
+     - open, with the figures of r5 (the same database): setup -0.293 ns, TNS -0.61 ns, 7 endpoints; 33 slew and 6
+       capacitance pins at the slow corner; 139 registers and one undecided SRAM input
+   * - lock
+     - not applicable in the clone, which has no copy of the locked limits beside it; in the working checkout
+       ``signoff run --only lock`` passes (2 of 2 items)
+   * - levels, faults, frozen, rebuilt, record
+     - not applicable: no hardened block, no listed fault, no frozen table, no rebuilt view; ``--record`` writes the
+       figures instead of comparing them
+
+The own checks gave r5's figures on the same database: utilization 51.99% (pass), clock skew 0.384 ns and insertion
+2.486 ns (pass), scan shift through 24 chains (pass), reset with no unknown control output (pass), the trunk check
+failing on 1,057.3 um of Metal2 and 2,822.4 um of Metal3, and every bad-input case caught.
+
+Scratch trials after run r5
+---------------------------
+
+Each trial ran in a scratch clone of f083587 with one flow file changed (the change is described here; the scripts
+were not committed). Trials t2 and t4 ran on a copy of r5's build folder, so that the stages before the changed one
+kept r5's databases (their content stamps equal); trial t3 ran from an empty build folder. Figures are the flow's own,
+slow corner in ``func`` unless named.
+
+Trial t2, SRAM clocks early (design review R12). The read path from an SRAM's clock to its read register is the
+longest in the block: in r5's final database bank 3's ``A_CLK`` to ``A_DOUT[6]`` takes 5.77 ns at the slow corner, and
+the tree builder had put a chain of four delay buffers (0.48 ns) ahead of that clock pin to balance it with the
+registers; banks 0, 1, 4 and 5 shared a chain of three, banks 2, 6 and 7 one of two. The trial took out, after the
+tree was built, every delay buffer whose fanout reaches only SRAM clock pins (9 buffers), and ran the clock tree
+stage and global route on r5's placement (8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r5
+     - trial t2
+   * - SRAM clocks against the registers' mean, slow corner, after the tree (placement estimates)
+     - 2.054 to 2.139 ns against a mean of 2.229 ns (extracted, final database)
+     - 0.225 to 0.337 ns before a mean of 2.420 ns
+   * - after the tree's repair: setup / TNS; hold slow / fast
+     - -1.111 / -2.90 ns; +0.074 / +0.017 ns
+     - -1.111 / -2.90 ns; +0.056 / +0.017 ns
+   * - global route: setup / TNS
+     - -0.314 / -6.56 ns
+     - -0.976 / -20.36 ns
+   * - global route: hold slow / fast
+     - +0.110 / +0.049 ns (9 hold buffers)
+     - +0.149 / -0.183 ns (82 endpoints, 127 hold buffers)
+   * - cells, utilization at global route; overflow
+     - 75,853, 65.14%; 0
+     - 75,851, 65.14%; 0
+
+The worst setup path at global route (bank 0's ``read_entry[7]`` to ``write_entry[0]``, -0.98 ns) is not an SRAM path:
+it runs through a ``nor2_2`` left driving 0.22 pF at a 1.40 ns slew. The hold miss is at bank 3's ``A_ADDR[2]``
+from ``sweep_row[2]``: at the fast corner the SRAM's clock arrives at 1.13 ns and the register's at 0.93 ns, so the
+SRAM is clocked after that register at the fast corner although it is clocked 0.33 ns before the mean at the slow
+one. The SRAM branch carries long wire, whose share of the delay is larger at the fast corner. The trial is worse at
+global route on both counts and was not taken; an early SRAM clock needs an offset that holds at both corners.
+
+Trial t3, synthesis without state machine recoding. Sign-off's ``rtl`` check fails in runs r2 and r5 on 139
+registers whose next states differ from the RTL and one undecided SRAM input. The synthesis script was run with
+``synth -nofsm`` (t3b), and with ``-nofsm`` and a ``keep`` on every register (t3a); the ``rtl`` check was then run
+alone (``signoff run --only rtl`` in a scratch configuration whose final database is the one after macro
+placement, before scan), and the flow was carried on to detailed placement and its timing report (ideal clocks,
+4 threads). The placement of r5's netlist was reported the same way for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r5's synthesis
+     - t3a (``-nofsm``, keep)
+     - t3b (``-nofsm``)
+   * - cells from synthesis (with buffers) / flip-flops
+     - 107,315 / 11,292
+     - 107,928 / 11,323
+     - 106,911 / 11,291
+   * - sign-off ``rtl`` check
+     - open (139 registers, 1 undecided SRAM input; r5's final database)
+     - pass, 6 of 6 items (database before scan)
+     - pass, 7 of 7 items, 18 of 35,636 compare points over 20,000 random cycles (database before scan)
+   * - detailed placement: setup / TNS, hold before repair
+     - -0.18 / -0.78 ns, -0.38 ns
+     - -0.54 / -18.69 ns, -0.34 ns
+     - -0.69 / -9.65 ns, -0.34 ns
+
+``-nofsm`` alone cures the ``rtl`` check on the netlist before scan; whether it holds on a final database is not
+known until a full run. Both forms place worse: t3a's worst paths run from bank 0's ``loss_limit[1]`` to other banks'
+entry registers, t3b's from bank 0's ``update_seq[2]`` to the bank results. The change is held back until a full run
+can take it; it is the next synthesis change to make.
+
+Trial t4, bank slices fenced in the channel. The cause recorded for r5 (entry registers north of the upper SRAM row)
+calls for the logic of each bank to sit in the channel with its registers. Only registers keep the bank's name after
+flat synthesis (139 to 207 a bank, 278 to 346 a column of two banks), so the trial put each column's named cells into
+a group with a fence over the channel between its two SRAMs (the SRAM's width, 200 um high between the pin-edge
+halos), before global placement, on r5's power grid database (5 threads):
+
+- exclusive or inclusive fence, timing-driven placement: global placement stopped at its 29th iteration with
+  RSZ-2008 (no wire step options to buffer ``_139332_/Y``, the core reset's fanout net);
+- exclusive fence, that net set don't-touch: global placement completed (timing-driven area +10%), then detailed
+  placement failed on 191 cells, the port and repair buffers that join no group among them;
+- exclusive fence without timing-driven placement: detailed placement failed on 410 cells. Without fences and
+  without timing-driven placement, the same database placed at -4.16 ns (TNS -1,760 ns), against -0.18 ns timing
+  driven, so timing-driven placement is not optional here.
+
+A fence needs the cells that repair adds to join its group before each legalization, and a reset net that the
+timing-driven placer can buffer; neither is in the flow, and the fence was not judged on timing.

@@ -139,3 +139,54 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      - 76,230 cells, 65.40% at global route
      - full_pass.rst
+   * - r6
+     - f083587 on the stages of run r5 (their content stamps equal); hand-off views and sign-off command rerun
+     - ``make signoff`` to its end; SIGNOFF FAIL (drc fails only on its stale pending row; rtl, slack and
+       electrical open)
+     - -0.293 sign-off
+     - -0.61 sign-off
+     - +0.040 (fast), +0.115 (slow) sign-off, both modes
+     - 0
+     - the kit's DRC deck: no violation (density not checked); 0 router markers, no open net
+     - 76,247 cells, 65.31% final
+     - full_pass.rst
+   * - t2
+     - scratch trial on r5's stages to the clock gates: delay buffers on SRAM-only clock branches taken out
+     - global route
+     - -0.976
+     - -20.36
+     - -0.183 (fast), +0.149 (slow)
+     - 0
+     - not routed
+     - 75,851 cells, 65.14% at global route
+     - full_pass.rst
+   * - t3a
+     - scratch trial: synthesis with ``-nofsm`` and a keep on every register
+     - detailed placement
+     - -0.54
+     - -18.69
+     - -0.34
+     - not routed
+     - not routed
+     - 107,928 cells, 11,323 flops from synthesis
+     - full_pass.rst
+   * - t3b
+     - scratch trial: synthesis with ``-nofsm``
+     - detailed placement
+     - -0.69
+     - -9.65
+     - -0.34
+     - not routed
+     - not routed
+     - 106,911 cells, 11,291 flops from synthesis
+     - full_pass.rst
+   * - t4
+     - scratch trials on r5's power grid database: each column's bank registers fenced into the channel
+     - global placement (detailed placement failed)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - full_pass.rst

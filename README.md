@@ -9,21 +9,22 @@ on IHP SG13G2 at 133 MHz.
 
 ![Final layout](runs/final.png)
 
-The picture shows the final database of run r5: cell density in grey without fillers, the eight SRAMs in blue, the
-corridor's soft blockages in yellow, and the switch's pins along the north edge.
+The picture shows the final database of run r5 (judged by sign-off in run r6): cell density in grey without fillers,
+the eight SRAMs in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: not signed off.** The RTL and the outline are frozen (below). The latest run, r5, is `make signoff` of
-ee60baf from an empty build folder: every stage from synthesis to GDS and the hand-off views ran, the ECO stage left no
-net open, router marker or antenna violation, and the project's own checks ran beside the sign-off command. Of the
-sign-off command's checks, 26 had ended when this record was made: 20 pass (among them placement, grid, macros,
-antenna, equiv, gatesim, clocks, power and ir), slack, electrical and rtl are open on the pending list, and
-parasitics, routing and lvs failed only on their pending rows, which r5 no longer needs and which were still listed in
-that commit (removed since): every other item of the three passed. The kit's DRC deck had not ended, so run r5 has no
-verdict; the last whole
-verdict is that of run r2 (SIGNOFF FAIL, d25811b). Of the own checks, only the clock trunk check misses. The table
-gives every target of the requirements against its latest measured figure, with the run that measured it
-(runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
-coverage and mutation checks, on the named commit. Open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL and the outline are frozen (below). The latest verdict is that of run r6,
+`make signoff` of f083587 on the stages of run r5 (r5 was `make signoff` of ee60baf from an empty build folder; every
+stage's inputs are unchanged since, so r6 reran only the hand-off views and the sign-off command):
+
+    SIGNOFF FAIL levanzo_e2ec (not signed off): 24 passed; failed: drc; open: rtl, slack, electrical
+
+drc fails only on its pending row, which r6 no longer needs: the kit's DRC deck found no violation (density not
+checked), and the row is removed since. slack, electrical and rtl are open on the pending list. LVS, routing,
+antenna, parasitics, grid, macros, equivalence, gate-level simulation, clocks, constraints, power and IR drop pass.
+Of the own checks, only the clock trunk check misses. The table gives every target of the requirements against its
+latest measured figure, with the run that measured it (runs/index.rst). The bench figures come from the sign-off
+command's bench check, and coverage and mutants from its coverage and mutation checks, on the named commit. Open items
+stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,8 +32,8 @@ coverage and mutation checks, on the named commit. Open items stand in `signoff/
 | latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6); coverage passes on ee60baf (r5) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6); mutants pass on ee60baf (r5) |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: -0.293 ns, 7 of 23,951 endpoints, TNS -0.61 ns (bank 3's SRAM output to its read register; open item) | r5, ee60baf |
-| register clock | 50 MHz (20 ns), asynchronous | sign-off, func: setup +6.81 ns slow; hold +0.330 ns slow, +0.086 ns fast | r5, ee60baf |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: -0.293 ns, 7 of 23,951 endpoints, TNS -0.61 ns (bank 3's SRAM output to its read register; open item) | r6, f083587 (database of r5) |
+| register clock | 50 MHz (20 ns), asynchronous | sign-off, func: setup +6.81 ns slow; hold +0.330 ns slow, +0.086 ns fast | r5, ee60baf (same database in r6) |
 | scan shift | 25 MHz (40 ns) | sign-off, shift mode: setup +25.80 ns slow on clk; hold +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
 | hold, both corners | met after extraction | sign-off: met in both modes at every corner it times; clk +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
 | standard cells | about 33,000 | 52,048 cells and 11,292 flip-flops from synthesis; 76,247 in the final database (open item) | r5 |
@@ -40,8 +41,8 @@ coverage and mutation checks, on the named commit. Open items stand in `signoff/
 | starting utilization | 52% | 51.99% at floorplan (`make check-utilization`), 65.31% final | r5 |
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r5 |
 | core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.384 ns / 2.486 ns over 11,219 registers (`make check-clock`) | r5 |
-| static IR drop | 3% per rail | sign-off: 0.19% (2.3 mV) on VDD, 0.13% (1.6 mV) on VSS, static, fed at the TopMetal1 pins | r5 |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing, antenna, parasitics and LVS checks pass on the final database but for their stale pending rows; the kit's DRC deck had not ended when this record was made (open) | r5 |
+| static IR drop | 3% per rail | sign-off: 0.19% (2.3 mV) on VDD, 0.13% (1.6 mV) on VSS, static, fed at the TopMetal1 pins | r5 (ir passes again in r6) |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing, antenna, parasitics and LVS checks pass on the final database; the kit's DRC deck finds no violation (density not checked) | r5, r6 |
 | clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 199,334 of 217,812 um on Metal4 and Metal5, and 3,880 um beyond pin access on Metal2 and Metal3; `make check-trunk` fails (open item) | r5 |
 
 ## RTL freeze
@@ -83,7 +84,7 @@ Other targets:
 | `make eco` | repair of what extracted timing, slew and capacitance miss on the routed database, with incremental routing (passes it on unchanged when nothing misses) |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 4 hours 18 minutes to the sign-off command on 14 threads (run r5), and the command about 2 hours more (run r2) |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 4 hours 18 minutes to the sign-off command on 14 threads (run r5), and the command 2 hours 1 minute more (run r6). `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -94,6 +95,26 @@ Other targets:
 
 The sign-off command, not these checks, decides sign-off; the checks cover what it does not measure. Each prints its
 figure, and a miss stands in `signoff/pending` under a key without a colon.
+
+## Known weaknesses
+
+Besides the open items in `signoff/pending`:
+
+- Synthesis recodes the register port's state machine and merges equal registers, which is why sign-off's `rtl`
+  check stays open. `synth -nofsm` passed that check on the netlist before scan in scratch trial t3b, but placed
+  0.5 ns worse, and is not in the flow.
+- The setup and SRAM-pin misses come from placement: entry registers of banks 0, 2 and 3 lie north of the upper SRAM
+  row, away from its pins. Moving them (t1), clocking the SRAMs early (t2) and fencing the bank registers into the
+  channel (t4) have been tried without a cure (runs/full_pass.rst).
+- The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
+- `make signoff` from an empty build folder takes about 6 hours 20 minutes on 14 threads (runs r5 and r6). The route
+  stage's detailed route (about 85 minutes) is thrown away by the ECO's full reroute, and one pass of the ECO's
+  detailed route ran 25.5 minutes on a single thread.
+- Sign-off's DRC check does not check density.
+- Sign-off's lock check compares the locked limits only in the working checkout; in CI and release clones it is not
+  applicable.
+- Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), the sweeper at 40 initiators is
+  not simulated, and the route stage's timing figures (route.json) are taken without wire parasitics.
 
 ## Tools
 
