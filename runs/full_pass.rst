@@ -655,7 +655,7 @@ Trial t4, bank slices fenced in the channel. The cause recorded for r5 (entry re
 calls for the logic of each bank to sit in the channel with its registers. Only registers keep the bank's name after
 flat synthesis (139 to 207 a bank, 278 to 346 a column of two banks), so the trial put each column's named cells into
 a group with a fence over the channel between its two SRAMs (the SRAM's width, 200 um high between the pin-edge
-halos), before global placement, on r5's power grid database (5 threads):
+halos), before global placement, on r5's power grid database (5 or 6 threads):
 
 - exclusive or inclusive fence, timing-driven placement: global placement stopped at its 29th iteration with
   RSZ-2008 (no wire step options to buffer ``_139332_/Y``, the core reset's fanout net);
@@ -663,7 +663,13 @@ halos), before global placement, on r5's power grid database (5 threads):
   placement failed on 191 cells, the port and repair buffers that join no group among them;
 - exclusive fence without timing-driven placement: detailed placement failed on 410 cells. Without fences and
   without timing-driven placement, the same database placed at -4.16 ns (TNS -1,760 ns), against -0.18 ns timing
-  driven, so timing-driven placement is not optional here.
+  driven, so timing-driven placement is not optional here;
+- inclusive fence, timing driven, the reset net left untouched in global placement: detailed placement failed on
+  the same 191 cells, every one named after a bank's SRAM (the tie cells and buffers at its pins);
+- as the last, with the reset net given back to repair at detailed placement and the 880 cells that the steps
+  before legalization add for a bank (named after its SRAM or registers) joined to its column's fence: detailed
+  placement completed, at -1.64 ns, TNS -81.79 ns (r5's netlist without fences: -0.18 ns, -0.78 ns). The worst paths
+  run inside bank 0, from ``read_entry[8]`` through the entry update logic (about 20 levels with weak drivers) to
+  ``write_entry``.
 
-A fence needs the cells that repair adds to join its group before each legalization, and a reset net that the
-timing-driven placer can buffer; neither is in the flow, and the fence was not judged on timing.
+Fenced this way, the bank logic places worse than without fences, so the fence was not taken further.

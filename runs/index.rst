@@ -182,10 +182,10 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - full_pass.rst
    * - t4
      - scratch trials on r5's power grid database: each column's bank registers fenced into the channel
-     - global placement (detailed placement failed)
-     -
-     -
-     -
+     - detailed placement (the last of five forms; the others stopped in placement)
+     - -1.64
+     - -81.79
+     - -0.27
      - not routed
      - not routed
      -
