@@ -17,7 +17,11 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-synth -flatten -top $top -run :fine
+# State machines keep their RTL encoding (-nofsm). Yosys extracts one, the register port's front-end state
+# (u_reg_port.front_state), and recoded it to one-hot; with that netlist sign-off's rtl check left 139 registers whose
+# next states it could not match to the RTL (runs r2, r5 and r6). With -nofsm, which changes only that state machine,
+# the check passes on the netlist before scan (scratch trial t3b).
+synth -flatten -nofsm -top $top -run :fine
 opt -purge
 synth -top $top -run fine:check
 

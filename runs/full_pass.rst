@@ -646,10 +646,13 @@ placement, before scan), and the flow was carried on to detailed placement and i
      - -0.54 / -18.69 ns, -0.34 ns
      - -0.69 / -9.65 ns, -0.34 ns
 
-``-nofsm`` alone cures the ``rtl`` check on the netlist before scan; whether it holds on a final database is not
-known until a full run. Both forms place worse: t3a's worst paths run from bank 0's ``loss_limit[1]`` to other banks'
-entry registers, t3b's from bank 0's ``update_seq[2]`` to the bank results. The change is held back until a full run
-can take it; it is the next synthesis change to make.
+``-nofsm`` alone cures the ``rtl`` check on the netlist before scan; whether it holds on a final database is known
+only from a full run. Both forms place worse: t3a's worst paths run from bank 0's ``loss_limit[1]`` to other banks'
+entry registers, t3b's from bank 0's ``update_seq[2]`` to the bank results. Yosys extracts one state machine in this
+design, the register port's front-end state (``u_reg_port.front_state``, in the ``reg_clk`` domain), so ``-nofsm``
+changes only that machine's few cells, none of them on those paths. The 0.5 ns is therefore taken as placement's
+variation from one netlist to the next (about 0.2 ns between versions of the update-cycle change, run p3), and not as
+an effect of the option. ``-nofsm`` alone goes into the flow after this record, to be judged on the next full run.
 
 Trial t4, bank slices fenced in the channel. The cause recorded for r5 (entry registers north of the upper SRAM row)
 calls for the logic of each bank to sit in the channel with its registers. Only registers keep the bank's name after

@@ -100,9 +100,10 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 Besides the open items in `signoff/pending`:
 
-- Synthesis recodes the register port's state machine and merges equal registers, which is why sign-off's `rtl`
-  check stays open. `synth -nofsm` passed that check on the netlist before scan in scratch trial t3b, but placed
-  0.5 ns worse, and is not in the flow.
+- Synthesis recoded the register port's state machine to one-hot, which left sign-off's `rtl` check open in runs r2,
+  r5 and r6. The flow now keeps the RTL encoding (`synth -nofsm`), which passed that check on the netlist before scan
+  in scratch trial t3b; no final database has been built with it yet, so the records above are of the recoded
+  netlist.
 - The setup and SRAM-pin misses come from placement: entry registers of banks 0, 2 and 3 lie north of the upper SRAM
   row, away from its pins. Moving them (t1), clocking the SRAMs early (t2) and fencing the bank registers into the
   channel (t4) have been tried without a cure (runs/full_pass.rst).
