@@ -20,6 +20,9 @@ CORRIDOR_MIN_UM = 120.0
 CHANNEL_ROWS_UM = 200.0
 MOUTH_DEPTH_UM = 20.0
 DIE_MARGIN_SITES = (20, 2)
+# Core outline frozen with the RTL at d2682b6, from 52% utilization of that RTL's first netlists (51.99% at the
+# floorplan). Later netlists of the same RTL are placed in it unchanged.
+FROZEN_CORE_UM = (2086.56, 1391.04)
 
 # Scan chains take the scan ports in this order of clocks, so the register clock's chain is the last.
 SCAN_CLOCKS = ("clk", "reg_clk")

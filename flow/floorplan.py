@@ -1,4 +1,4 @@
-"""Core outline sized from the synthesized netlist."""
+"""Core outline: sized from the synthesized netlist until the RTL freeze, frozen since."""
 import json
 import math
 
@@ -40,9 +40,15 @@ sram_width = plan.microns(block, sram.getWidth())
 bank_row = plan.BANKS_PER_ROW * sram_width + 2 * plan.HALO_UM + plan.CORRIDOR_MIN_UM
 
 core_area = (scan_area + macro_area) / plan.UTILIZATION
-width = max(math.sqrt(core_area * plan.ASPECT), bank_row)
-width = math.ceil(width / site_width) * site_width
-height = math.ceil(width / plan.ASPECT / row_height) * row_height
+sized_width = max(math.sqrt(core_area * plan.ASPECT), bank_row)
+sized_width = math.ceil(sized_width / site_width) * site_width
+sized_height = math.ceil(sized_width / plan.ASPECT / row_height) * row_height
+# The frozen outline stands whatever the netlist gives; the size that 52% would give is recorded beside it.
+width, height = plan.FROZEN_CORE_UM
+if abs(width / site_width - round(width / site_width)) > 1e-6 or abs(height / row_height - round(height / row_height)) > 1e-6:
+    raise SystemExit(f"frozen core {width} x {height} um is not on the {site_width} x {row_height} um site grid")
+if width < bank_row:
+    raise SystemExit(f"frozen core width {width} um is narrower than the bank row ({bank_row:.2f} um)")
 
 margin_x = plan.DIE_MARGIN_SITES[0] * site_width
 margin_y = plan.DIE_MARGIN_SITES[1] * row_height
@@ -64,6 +70,7 @@ record = {
     "cells": cells, "flops": flops, "cell_area_um2": round(cell_area, 1), "scan_area_um2": round(scan_area, 1),
     "macro_area_um2": round(macro_area, 1), "core_width_um": round(width, 3), "core_height_um": round(height, 3),
     "bank_row_um": round(bank_row, 3), "utilization": round(utilization, 4),
+    "sized_core_width_um": round(sized_width, 3), "sized_core_height_um": round(sized_height, 3),
 }
 (plan.BUILD / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
 print("floorplan", json.dumps(record))
