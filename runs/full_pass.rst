@@ -676,3 +676,44 @@ halos), before global placement, on r5's power grid database (5 or 6 threads):
   ``write_entry``.
 
 Fenced this way, the bank logic places worse than without fences, so the fence was not taken further.
+
+Run r7: the synthesis without state machine recoding, to global route
+---------------------------------------------------------------------
+
+Run r7 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` of 0ab2a7d in a clean clone with an empty build folder
+(UTC, 2026-12-21 and 22). A first start on b044698 was stopped after its floorplan: the netlist without recoding is
+smaller, and the floorplan, which then still sized the core from the netlist, made it 2,083.20 um wide against the
+frozen 2,086.56 um (the CI run of b044698 failed on it). 0ab2a7d sets the frozen outline instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures (slow corner unless named)
+   * - synthesis to detailed placement
+     - 23:39 to 23:53
+     - 51,796 cells and 11,291 flip-flops at the floorplan, 51.81% of the frozen core (52% would size it 2,083.20 um
+       wide)
+   * - clock tree and repair
+     - 23:53 to 23:57
+     - tree built: -3.999 ns, hold -0.574 ns slow and -0.300 ns fast before repair; after repair -0.307 ns (TNS
+       -0.82 ns), hold +0.052 ns slow and +0.036 ns fast, 75,045 cells, 64.69% (r5: -1.111 ns, TNS -2.90 ns)
+   * - global route and repair
+     - 23:57 to 00:25
+     - no overflow (Metal2 49.3%, Metal3 56.4%, Metal4 13.9%, Metal5 16.3%); setup -1.485 ns, TNS -42.33 ns; hold
+       +0.130 ns slow, +0.051 ns fast; 75,512 cells, 64.93% (r5: -0.314 ns, TNS -6.56 ns)
+   * - fill
+     - 00:25
+     - stopped by the stage's gate: "global route has 0 overflowing edges and setup WNS -1.485 ns (floor -1.0 ns), so
+       it is not routed in detail"
+
+The worst path at global route runs inside bank 0, from ``read_entry[5]`` through the entry update logic to
+``write_entry[23]``, and loses 1.93 ns in one ``nand3_1`` driving 0.17 pF at a 2.34 ns slew. An OpenDB query of the
+global route database (scratch, not committed) places that path's cells from x 67 to 833 um and y 290 to 514 um: the
+bank's logic spreads across its upper SRAM (y 367 to 485 um) to its north side and into bank 1's column (from x 446
+um). The same kind of path, bank 0's read to write entry, was the worst in trial t2, and bank 2's entry update was
+among r5's worst at global route. With the netlist changed in one state machine of the register port, the tree's
+repair came out 0.8 ns better and global route 1.2 ns worse than in r5: the margin of the bank logic depends on where
+placement puts it, and is not held by the flow. Run r7 gives no verdict; its build folder holds the stages to global
+route.

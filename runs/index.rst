@@ -190,3 +190,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      -
      - full_pass.rst
+   * - r7
+     - 0ab2a7d (synthesis without state machine recoding, frozen outline set), from an empty build folder
+     - global route; the route stage's own gate stopped it (setup below its -1.0 ns floor)
+     - -1.485 at global route (-0.307 after the tree's repair)
+     - -42.33 at global route
+     - +0.051 (fast), +0.130 (slow) at global route
+     - 0
+     - not routed
+     - 75,512 cells, 64.93% at global route; 51.81% at the floorplan
+     - full_pass.rst

@@ -26,6 +26,10 @@ latest measured figure, with the run that measured it (runs/index.rst). The benc
 command's bench check, and coverage and mutants from its coverage and mutation checks, on the named commit. Open items
 stand in `signoff/pending`.
 
+The flow of the current commit differs from r5's in its synthesis (no state machine recoding, for the `rtl` check) and
+in setting the frozen outline. Its first run, r7, stopped at the route stage's gate: global route at -1.485 ns, below
+the -1.0 ns floor for detailed routing (runs/full_pass.rst).
+
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) |
@@ -55,7 +59,8 @@ cells and 11,292 flip-flops from synthesis) is fixed from then on:
 | die | 2,105.76 um | 1,406.16 um |
 | core | 2,086.56 um | 1,391.04 um |
 
-The floorplan check, which CI runs, fails on any database whose die or core differs. After the freeze, an RTL change
+The flow sets this core (the frozen outline in `flow/design.py`) instead of sizing it again from each netlist, and
+the floorplan check, which CI runs, fails on any database whose die or core differs. After the freeze, an RTL change
 needs a reason from a report, a review finding or a failing test, named in its commit. Coverage (sign-off's coverage
 check, 90% of lines and branches) runs in CI.
 
@@ -106,7 +111,8 @@ Besides the open items in `signoff/pending`:
   netlist.
 - The setup and SRAM-pin misses come from placement: entry registers of banks 0, 2 and 3 lie north of the upper SRAM
   row, away from its pins. Moving them (t1), clocking the SRAMs early (t2) and fencing the bank registers into the
-  channel (t4) have been tried without a cure (runs/full_pass.rst).
+  channel (t4) have been tried without a cure (runs/full_pass.rst). Run r7 shows the same spread in bank 0's entry
+  update logic, and its global route missed by 1.485 ns where r5's missed by 0.314 ns.
 - The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
 - `make signoff` from an empty build folder takes about 6 hours 20 minutes on 14 threads (runs r5 and r6). The route
   stage's detailed route (about 85 minutes) is thrown away by the ECO's full reroute, and one pass of the ECO's
