@@ -32,15 +32,15 @@ the -1.0 ns floor for detailed routing (runs/full_pass.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6); coverage passes on ee60baf (r5) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6); mutants pass on ee60baf (r5) |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) and f083587 (r6) |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) and f083587 (r6) |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6); coverage passes on ee60baf (r5) and f083587 (r6) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6); mutants pass on ee60baf (r5) and f083587 (r6) |
 | core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: -0.293 ns, 7 of 23,951 endpoints, TNS -0.61 ns (bank 3's SRAM output to its read register; open item) | r6, f083587 (database of r5) |
 | register clock | 50 MHz (20 ns), asynchronous | sign-off, func: setup +6.81 ns slow; hold +0.330 ns slow, +0.086 ns fast | r5, ee60baf (same database in r6) |
 | scan shift | 25 MHz (40 ns) | sign-off, shift mode: setup +25.80 ns slow on clk; hold +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
 | hold, both corners | met after extraction | sign-off: met in both modes at every corner it times; clk +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
-| standard cells | about 33,000 | 52,048 cells and 11,292 flip-flops from synthesis; 76,247 in the final database (open item) | r5 |
+| standard cells | about 33,000 | 52,048 cells and 11,292 flip-flops from synthesis; 76,247 in the final database (open item); the current synthesis gives 51,796 and 11,291 at the floorplan | r5; r7 |
 | SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r5 |
 | starting utilization | 52% | 51.99% at floorplan (`make check-utilization`), 65.31% final | r5 |
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r5 |
