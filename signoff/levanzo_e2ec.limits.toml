@@ -85,3 +85,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline at 52% starting utilization, 3:2 with the switch on the long north edge: die 2,105.76 x 1,406.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 2961036
