@@ -54,6 +54,128 @@ Units
 built, which keeps two banks for every eight initiators and 256 entries in every bank. The planned value is 32 (eight
 banks). The value is fixed from the first synthesis, and the record of that synthesis gives the count it was chosen by.
 
+Size
+~~~~
+
+The requirements estimate the block at about 33,000 standard cells, and the estimates per unit below add up to about
+31,000. Synthesis of the frozen RTL gives about 52,000, so the planned size is corrected to that count: about 52,000
+standard cells with 11,300 flip-flops from synthesis, and about 76,000 in the routed block, once the flow has added its
+tie cells, buffers, clock tree and repair cells (Cell count of the block, Cells added by the flow). No logic is added
+or left out to meet either figure.
+
+``NUM_INITIATORS`` stays at 32. Of 24, 32 and 40, the sizing rule would take 24 as the nearest to 33,000, but that
+drops two of the eight SRAMs that the requirements name, and the excess does not come from the initiator count.
+
+The table compares the plan's estimate for each unit with a synthesis of the frozen RTL (d2682b6) by the flow's own
+script with the hierarchy kept (run h1). Cells are counted as at the floorplan, without the buffers that ABC inserts
+and the floorplan removes, and without tie cells.
+
+.. list-table:: Cells by unit at 32 initiators
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - estimate, each
+     - run h1, each
+     - flip-flops, each
+     - estimate, all
+     - run h1, all
+   * - ``e2ec_port``
+     - 2
+     - 4,300
+     - 7,448
+     - 3,276
+     - 8,600
+     - 14,896
+   * - ``e2ec_hdr_decode``
+     - 2
+     - 700
+     - 622 and 603
+     - 13
+     - 1,400
+     - 1,225
+   * - ``e2ec_crc32``
+     - 2
+     - 1,300
+     - 2,895
+     - 133
+     - 2,600
+     - 5,790
+   * - ``e2ec_route_check``
+     - 1
+     - 1,900
+     - 4,311
+     - 710
+     - 1,900
+     - 4,311
+   * - ``e2ec_bank_sched``
+     - 1
+     - 600
+     - 1,987
+     - 446
+     - 600
+     - 1,987
+   * - ``e2ec_seq_bank``
+     - 8
+     - 1,300
+     - 2,313 to 2,368
+     - 185
+     - 10,400
+     - 18,636
+   * - ``e2ec_err_log``
+     - 1
+     - 3,500
+     - 8,728
+     - 1,602
+     - 3,500
+     - 8,728
+   * - ``e2ec_reg_port``, ``e2ec_regs``
+     - 1 each
+     - 1,800 together
+     - 582 together
+     - 236 together
+     - 1,800
+     - 582
+   * - wrappers and top level
+     -
+     -
+     -
+     - 34 in all
+     -
+     - 633
+   * - sum
+     -
+     -
+     -
+     - 11,352 in all
+     - 30,800
+     - 56,788
+
+The wrappers and top level hold the 188 clock gates, the synchronizers, the SRAM wrappers' inverters and the top
+level's own registers and glue (421 cells).
+
+Most of the difference is storage that the specification fixes, with the logic that reads and writes it. Each port's
+ingress buffer alone is 2,352 flip-flops (16 entries of 144 flit bits and three marks), and with the input and egress
+registers and the nine-entry verdict queue a port holds 3,276, against 4,300 cells estimated for the whole port. The
+error log keeps 16 records of 60 bits and 28 counters of 16 bits, 1,408 of its 1,602 flip-flops, and takes up to three
+events a cycle. The route table is 2 x 32 rows of 11 bits (704 flip-flops). The scheduler gained the two nine-deep
+header queues and the delay line for headers without an entry, which the estimate did not include. The CRC step is
+wider than estimated: its matrix from 128 data bits and 32 state bits onto the 32-bit state has 2,550 ones (worked
+out from the polynomial), about 2,500 two-input XOR gates for each port before any sharing. Each bank computes every
+case of the update side by side, and its 185 flip-flops include eight copies of the bypass choice and its own copy of
+the time base. The header decoders and the register port came out below the estimate. The register file holds only
+the configuration, since the route table, log and counters are read through their own units.
+
+The flat synthesis of the flow gives 51,796 cells with 11,291 flip-flops for the same RTL (run r7, at the floorplan,
+two tie cells included), and run r5's netlist, synthesized while the flow still recoded state machines, gave 52,048
+with 11,292. The sum of the units is 4,994 cells above the flat count without its two ties (51,794), for two reasons.
+When ABC maps each unit alone (run h1) it inserts 4,894 buffers and 45,248 logic gates, and when it maps the same
+logic as one design (run h2) it inserts 56,240 buffers and 41,087 logic gates. Joining the units also lets 36
+flip-flops go whose outputs no other unit reads. Together that is 4,197 cells (52,591 in run h2). Optimizing across
+the unit boundaries before mapping, as the flat flow does, saves the other 797 (25 flip-flops among them). With the
+one-hot recoding of the register port's state machine, r5's netlist had 252 cells and one flip-flop more than r7's.
+The sum of the units is therefore about 10% above the flat count, and the flat count is the planned size.
+
 Flits and packets
 -----------------
 
