@@ -58,10 +58,10 @@ Size
 ~~~~
 
 The requirements estimate the block at about 33,000 standard cells, and the estimates per unit below add up to about
-31,000. Synthesis of the frozen RTL gives about 52,000, so the planned size is corrected to that count: about 52,000
-standard cells with 11,300 flip-flops from synthesis, and about 76,000 in the routed block, once the flow has added its
-tie cells, buffers, clock tree and repair cells (Cell count of the block, Cells added by the flow). No logic is added
-or left out to meet either figure.
+31,000. Synthesis of the frozen RTL gives about 52,000 (runs r5 and r7), so the planned size is corrected to that
+count: about 52,000 standard cells with 11,300 flip-flops from synthesis, and about 76,000 in the routed block once the
+flow has added its tie cells, buffers, clock tree and repair cells (76,247 in run r5's final database, Cell count of
+the block, Cells added by the flow). No logic is added or left out to meet either figure.
 
 ``NUM_INITIATORS`` stays at 32. Of 24, 32 and 40, the sizing rule would take 24 as the nearest to 33,000, but that
 drops two of the eight SRAMs that the requirements name, and the excess does not come from the initiator count.
