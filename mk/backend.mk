@@ -2,7 +2,7 @@
 
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: cts groute route final gds eco backend check-utilization check-trunk check-clock check-scan check-reset \
+.PHONY: cts groute route final gds eco backend check-utilization check-trunk check-clock check-scan check-reset check-cells \
     backend-checks backend-cases
 
 # Clock gates split by placement, then the clock tree
@@ -94,11 +94,18 @@ check-scan: $(BUILD)/$(CHECK_STAGE)
 check-reset: $(BUILD)/$(CHECK_STAGE)
 	$(OPENROAD_PYTHON) scripts/gate_sim.py reset $(BUILD)/$(CHECK_STAGE) --work $(SIM_DIR)/reset
 
-backend-checks: check-utilization check-trunk check-clock check-scan check-reset
+# Cells by the step of the flow that made them, against the synthesized netlist at the floorplan
+check-cells: $(BUILD)/$(CHECK_STAGE) $(BUILD)/1_floorplan.odb
+	$(OPENROAD_PYTHON) scripts/count_cells.py $(BUILD)/$(CHECK_STAGE)
+
+backend-checks: check-utilization check-trunk check-clock check-scan check-reset check-cells
 
 backend-cases: $(BUILD)/4_scan.odb $(BUILD)/$(CHECK_STAGE) $(GRADE)
 	@for case in tests/cases/utilization/*.py; do \
 	    $(OPENROAD_PYTHON) scripts/check_utilization.py --case $$case $(BUILD)/4_scan.odb || exit 1; \
+	done
+	@for case in tests/cases/count_cells/*.py; do \
+	    $(OPENROAD_PYTHON) scripts/count_cells.py --case $$case $(BUILD)/$(CHECK_STAGE) || exit 1; \
 	done
 	@for case in tests/cases/clock_trunk/*.py; do \
 	    $(OPENROAD_PYTHON) scripts/check_clock_trunk.py --case $$case $(BUILD)/$(CHECK_STAGE) || exit 1; \
@@ -147,7 +154,7 @@ SIGNOFF_ARGS ?=
 # The own checks are called through a variable of their own: GNU make runs a recipe line that names $(MAKE) directly
 # even under -n, which would start the sign-off command from a dry run.
 OWN_CHECK_MAKE = $(MAKE)
-OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset backend-cases
+OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset check-cells backend-cases
 .PHONY: signoff handoff
 signoff: handoff
 	@status=0; \

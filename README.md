@@ -40,7 +40,7 @@ the -1.0 ns floor for detailed routing (runs/full_pass.rst).
 | register clock | 50 MHz (20 ns), asynchronous | sign-off, func: setup +6.81 ns slow; hold +0.330 ns slow, +0.086 ns fast | r5, ee60baf (same database in r6) |
 | scan shift | 25 MHz (40 ns) | sign-off, shift mode: setup +25.80 ns slow on clk; hold +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
 | hold, both corners | met after extraction | sign-off: met in both modes at every corner it times; clk +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
-| standard cells | about 33,000 | 52,048 cells and 11,292 flip-flops from synthesis; 76,247 in the final database (open item); the current synthesis gives 51,796 and 11,291 at the floorplan | r5; r7 |
+| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 51,796 cells and 11,291 flip-flops from synthesis (r7); 52,048 and 11,292 (r5), 52,046 in sign-off's size check (at most 99,000, r6); 76,247 in r5's final database, 24,201 of them added by the flow (runs/cell_count.rst) | r5, r6, r7 |
 | SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r5 |
 | starting utilization | 52% | 51.99% at floorplan (`make check-utilization`), 65.31% final | r5 |
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r5 |
