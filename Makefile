@@ -49,6 +49,13 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -exit
 STAMP = @$(PYTHON) flow/stamp.py $@
 
+# Stage times
+# Each stage writes its start and end (UTC) to logs/stage_times.txt, so that a run's times can be read off its
+# build folder. A stage that fails leaves its start only.
+STAGE_TIMES = $(LOGS)/stage_times.txt
+STAGE_BEGIN = @mkdir -p $(LOGS); date -u "+%FT%TZ begin $(@F)" >> $(STAGE_TIMES)
+STAGE_END = @date -u "+%FT%TZ end $(@F)" >> $(STAGE_TIMES)
+
 $(STAMPS)/%.sum: FORCE
 	$(STAMP) $(INPUTS_$*)
 FORCE:
@@ -65,24 +72,32 @@ grade: $(GRADE)
 INPUTS_synth := flow/synth.tcl flow/abc_area.script $(DESIGN_JSON) $(RTL_FILES) $(KIT_FILES) \
     $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_PF)
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
+	$(STAGE_BEGIN)
 	@mkdir -p $(LOGS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) names no files"; exit 1; }
 	TMPDIR=/tmp $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	$(STAGE_END)
 synth: $(BUILD)/synth.v
 
 # Floorplan, pins and macros on OpenDB
 COMMON := flow/design.py
 INPUTS_floorplan := flow/floorplan.py $(COMMON) $(KIT_FILES)
 $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_PYTHON) flow/floorplan.py > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	$(STAGE_END)
 
 INPUTS_pins := flow/pins.py flow/pin_order.txt $(COMMON)
 $(BUILD)/2_pins.odb: $(BUILD)/1_floorplan.odb $(STAMPS)/pins.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_PYTHON) flow/pins.py > $(LOGS)/3_pins.log 2>&1 || { tail -20 $(LOGS)/3_pins.log; exit 1; }
+	$(STAGE_END)
 
 INPUTS_macros := flow/macros.py $(COMMON)
 $(BUILD)/3_macros.odb: $(BUILD)/2_pins.odb $(STAMPS)/macros.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_PYTHON) flow/macros.py > $(LOGS)/4_macros.log 2>&1 || { tail -20 $(LOGS)/4_macros.log; exit 1; }
+	$(STAGE_END)
 
 floorplan: $(BUILD)/3_macros.odb
 
@@ -90,24 +105,34 @@ floorplan: $(BUILD)/3_macros.odb
 TCL_COMMON := flow/load.tcl flow/config.tcl
 INPUTS_scan := flow/scan.tcl $(TCL_COMMON)
 $(BUILD)/4_scan.odb: $(BUILD)/3_macros.odb $(STAMPS)/scan.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/5_scan.log flow/scan.tcl > /dev/null
+	$(STAGE_END)
 
 INPUTS_pdn := flow/pdn.tcl $(TCL_COMMON)
 $(BUILD)/5_pdn.odb: $(BUILD)/4_scan.odb $(STAMPS)/pdn.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/6_pdn.log flow/pdn.tcl > /dev/null
+	$(STAGE_END)
 
 SDC := constraints/func.sdc constraints/shift.sdc
 INPUTS_gplace := flow/global_place.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/6_gplace.odb: $(BUILD)/5_pdn.odb $(GRADE) $(STAMPS)/gplace.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/7_gplace.log flow/global_place.tcl > /dev/null
+	$(STAGE_END)
 
 INPUTS_chains := flow/scan_chains.py $(COMMON)
 $(BUILD)/7_scan_chains.odb: $(BUILD)/6_gplace.odb $(STAMPS)/chains.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_PYTHON) flow/scan_chains.py > $(LOGS)/8_scan_chains.log 2>&1 || { tail -20 $(LOGS)/8_scan_chains.log; exit 1; }
+	$(STAGE_END)
 
 INPUTS_dplace := flow/detail_place.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/placed.odb: $(BUILD)/7_scan_chains.odb $(GRADE) $(STAMPS)/dplace.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/9_dplace.log flow/detail_place.tcl > /dev/null
+	$(STAGE_END)
 
 place: $(BUILD)/placed.odb
 

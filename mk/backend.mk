@@ -8,27 +8,37 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # Clock gates split by placement, then the clock tree
 INPUTS_gates := flow/clock_gates.py $(COMMON)
 $(BUILD)/8_gates.odb: $(BUILD)/placed.odb $(STAMPS)/gates.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_PYTHON) flow/clock_gates.py > $(LOGS)/11_gates.log 2>&1 || { tail -20 $(LOGS)/11_gates.log; exit 1; }
+	$(STAGE_END)
 
 INPUTS_cts := flow/clock_tree.tcl flow/clock_network.tcl flow/figures.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/9_cts.odb: $(BUILD)/8_gates.odb $(GRADE) $(STAMPS)/cts.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/12_cts.log flow/clock_tree.tcl > /dev/null
+	$(STAGE_END)
 cts: $(BUILD)/9_cts.odb
 
 # Global routing
 INPUTS_groute := flow/global_route.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb $(GRADE) $(STAMPS)/groute.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/13_groute.log flow/global_route.tcl > /dev/null
+	$(STAGE_END)
 groute: $(BUILD)/10_groute.odb
 
 # Fill, then detailed routing from a global route without overflow and with setup close to met
 INPUTS_fill := flow/fill.tcl $(TCL_COMMON)
 $(BUILD)/11_fill.odb: $(BUILD)/10_groute.odb $(STAMPS)/fill.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/14_fill.log flow/fill.tcl > /dev/null || { grep "^Error" $(LOGS)/14_fill.log; exit 1; }
+	$(STAGE_END)
 
 INPUTS_route := flow/detail_route.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/15_route.log flow/detail_route.tcl > /dev/null
+	$(STAGE_END)
 route: $(BUILD)/12_route.odb
 
 # Timing ECO on the routed database: repairs what extracted timing misses, else passes the database on
@@ -38,6 +48,7 @@ route: $(BUILD)/12_route.odb
 INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/eco_parasitics.tcl flow/extraction.tcl \
     flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
+	$(STAGE_BEGIN)
 	rm -f $@ $(BUILD)/13_eco_open.txt
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco_parasitics.log flow/eco_parasitics.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
@@ -48,6 +59,7 @@ $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	        || exit 1; \
 	done; \
 	test -f $@ || { echo "eco: nets still open after three rerouting rounds, listed in $(BUILD)/13_eco_open.txt" >&2; exit 1; }
+	$(STAGE_END)
 eco: $(BUILD)/13_eco.odb
 
 # Final database, DEF, netlist and parasitics, then GDS
@@ -55,7 +67,9 @@ INPUTS_final := flow/final.tcl flow/extraction.tcl flow/figures.tcl flow/paths.t
 FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef \
     $(BUILD)/final_fast.spef
 $(FINAL) &: $(BUILD)/13_eco.odb $(GRADE) $(STAMPS)/final.sum
+	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/17_final.log flow/final.tcl > /dev/null
+	$(STAGE_END)
 final: $(FINAL)
 
 # The kit's SRAM GDS holds empty bit-cell placeholders, which may stay empty.
@@ -64,9 +78,11 @@ KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 EMPTY_CELLS := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
 INPUTS_gds := flow/stream.py $(GDS_LAYER_MAP) $(KIT_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/gds.sum
+	$(STAGE_BEGIN)
 	$(PYTHON) flow/stream.py --def $(BUILD)/final.def --top $(DESIGN) --layer-map $(GDS_LAYER_MAP) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(KIT_GDS) --allow-empty '$(EMPTY_CELLS)' --out $@ \
 	    > $(LOGS)/18_gds.log 2>&1 || { tail -5 $(LOGS)/18_gds.log; exit 1; }
+	$(STAGE_END)
 gds: $(BUILD)/final.gds
 
 backend: gds
@@ -129,6 +145,7 @@ backend-cases: $(BUILD)/4_scan.odb $(BUILD)/$(CHECK_STAGE) $(GRADE)
 HANDOFF := $(BUILD)/handoff
 INPUTS_handoff := flow/timing_model.tcl flow/abstract.tcl $(TCL_COMMON) $(SDC) flow/pin_order.txt flow/grade.py $(LIB_TYP)
 $(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
+	$(STAGE_BEGIN)
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/constraints $(HANDOFF)/grade
 	MODEL_CORNER=slow $(OPENROAD_RUN) -log $(LOGS)/19_model_slow.log flow/timing_model.tcl > /dev/null
 	MODEL_CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/19_model_fast.log flow/timing_model.tcl > /dev/null
@@ -143,6 +160,7 @@ $(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
 	cp flow/pin_order.txt $(HANDOFF)/
 	cp $(GRADE) flow/grade.py $(HANDOFF)/grade/
 	@touch $@
+	$(STAGE_END)
 handoff: $(HANDOFF)/stamp
 
 # Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.
@@ -158,8 +176,9 @@ OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset c
 .PHONY: signoff handoff
 signoff: handoff
 	@status=0; \
+	date -u "+%FT%TZ begin signoff" >> $(STAGE_TIMES); \
 	( signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; \
-	  echo $$? > $(LOGS)/signoff.rc ) & \
+	  echo $$? > $(LOGS)/signoff.rc; date -u "+%FT%TZ end signoff" >> $(STAGE_TIMES) ) & \
 	command_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; $(OWN_CHECK_MAKE) --no-print-directory $$check || { echo "== $$check missed"; status=1; }; \
