@@ -61,7 +61,8 @@ run that covers the case.
    * - R7
      - high
      - A 160 um channel between the bank rows holds 50,000 um2 of slices at about 88% after the tree and repair.
-     - Channel of about 240 um.
+     - Channel of about 240 um; from trial t7a the upper row's pins face north and the channel, which then holds only
+       the lower banks' slices, is about 180 um.
      - placed runs p1 to p3; global route of runs c2, r1, r2 and r5 without overflow (r5: Metal2 50.0%, Metal3 56.2%
        of the adjusted capacity); detailed route and ECO of run r5 with no router marker and no open net; on its
        final database, sign-off of run r6 passes routing, antenna, parasitics and LVS, and the kit's DRC deck finds

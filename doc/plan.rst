@@ -664,11 +664,19 @@ reset pins in the middle. Under the pins lie the bit slices of the two ports' bu
 the header decoders, CRC units, route table, scheduler and result buses. The register port, log and counters sit at the
 west, next to the register port, time base and error pins. Scan pins are on the east edge.
 
-The eight SRAMs (416.64 x 118.78 um each) stand in two rows of four. The upper row is split into two pairs by a corridor
-of at least 120 um, through which the grant and result buses run, and its pins face south. The lower row is flush with the
-south edge and its pins face north. Between the rows a channel of about 240 um (200 um of rows and a 20 um halo at each
-pin edge) holds the banks' pipelines at their pins. A row of four SRAMs with the corridor and halos is about
-4 x 416.64 + 120 + 2 x 20 = 1,827 um wide, which sets the least core width.
+The eight SRAMs (416.64 x 118.78 um each) stand in two rows of four, and every SRAM's pins face north. The upper row is
+split into two pairs by a corridor of at least 120 um, through which the grant and result buses run, and its banks'
+pipelines sit directly above it, beside the scheduler and the result buses. The lower row is flush with the south edge.
+Between the rows a channel of about 180 um (140 um of rows and a 20 um halo at each row) holds the lower banks' pipelines
+at their pins. A row of four SRAMs with the corridor and halos is about 4 x 416.64 + 120 + 2 x 20 = 1,827 um wide, which
+sets the least core width.
+
+The upper row first faced south into a 240 um channel shared by all eight banks. Placement then split each upper bank's
+entry update logic across its SRAM, since its registers are also drawn toward the datapath in the north, and every wire
+from the north side to the pins went round the macro through the corridor, which the placer's wirelength model does not
+see. Run r7 missed setup by 1.485 ns at global route on such a path in bank 0. With the upper pins facing north and the
+channel cut to 140 um of rows, the same netlist reached global route at -0.089 ns (trial t7a), and the synthesis of run
+r5 at -0.171 ns (trial t7b), as recorded in the floorplan trials.
 
 The outline is a 3:2 rectangle sized from the first synthesis at 52% starting utilization, counting every flip-flop at the
 area of its scan twin (sg13g2_sdfrbpq_1, 63.5 um2, against 49.0 um2 for sg13g2_dfrbpq_1) and the SRAMs at their full
@@ -684,8 +692,8 @@ these figures.
 Metal5 at twice the minimum width and spacing, and the leaves use the stock rule. The targets are 0.6 ns of skew and
 2.7 ns of insertion delay over the core registers. ``reg_clk`` clocks only the register front end at the west edge.
 
-The power grid uses Metal5 stripes and TopMetal1 straps, and the block's supply pins are on TopMetal1. Metal5 stripes
-cross every SRAM's supply pins on Metal4. Signals use Metal1 to Metal5, and TopMetal2 stays empty. Static IR drop is at
+The core grid is the Metal1 rails under TopMetal1 straps, and the block's supply pins are on TopMetal1. Over each SRAM,
+Metal5 stripes cross its supply pins on Metal4 and join the straps above. Signals use Metal1 to Metal5, and TopMetal2 stays empty. Static IR drop is at
 most 3% on each rail.
 
 Timing budget

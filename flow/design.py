@@ -17,7 +17,7 @@ SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 BANKS_PER_ROW = 4
 HALO_UM = 20.0
 CORRIDOR_MIN_UM = 120.0
-CHANNEL_ROWS_UM = 200.0
+CHANNEL_ROWS_UM = 140.0
 MOUTH_DEPTH_UM = 20.0
 DIE_MARGIN_SITES = (20, 2)
 # Core outline frozen with the RTL at d2682b6, from 52% utilization of that RTL's first netlists (51.99% at the

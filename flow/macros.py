@@ -1,4 +1,4 @@
-"""Bank SRAMs in two rows of two pairs, pins facing the channel between the rows."""
+"""Bank SRAMs in two rows of two pairs, every row's pins facing north."""
 import odb
 
 import design as plan
@@ -35,14 +35,14 @@ if corridor < plan.dbu(block, plan.CORRIDOR_MIN_UM):
     raise SystemExit(f"corridor of {plan.microns(block, corridor):.1f} um is under {plan.CORRIDOR_MIN_UM} um")
 
 # Rows
-# The south row is flush with the core's edge and mirrored, so its pins face north into the channel. The north
-# row keeps R0, with its pins facing south.
+# Both rows are mirrored, so every bank's pins face north: the south row's into the channel, the north row's into
+# the area above it, where its bank logic and the datapath sit.
 south, north = plan.bank_rows(block, sram)
 south_y = plan.dbu(block, south)
 north_y = on_rows(plan.dbu(block, north))
 for bank, inst in sorted(banks.items()):
     upper = bank < plan.BANKS_PER_ROW
-    inst.setOrient("R0" if upper else "MX")
+    inst.setOrient("MX")
     inst.setLocation(columns[bank % plan.BANKS_PER_ROW], north_y if upper else south_y)
     inst.setPlacementStatus("FIRM")
     odb.dbBox_create(inst, halo, halo, halo, halo)

@@ -17,7 +17,7 @@ FROZEN_CORE_UM = (2086.56, 1391.04)
 FROZEN_DIE_UM = (2105.76, 1406.16)
 HALO_UM = 20.0
 CORRIDOR_MIN_UM = 120.0
-CHANNEL_UM = (230.0, 250.0)
+CHANNEL_UM = (170.0, 190.0)
 CHAIN_PORTS = 24
 CHAIN_MAX = 550
 TOP_SIGNAL_LAYER = "Metal5"
@@ -87,8 +87,8 @@ check(sorted(banks) == list(range(8)), f"banks found: {sorted(banks)}")
 if len(banks) == 8:
     boxes = {bank: inst.getBBox() for bank, inst in banks.items()}
     for bank, inst in banks.items():
-        want = "R0" if bank < 4 else "MX"
-        check(inst.getOrient() == want, f"bank {bank} is {inst.getOrient()}, not {want} (pins must face the channel)")
+        want = "MX"
+        check(inst.getOrient() == want, f"bank {bank} is {inst.getOrient()}, not {want} (pins must face north)")
         halo = inst.getHalo()
         check(halo is not None and min(um(halo.xMin()), um(halo.yMin()), um(halo.xMax()), um(halo.yMax())) >= HALO_UM,
               f"bank {bank} has no {HALO_UM} um halo")
