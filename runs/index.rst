@@ -200,3 +200,53 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      - 75,512 cells, 64.93% at global route; 51.81% at the floorplan
      - full_pass.rst
+   * - t5
+     - scratch trial of 8ed2333: synthesis with each bank's hierarchy kept and its cells named, a fence for each bank
+     - global placement stopped at once (GPL-0301, 153% in each bank's region)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 52,742 cells, 11,296 flops from synthesis
+     - floorplan_banks.rst
+   * - t6
+     - scratch trial of 8ed2333: upper SRAM row turned to MX, channel unchanged
+     - detailed placement (stopped in the clock tree by the machine's restart)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - floorplan_banks.rst
+   * - t7a
+     - scratch trial of 8ed2333: upper row MX, channel of 140 um of rows
+     - global route
+     - -0.089 at global route (-0.17 placed)
+     - -0.72
+     - +0.050 (fast), +0.142 (slow)
+     - 0
+     - not routed
+     - 75,398 cells, 64.81% at global route
+     - floorplan_banks.rst
+   * - t7b
+     - as t7a, with the synthesis of run r5 (state machine recoded)
+     - global route
+     - -0.171 at global route (-0.29 placed)
+     - -0.57
+     - +0.050 (fast), +0.113 (slow)
+     - 0
+     - not routed
+     - 75,589 cells, 64.94% at global route
+     - floorplan_banks.rst
+   * - t7c
+     - scratch trial of 8ed2333: upper row MX, channel of 110 um of rows
+     - global route
+     - -0.563 at global route (-0.27 placed)
+     - -5.11
+     - -0.030 (fast), +0.142 (slow)
+     - 0
+     - not routed
+     - 75,264 cells, 64.74% at global route
+     - floorplan_banks.rst
