@@ -105,8 +105,8 @@ drives 0.22 pF at a 1.39 ns slew, and it misses hold at the fast corner.
 
 One more electrical repair at the end of global route, with legalization and an incremental route, was tried on the
 global route databases of t7a and t7b (a scratch script): its incremental route stopped with ``GRT-0183`` (heap
-underflow) on clock nets behind the entry clock gates of ports 0 and 1, and the idea was not taken further, since the ECO stage repairs
-the 7 and 1 pins left on extracted wires.
+underflow) on clock nets behind the entry clock gates of ports 0 and 1, and the idea was not taken further, since the
+ECO stage repairs the 7 and 1 pins left on extracted wires.
 
 The floorplan with every row at MX and a channel of 140 um of rows goes into the flow (commit e6eff76). The floorplan
 check expects it, with two bad-input cases (an upper bank turned back to R0, and the upper row moved up by 60 um).
