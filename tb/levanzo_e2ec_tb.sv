@@ -2407,6 +2407,7 @@ module levanzo_e2ec_tb;
 
   initial begin
     logic [31:0] id_word;
+    int stated_initiators;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reg_bus.req = 1'b0;
@@ -2507,6 +2508,9 @@ module levanzo_e2ec_tb;
       fail($sformatf("ID reads %h", id_word));
     model.num_initiators = id_word[15:8];
     num_banks = model.num_initiators / 4;
+    if ($value$plusargs("initiators=%d", stated_initiators) && stated_initiators != model.num_initiators)
+      fail($sformatf("ID gives %0d initiators, the run is for %0d", model.num_initiators, stated_initiators));
+    $display("INFO %0d initiators in %0d banks", model.num_initiators, num_banks);
 
     if (!(test_name inside {"workload", "banks", "sweeper", "sequence", "errors", "framing", "credit", "registers",
                             "core_reset", "reg_reset", "random"}))
