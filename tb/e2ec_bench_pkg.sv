@@ -290,7 +290,8 @@ package e2ec_bench_pkg;
       for (tries = 0; tries < streams.size(); tries++) begin
         int candidate;
         candidate = round_robin ? streams[(cursor + tries) % streams.size()] : streams[random.below(streams.size())];
-        if (model.stream_quiet(candidate / 64, candidate % 64, arrival)) begin
+        // A bubble can hold the header back after this pick, so the stream must stay quiet one tick longer
+        if (model.stream_quiet(candidate / 64, candidate % 64, arrival + TICK_CYCLES)) begin
           key = candidate;
           if (round_robin) cursor = (cursor + tries + 1) % streams.size();
           break;
