@@ -35,7 +35,7 @@ model. Two events in one cycle merge into one record, and the run then fails on 
 Runs at 40 initiators
 ---------------------
 
-All runs below used the bench of 9237736 or later and the RTL of main, unchanged.
+All runs below were at 40 initiators unless stated, with the bench of 9237736 or later and the RTL of 8ed2333, which this work leaves unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,9 @@ All runs below used the bench of 9237736 or later and the RTL of main, unchanged
    * - ``random`` with seeds 1 to 24 and 60,000 cycles
      - 75f6b91
      - all pass, 62 to 96 sweeps each
+   * - the same 24 random runs at 32 and at 24 initiators
+     - 75f6b91
+     - all pass, with 70 to 93 and 66 to 105 sweeps
    * - ``make sizes-cases``
      - 21dbcca
      - both cases fail the ``sweeper`` run, as they must
