@@ -35,7 +35,8 @@ model. Two events in one cycle merge into one record, and the run then fails on 
 Runs at 40 initiators
 ---------------------
 
-All runs below were at 40 initiators unless stated, with the bench of 9237736 or later and the RTL of 8ed2333, which this work leaves unchanged.
+All runs below were at 40 initiators unless stated, with the bench of 9237736 or later and the RTL of 8ed2333,
+which this work leaves unchanged.
 
 .. list-table::
    :header-rows: 1
