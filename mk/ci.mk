@@ -22,8 +22,8 @@ test: ci
 # tb/e2ec_kit_cells.sv here, since the sign-off command's own model from Liberty exists only inside its runs.
 SIZES := 24 40
 SIZES_BUILD := build/sizes
-SIZE_RUNS := test=workload,cycles=2000 test=banks test=sweeper test=sequence test=errors test=registers test=core_reset \
-    test=random,seed=3,cycles=20000
+SIZE_RUNS := test=workload,cycles=2000 test=banks test=sweeper test=sequence test=errors test=registers \
+    test=core_reset test=random,seed=3,cycles=20000
 SIZE_RUN_SECONDS := 300
 SIZE_CASES := $(wildcard tests/cases/sizes/*.sed)
 SIZE_CASE_INITIATORS := 40
