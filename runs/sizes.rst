@@ -100,5 +100,5 @@ Time
 ----
 
 From an empty ``build/sizes`` on two threads, ``make ci-sizes`` took 4 min 4 s (21dbcca), of which the two Verilator
-builds took 95 s and 115 s, and ``make sizes-cases`` took 4 min 30 s. The C++ build is most of it, and it runs on
-``THREADS`` jobs.
+builds took 95 s and 115 s, and ``make sizes-cases`` took 4 min 30 s. On 47c1280 they took 4 min 22 s and 4 min
+15 s, on a machine shared with other jobs. The C++ build is most of it, and it runs on ``THREADS`` jobs.
