@@ -78,7 +78,9 @@ It calls `make ci`, which runs
   stitching, then the constraint checks of both modes (no unconstrained endpoint, no constraint that matches nothing),
   the layout check (legal macros, every supply pin connected) and `scripts/check_floorplan.py`, which holds the placed
   design to the floorplan and scan targets and is shown to fail on each case in `tests/cases/floorplan/`,
-- `signoff run --early` on the stitched database.
+- `signoff run --early` on the stitched database,
+- `make ci-sizes`: the bench at 24 and 40 initiators, built from a copy of the RTL with the top's default changed
+  (runs/sizes.rst).
 
 Other targets:
 
@@ -96,6 +98,7 @@ Other targets:
 | `make check-reset` | a four-state simulation in Icarus in which no control output is unknown after either reset |
 | `make check-utilization` | utilization of the scan netlist against the 52% start |
 | `make backend-cases` | each of those checks run on the bad inputs under `tests/cases/`, each of which must fail |
+| `make sizes-cases` | the bench at 40 initiators on RTL copies whose banks 8 and 9 send their sweep events in the wrong cycle (`tests/cases/sizes/`), each of which must fail |
 | `make picture`, `make model` | the layout picture; the Murphi models of the sequence tracker (outside CI; installs the Debian package rumur if it is missing) |
 
 The sign-off command, not these checks, decides sign-off; the checks cover what it does not measure. Each prints its
@@ -120,8 +123,9 @@ Besides the open items in `signoff/pending`:
 - Sign-off's DRC check does not check density.
 - Sign-off's lock check compares the locked limits only in the working checkout; in CI and release clones it is not
   applicable.
-- Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), the sweeper at 40 initiators is
-  not simulated, and the route stage's timing figures (route.json) are taken without wire parasitics.
+- Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), the sizes of 24 and 40
+  initiators are simulated only (`make ci-sizes`), never synthesized or placed, and the route stage's timing figures
+  (route.json) are taken without wire parasitics.
 
 ## Tools
 
