@@ -23,6 +23,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $fillers $build/final.v
+# The same netlist with VDD and VSS on every instance, the form that a comparison with the layout reads
+write_verilog -include_pwr_gnd -remove_cells $fillers $build/final.pg.v
 
 # Parasitics from the kit's extraction rules: the extraction itself, and its views at maximum RC for the slow corner
 # and minimum RC for the fast one, which the figures and the timing models use

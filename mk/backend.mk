@@ -64,8 +64,8 @@ eco: $(BUILD)/13_eco.odb
 
 # Final database, DEF, netlist and parasitics, then GDS
 INPUTS_final := flow/final.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
-FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef \
-    $(BUILD)/final_fast.spef
+FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.pg.v $(BUILD)/final.spef \
+    $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
 $(FINAL) &: $(BUILD)/13_eco.odb $(GRADE) $(STAMPS)/final.sum
 	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/17_final.log flow/final.tcl > /dev/null
@@ -140,28 +140,81 @@ backend-cases: $(BUILD)/4_scan.odb $(BUILD)/$(CHECK_STAGE) $(GRADE)
 	    grep -E "^case" $(LOGS)/check_clock_case.log; test $$status -eq 0 || exit 1; \
 	done
 
-# Hand-off views: GDS, final netlist, parasitics, abstract, a timing model for the slow, typical and fast corners,
-# the constraints, the pin order and the grade set-up with its generator
+# Hand-off views: GDS, final netlist in both forms, parasitics, abstract, a timing model for the slow, typical and
+# fast corners, both modes' constraints, the pin order and the grade set-up with its generator
+# The views that need a session of their own are made by a make of their own, THREADS of them side by side and each
+# on one thread. It is called through a variable so that a dry run starts nothing.
 HANDOFF := $(BUILD)/handoff
-INPUTS_handoff := flow/timing_model.tcl flow/abstract.tcl $(TCL_COMMON) $(SDC) flow/pin_order.txt flow/grade.py $(LIB_TYP)
+HANDOFF_MAKE = $(MAKE)
+OPENROAD_VIEW = $(OPENROAD) -no_init -no_splash -threads 1 -exit
+MODEL_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).lef \
+    $(HANDOFF)/constraints/func.sdc $(HANDOFF)/constraints/shift.sdc
+INPUTS_handoff := flow/timing_model.tcl flow/liberty_model.py flow/abstract.tcl flow/handoff_sdc.tcl $(TCL_COMMON) \
+    $(SDC) flow/pin_order.txt flow/grade.py $(LIB_TYP)
 $(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
 	$(STAGE_BEGIN)
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/constraints $(HANDOFF)/grade
-	MODEL_CORNER=slow $(OPENROAD_RUN) -log $(LOGS)/19_model_slow.log flow/timing_model.tcl > /dev/null
-	MODEL_CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/19_model_fast.log flow/timing_model.tcl > /dev/null
-	MODEL_CORNER=typ $(OPENROAD_RUN) -log $(LOGS)/19_model_typ.log flow/timing_model.tcl > /dev/null
-	$(OPENROAD_RUN) -log $(LOGS)/19_abstract.log flow/abstract.tcl > /dev/null
-	cp $(BUILD)/final.gds $(HANDOFF)/levanzo_e2ec.gds
-	cp $(BUILD)/final.v $(HANDOFF)/levanzo_e2ec.v
-	cp $(BUILD)/final.spef $(HANDOFF)/levanzo_e2ec.spef
-	cp $(BUILD)/final_slow.spef $(HANDOFF)/levanzo_e2ec_slow.spef
-	cp $(BUILD)/final_fast.spef $(HANDOFF)/levanzo_e2ec_fast.spef
-	cp $(SDC) $(HANDOFF)/constraints/
+	$(HANDOFF_MAKE) --no-print-directory -j $(THREADS) handoff-views
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/final.pg.v $(HANDOFF)/$(DESIGN).pg.v
+	cp $(BUILD)/final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(BUILD)/final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(BUILD)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	cp flow/pin_order.txt $(HANDOFF)/
 	cp $(GRADE) flow/grade.py $(HANDOFF)/grade/
 	@touch $@
 	$(STAGE_END)
 handoff: $(HANDOFF)/stamp
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_VIEWS)
+
+# Each corner's model in a session of its own: with several corners loaded, the fast model would take the slow
+# corner's clock-to-output and hide hold misses at the chip's level.
+$(HANDOFF)/$(DESIGN)_%.lib:
+	@mkdir -p $(HANDOFF)/model/$*
+	MODEL_CORNER=$* MODEL_WORK=$(HANDOFF)/model/$* $(OPENROAD_VIEW) -log $(LOGS)/19_model_$*.log \
+	    flow/timing_model.tcl > /dev/null
+	$(PYTHON) flow/liberty_model.py --frame $(HANDOFF)/model/$*/frame.lib --figures $(HANDOFF)/model/$*/figures.tsv \
+	    --out $@
+
+$(HANDOFF)/$(DESIGN).lef:
+	$(OPENROAD_VIEW) -log $(LOGS)/19_abstract.log flow/abstract.tcl > /dev/null
+
+$(HANDOFF)/constraints/%.sdc:
+	SDC_MODE=$* $(OPENROAD_VIEW) -log $(LOGS)/19_sdc_$*.log flow/handoff_sdc.tcl > /dev/null
+
+# Hand-off views held to the final database
+# The model check times the database once for each corner and keeps that result for the bad-input cases.
+MODEL_CHECK := $(BUILD)/model_check
+check-abstract: $(HANDOFF)/stamp
+	$(PYTHON) scripts/check_abstract.py --def $(BUILD)/final.def --lef $(HANDOFF)/$(DESIGN).lef
+
+check-pin-order: $(HANDOFF)/stamp
+	$(PYTHON) scripts/check_pin_order.py --def $(BUILD)/final.def --order $(HANDOFF)/pin_order.txt
+
+MODEL_CHECK_ARGS = --model $(HANDOFF)/$(DESIGN)_$*.lib --sdc $(HANDOFF)/model/$*/func.sdc --spef $(BUILD)/final_$*.spef \
+    --def $(BUILD)/final.def --work $(MODEL_CHECK)/$* --openroad $(OPENROAD) --threads $(THREADS)
+check-model-%: $(HANDOFF)/stamp
+	$(PYTHON) scripts/check_timing_model.py --corner $* $(MODEL_CHECK_ARGS)
+
+handoff-checks: check-abstract check-pin-order check-model-slow check-model-fast
+
+handoff-cases: handoff-cases-slow
+handoff-cases-%: $(HANDOFF)/stamp
+	@for case in tests/cases/handoff/abstract_*.py; do \
+	    $(PYTHON) scripts/check_abstract.py --def $(BUILD)/final.def --lef $(HANDOFF)/$(DESIGN).lef --case $$case \
+	        || exit 1; \
+	done
+	@for case in tests/cases/handoff/pin_order_*.py; do \
+	    $(PYTHON) scripts/check_pin_order.py --def $(BUILD)/final.def --order $(HANDOFF)/pin_order.txt --case $$case \
+	        || exit 1; \
+	done
+	@for case in tests/cases/handoff/model_*.py; do \
+	    $(PYTHON) scripts/check_timing_model.py --corner $* $(MODEL_CHECK_ARGS) --case $$case || exit 1; \
+	done
 
 # Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.
 # The own checks run while the command runs (they read the same final database and write only under sim/ and logs/);
@@ -172,8 +225,9 @@ SIGNOFF_ARGS ?=
 # The own checks are called through a variable of their own: GNU make runs a recipe line that names $(MAKE) directly
 # even under -n, which would start the sign-off command from a dry run.
 OWN_CHECK_MAKE = $(MAKE)
-OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset check-cells backend-cases
-.PHONY: signoff handoff
+OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset check-cells backend-cases \
+    handoff-checks handoff-cases
+.PHONY: signoff handoff check-abstract check-pin-order handoff-checks handoff-cases
 signoff: handoff
 	@status=0; \
 	date -u "+%FT%TZ begin signoff" >> $(STAGE_TIMES); \
