@@ -145,6 +145,7 @@ backend-cases: $(BUILD)/4_scan.odb $(BUILD)/$(CHECK_STAGE) $(GRADE)
 # The views that need a session of their own are made by a make of their own, THREADS of them side by side and each
 # on one thread. It is called through a variable so that a dry run starts nothing.
 HANDOFF := $(BUILD)/handoff
+MODEL_WORK := $(BUILD)/timing_model
 HANDOFF_MAKE = $(MAKE)
 OPENROAD_VIEW = $(OPENROAD) -no_init -no_splash -threads 1 -exit
 MODEL_CORNERS := slow typ fast
@@ -154,7 +155,7 @@ INPUTS_handoff := flow/timing_model.tcl flow/liberty_model.py flow/abstract.tcl 
     $(SDC) flow/pin_order.txt flow/grade.py $(LIB_TYP)
 $(HANDOFF)/stamp: $(FINAL) $(BUILD)/final.gds $(GRADE) $(STAMPS)/handoff.sum
 	$(STAGE_BEGIN)
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/constraints $(HANDOFF)/grade
+	@rm -rf $(HANDOFF) $(MODEL_WORK); mkdir -p $(HANDOFF)/constraints $(HANDOFF)/grade
 	$(HANDOFF_MAKE) --no-print-directory -j $(THREADS) handoff-views
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
@@ -174,11 +175,10 @@ handoff-views: $(HANDOFF_VIEWS)
 # Each corner's model in a session of its own: with several corners loaded, the fast model would take the slow
 # corner's clock-to-output and hide hold misses at the chip's level.
 $(HANDOFF)/$(DESIGN)_%.lib:
-	@mkdir -p $(HANDOFF)/model/$*
-	MODEL_CORNER=$* MODEL_WORK=$(HANDOFF)/model/$* $(OPENROAD_VIEW) -log $(LOGS)/19_model_$*.log \
+	@mkdir -p $(MODEL_WORK)/$*
+	MODEL_CORNER=$* MODEL_WORK=$(MODEL_WORK)/$* $(OPENROAD_VIEW) -log $(LOGS)/19_model_$*.log \
 	    flow/timing_model.tcl > /dev/null
-	$(PYTHON) flow/liberty_model.py --frame $(HANDOFF)/model/$*/frame.lib --figures $(HANDOFF)/model/$*/figures.tsv \
-	    --out $@
+	$(PYTHON) flow/liberty_model.py --frame $(MODEL_WORK)/$*/frame.lib --figures $(MODEL_WORK)/$*/figures.tsv --out $@
 
 $(HANDOFF)/$(DESIGN).lef:
 	$(OPENROAD_VIEW) -log $(LOGS)/19_abstract.log flow/abstract.tcl > /dev/null
@@ -195,7 +195,7 @@ check-abstract: $(HANDOFF)/stamp
 check-pin-order: $(HANDOFF)/stamp
 	$(PYTHON) scripts/check_pin_order.py --def $(BUILD)/final.def --order $(HANDOFF)/pin_order.txt
 
-MODEL_CHECK_ARGS = --model $(HANDOFF)/$(DESIGN)_$*.lib --sdc $(HANDOFF)/model/$*/func.sdc --spef $(BUILD)/final_$*.spef \
+MODEL_CHECK_ARGS = --model $(HANDOFF)/$(DESIGN)_$*.lib --sdc $(MODEL_WORK)/$*/func.sdc --spef $(BUILD)/final_$*.spef \
     --def $(BUILD)/final.def --work $(MODEL_CHECK)/$* --openroad $(OPENROAD) --threads $(THREADS)
 check-model-%: $(HANDOFF)/stamp
 	$(PYTHON) scripts/check_timing_model.py --corner $* $(MODEL_CHECK_ARGS)
