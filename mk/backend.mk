@@ -195,15 +195,15 @@ check-abstract: $(HANDOFF)/stamp
 check-pin-order: $(HANDOFF)/stamp
 	$(PYTHON) scripts/check_pin_order.py --def $(BUILD)/final.def --order $(HANDOFF)/pin_order.txt
 
-MODEL_CHECK_ARGS = --model $(HANDOFF)/$(DESIGN)_$*.lib --sdc $(MODEL_WORK)/$*/func.sdc --spef $(BUILD)/final_$*.spef \
-    --def $(BUILD)/final.def --work $(MODEL_CHECK)/$* --openroad $(OPENROAD) --threads $(THREADS)
+model_check_args = --model $(HANDOFF)/$(DESIGN)_$(1).lib --sdc $(MODEL_WORK)/$(1)/func.sdc \
+    --spef $(BUILD)/final_$(1).spef --def $(BUILD)/final.def --work $(MODEL_CHECK)/$(1) --openroad $(OPENROAD) \
+    --threads $(THREADS)
 check-model-%: $(HANDOFF)/stamp
-	$(PYTHON) scripts/check_timing_model.py --corner $* $(MODEL_CHECK_ARGS)
+	$(PYTHON) scripts/check_timing_model.py --corner $* $(call model_check_args,$*)
 
 handoff-checks: check-abstract check-pin-order check-model-slow check-model-fast
 
-handoff-cases: handoff-cases-slow
-handoff-cases-%: $(HANDOFF)/stamp
+handoff-cases: $(HANDOFF)/stamp
 	@for case in tests/cases/handoff/abstract_*.py; do \
 	    $(PYTHON) scripts/check_abstract.py --def $(BUILD)/final.def --lef $(HANDOFF)/$(DESIGN).lef --case $$case \
 	        || exit 1; \
@@ -212,8 +212,11 @@ handoff-cases-%: $(HANDOFF)/stamp
 	    $(PYTHON) scripts/check_pin_order.py --def $(BUILD)/final.def --order $(HANDOFF)/pin_order.txt --case $$case \
 	        || exit 1; \
 	done
-	@for case in tests/cases/handoff/model_*.py; do \
-	    $(PYTHON) scripts/check_timing_model.py --corner $* $(MODEL_CHECK_ARGS) --case $$case || exit 1; \
+	@for corner in slow fast; do \
+	    for case in tests/cases/handoff/model_*.py; do \
+	        $(PYTHON) scripts/check_timing_model.py --corner $$corner $(call model_check_args,$$corner) --case $$case \
+	            || exit 1; \
+	    done; \
 	done
 
 # Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.

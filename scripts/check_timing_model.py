@@ -61,8 +61,11 @@ def run(side, log):
     # The database needs OpenROAD, while the model in an empty top is read by OpenSTA alone.
     tool = args.openroad if side == "flat" else args.sta
     command = [tool, "-no_init", "-no_splash", "-threads", args.threads, "-exit", str(script)]
-    with log.open("w") as output:
-        result = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT)
+    try:
+        with log.open("w") as output:
+            result = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT)
+    except OSError as error:
+        finish([f"{side} session could not start {tool}: {error.strerror}"])
     errors = [line for line in log.read_text(errors="replace").splitlines() if re.match(r"(\[ERROR|Error)", line)]
     if result.returncode != 0 or errors:
         finish([f"{side} session failed (exit {result.returncode}): {errors[:1] or 'see ' + str(log)}"])
@@ -124,8 +127,10 @@ connections = ",\n".join(f"    .{base}({base})" for base in sorted(ports))
     f"  {args.top} u_block (\n{connections}\n  );\nendmodule\n")
 
 if case is not None:
+    source = case.model(args.model) if hasattr(case, "model") else args.model
+    text = source.read_text()
     model = args.work / f"case_{args.case.stem}.lib"
-    model.write_text(case.damage(args.model.read_text()))
+    model.write_text(case.damage(text) if hasattr(case, "damage") else text)
 run("model", args.work / f"model_{args.corner}.log")
 
 # Comparison
