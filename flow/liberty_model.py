@@ -25,8 +25,9 @@ pins = {}
 for name, direction, capacitance in re.findall(
         r"pin\(\"([^\"]+)\"\) \{\s*direction : (\w+);\s*(?:clock : true;\s*)?capacitance : ([0-9.]+);", frame):
     pins[name] = (direction, "0.0000" if direction == "output" else capacitance)
-if not pins:
-    raise SystemExit(f"{args.frame}: no pins found")
+declared = len(re.findall(r'pin\("[^"]+"\) \{', frame))
+if not pins or len(pins) != declared:
+    raise SystemExit(f"{args.frame}: {declared} pins declared, {len(pins)} read")
 
 # Figures
 supplies = {}
@@ -55,6 +56,9 @@ for line in args.figures.read_text().splitlines():
         raise SystemExit(f"{args.figures}: unknown line {line!r}")
 if not supplies or not inputs or not outputs or not clocks:
     raise SystemExit(f"{args.figures}: supplies, input arcs, output arcs and clocks must all be present")
+unknown = sorted((set(inputs) | set(outputs) | set(clocks)) - set(pins))
+if unknown:
+    raise SystemExit(f"{args.figures}: ports {unknown[:5]} are not pins of the frame")
 index = ", ".join(loads)
 
 
@@ -128,9 +132,6 @@ for bus, members in buses.items():
     text.append("    }")
 text += ["  }", "}"]
 
-missing = sorted(set(clocks) - set(pins))
-if missing:
-    raise SystemExit(f"clock ports {missing} are not pins of the frame")
 args.out.write_text(f"/* Written by flow/timing_model.tcl and flow/liberty_model.py for {library_name} */\n"
                     + "\n".join(text) + "\n")
 print(f"{args.out}: {len(pins) - len(supplies)} signal pins, {sum(len(arcs) for arcs in inputs.values())} input arcs, "
