@@ -1,13 +1,14 @@
 # Timing model of the block at one corner, for chip integration
-# Each corner is written in a session of its own: with several loaded, the fast model would take the slow corner's
-# clock-to-output delays and hide hold misses at the chip's level.
-# The model is written from the functional SDC without its set_driving_cell line: write_timing_model would count the
-# clock port's driving cell into every arc (about 25 ps), and the chip's own drivers stand at its ports instead.
 source flow/load.tcl
 set corner $::env(MODEL_CORNER)
 set work $::env(MODEL_WORK)
+# One corner only: with several loaded, the fast model would take the slow corner's clock-to-output delays and hide
+# hold misses at the chip's level.
 open_stage final.odb [list $corner]
 set ::clock_tree_built 1
+
+# Constraints without the driving cell
+# The clock port's driving cell would be counted into every arc, and the chip's own drivers stand at the ports.
 set source [open constraints/func.sdc]
 set text [read $source]
 close $source
