@@ -42,8 +42,8 @@ read_spef $spef
 
 # Pins, capacitances and units
 # The tool's own model gives the frame of the Liberty. Its arcs are not used: held to the database by
-# scripts/check_timing_model.py, they were optimistic at the inputs and early at the outputs by some 0.3 ns, and the
-# reset release's recovery and removal came out as setup and hold.
+# scripts/check_timing_model.py, they came out as if the grade set-up's derates were left out, optimistic at the
+# inputs and early at the outputs, and the reset release's recovery and removal came out as setup and hold.
 write_timing_model -library_name levanzo_e2ec_$corner -cell_name levanzo_e2ec $work/frame.lib
 
 proc ns {seconds} {
