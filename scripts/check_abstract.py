@@ -107,6 +107,11 @@ for name in sorted(set(placed) & set(abstract["pins"])):
         if not edges:
             failures.append(f"{name}: {layer} shape {box} does not reach the outline")
 
+uses = {pin["use"] for pin in abstract["pins"].values()}
+for use in ("POWER", "GROUND"):
+    if use not in uses:
+        failures.append(f"the abstract has no {use} pin")
+
 # Blockages
 for layer in BLOCKED:
     boxes = [box for obstruction_layer, box in abstract["obstructions"] if obstruction_layer == layer]
