@@ -195,13 +195,16 @@ check-abstract: $(HANDOFF)/stamp
 check-pin-order: $(HANDOFF)/stamp
 	$(PYTHON) scripts/check_pin_order.py --def $(BUILD)/final.def --order $(HANDOFF)/pin_order.txt
 
+check-handoff-sdc: $(HANDOFF)/stamp
+	$(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --liberty $(LIB_SLOW)
+
 model_check_args = --model $(HANDOFF)/$(DESIGN)_$(1).lib --sdc $(MODEL_WORK)/$(1)/func.sdc \
     --spef $(BUILD)/final_$(1).spef --def $(BUILD)/final.def --work $(MODEL_CHECK)/$(1) --openroad $(OPENROAD) \
     --threads $(THREADS)
 check-model-%: $(HANDOFF)/stamp
 	$(PYTHON) scripts/check_timing_model.py --corner $* $(call model_check_args,$*)
 
-handoff-checks: check-abstract check-pin-order check-model-slow check-model-fast
+handoff-checks: check-abstract check-pin-order check-handoff-sdc check-model-slow check-model-fast
 
 handoff-cases: $(HANDOFF)/stamp
 	@for case in tests/cases/handoff/abstract_*.py; do \
@@ -211,6 +214,9 @@ handoff-cases: $(HANDOFF)/stamp
 	@for case in tests/cases/handoff/pin_order_*.py; do \
 	    $(PYTHON) scripts/check_pin_order.py --def $(BUILD)/final.def --order $(HANDOFF)/pin_order.txt --case $$case \
 	        || exit 1; \
+	done
+	@for case in tests/cases/handoff/sdc_*.py; do \
+	    $(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --liberty $(LIB_SLOW) --case $$case || exit 1; \
 	done
 	@for corner in slow fast; do \
 	    for case in tests/cases/handoff/model_*.py; do \
@@ -230,7 +236,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECK_MAKE = $(MAKE)
 OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset check-cells backend-cases \
     handoff-checks handoff-cases
-.PHONY: signoff handoff check-abstract check-pin-order handoff-checks handoff-cases
+.PHONY: signoff handoff check-abstract check-pin-order check-handoff-sdc handoff-checks handoff-cases
 signoff: handoff
 	@status=0; \
 	date -u "+%FT%TZ begin signoff" >> $(STAGE_TIMES); \
