@@ -226,8 +226,8 @@ handoff-cases: $(HANDOFF)/stamp
 	done
 
 # Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.
-# The own checks run while the command runs (they read the same final database and write only under sim/ and logs/);
-# the command's verdict is printed once both have ended.
+# The own checks run while the command runs (they read the same final database and write only under sim/,
+# model_check/ and logs/), and the command's verdict is printed once both have ended.
 # Every part runs even when an earlier one misses; the target fails if any of them did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
