@@ -1,9 +1,8 @@
-# Timing ECO on the routed database: electrical, setup and hold repair, incremental global and detailed route
+# Timing ECO on the routed database: electrical, setup and hold repair, incremental global route, new detailed route
 # The stage reads the routed database, repairs only where the extracted timing misses, and writes the result as the
-# database that the final views come from. With nothing to repair it writes the routed database unchanged. The nets
-# that repair changed lose their wires and get new guides from an incremental global route. Every other net keeps
-# its wires and guides, and the detailed router routes the changed nets around them. Nets that extraction then finds
-# open get further rounds (flow/eco_reroute.tcl).
+# database that the final views come from. With nothing to repair it writes the routed database unchanged. The
+# changed nets get new guides from an incremental global route, every other net keeps its guides, and the detailed
+# route starts from the guides alone. Nets that extraction then finds open get further rounds (flow/eco_reroute.tcl).
 source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
@@ -68,13 +67,12 @@ if {![llength $misses]} {
 }
 puts "eco: repairing [join $misses {, }]"
 
-# Cells before the change, with their masters, places and the net on each pin but the supplies
-# Clock nets count too: a register that repair resizes moves its clock pin, and its leaf net must be routed again.
+# Cells before the change, with their masters, places and the signal net on each pin
 proc cell_state {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             lappend pins [[$iterm getMTerm] getName] [$net getName]
         }
     }
@@ -246,34 +244,36 @@ dict for {name net} $touched {
     incr guided
 }
 puts "eco: $guided new nets given guides over their pins"
-# Only the changed nets are routed
-# Every net to be routed must have guides. The other nets keep their wires, which the router reads from the database
-# and rips up only where a changed net needs the room.
+# Every net is routed again from its guides
+# A detailed route over the routed wires left open nets each time it ran on run r2's database: 192 clock nets in the
+# ECO of e4a2d18, 188 in the scratch run r3 (their guides and pins unchanged, their wires rerouted by the router), and
+# 15 after one more route of those 188. From no wires at all, the route stage closed every net. So every wire is
+# taken off, and the router starts from the guides alone, as in the route stage.
 set unguided {}
-set unrouted 0
+set cleared 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    incr unrouted
-    if {[llength [$net getGuides]] == 0} {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         lappend unguided [$net getName]
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
 }
 if {[llength $unguided]} {
     error "eco: [llength $unguided] nets to route have no guides, such as [lrange $unguided 0 2]"
 }
-puts "eco: $unrouted nets to route, every other net keeps its wires"
+puts "eco: wires taken off $cleared nets"
 set markers $build/reports/eco_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 set antenna_nets [eco_antennas $markers]
 
 # Figures for the stage and for its rerouting rounds
 set figures [dict create cells_added $added cells_removed $removed nets_changed [dict size $touched] \
-    nets_routed $unrouted antenna_nets $antenna_nets reroute_rounds 0]
+    nets_routed $cleared antenna_nets $antenna_nets reroute_rounds 0]
 set out [open $build/reports/eco_repair.tcl w]
 puts $out $figures
 close $out
