@@ -1,0 +1,127 @@
+Clock trunk on its layers
+=========================
+
+The trunk of ``clk`` (every net from the port to the last buffer level, 2,698 nets on the tree used here) must lie on
+Metal4 and Metal5 under the ``clock_trunk`` rule, at twice the minimum width and spacing. Global routing holds it
+there: the trunk nets get the rule and the clock layer range Metal4-Metal5, and their guides carry only 62.6 um on
+Metal2 and Metal3 of 217,993 um, all of it pin access. The detailed router did not keep to them. In the final
+database of runs r5 and r6, 1,057.3 um of trunk wire lay on Metal2 and 2,822.4 um on Metal3 beyond pin access, and
+``make check-trunk`` failed.
+
+These runs took the tree and global route of trial t7a (runs/floorplan_banks.rst), copied into a build folder of
+their own. The flow changes tried here are scratch forms and are not in the flow. Each ran with 4 threads, and each was
+judged by ``scripts/check_clock_trunk.py`` on its database.
+
+Cause
+-----
+
+Run k1 routed the trunk nets alone, every other net skipped, with the flow's layers (Metal2 to Metal5), on a global
+route of that tree made with the flow's trunk settings and no repair. With no signal wire in the way it still left
+976.6 um on Metal2 and 2,184.0 um on Metal3::
+
+    clock trunk of clk: 2698 trunk nets (2698 judged by routed wire, 0 by global route guides), 2663 leaf nets; trunk wire 218088.2 um, 201860.6 um on Metal4 and Metal5 (Metal2 6469.3, Metal3 9758.3, Metal4 106085.8, Metal5 95774.9)
+    FAIL: 976.6 um of trunk wire on Metal2, in nets such as ['clk', 'clknet_0_g_port\\[0\\].u_port.g_entry\\[10\\].entry_clock', ...]
+    FAIL: 2184.0 um of trunk wire on Metal3, in nets such as ['clk', 'clknet_0_g_port\\[0\\].u_port.g_entry\\[10\\].entry_clock', ...]
+
+So congestion is not the cause. The router reaches a pin one routing cell away from the Metal4 wire by a run on Metal2
+or Metal3 rather than by a via stack. In ``clknet_0_g_port[0].u_port.g_entry[10].entry_clock`` the driver sits at x
+70.9 um, the Metal4 wire at x 62.7 um in the next routing cell, and an 8.4 um run of Metal3 joins them. The wire beyond
+pin access lies in 244 nets, mostly in runs of 7 to 20 um: 2,465 um on nets driven by the tree's buffers, 688 um on
+clock gate outputs and 8.3 um on the port net.
+
+Fix
+---
+
+Run k2 routed the trunk nets alone with the routing layers set to Metal4-Metal5. The router then reaches every cell pin
+and the port by a via stack and puts all 219,614.9 um on Metal4 and Metal5, with no marker after three passes in 12
+minutes::
+
+    clock trunk of clk: 2698 trunk nets (2698 judged by routed wire, 0 by global route guides), 2663 leaf nets; trunk wire 219614.9 um, 219614.9 um on Metal4 and Metal5 (Metal4 115548.8, Metal5 104066.1)
+
+One trunk net broke the antenna rule (``clknet_leaf_253_clk``, cumulative area ratio 277 on Metal4 against 200, at a
+clock gate's CLK pin), so the trunk pass repairs antennas on the trunk before the signals are routed.
+
+The trunk must then stay as it is while the rest is routed, because the router rips up and reroutes wire that is already
+there. Each trunk net is therefore made special for the rest of the route: its wire is detached and kept, and its
+shapes are copied as special wire, which the router does not route. The router keeps other nets only at the layer's own
+spacing from special wire, so the Metal4 and Metal5 shapes are copied 0.21 um wider on every side (the rule's 0.42 um
+less the layer's 0.21 um). After the route the special wire is removed and the wire attached again. Two failures came
+up on the way:
+
+- a net made special keeps its guides, which the router still reads, and it stopped on them (``[ERROR DRT-0218]
+  Guide is not connected to design``), so the guides are taken off and put back afterwards;
+- on a database routed before, the router crashed at its end writing access points (``Signal 11`` in
+  ``odb::dbITerm::setAccessPoint`` from ``drt::io::Writer::updateDbAccessPoints``) when pins of a special net carried
+  access points of the earlier route, so those pins' access points are cleared first.
+
+Run k4 held the routed trunk of k2 (without the widening) while all 2,663 leaf nets were routed. The router reached no
+marker after three passes and then crashed in the second way. Run k5, with the stage's own procedures, held the same
+trunk and routed one leaf net without a marker. The trunk came out unchanged (219,614.9 um on Metal4 and Metal5) and
+its guides were back in place.
+
+Route stage
+-----------
+
+Run k3 ran a scratch route stage in which one session routed the trunk alone and then the rest. The trunk part
+took 50 minutes: 13 for the route and three antenna rounds for the net above, each adding one diode. The route of the
+rest then stopped at once::
+
+    clock trunk: 2698 routed nets held
+    [INFO DRT-0022]   Complete 70000 snets.
+    [ERROR DRT-0218] Guide is not connected to design for net _000003_
+
+The router reads the design at its first run in a session and keeps that copy for every later run. It still held the
+other nets as special, as they had been for the trunk route, and it did not see the trunk's hold. In the second scratch
+form the trunk is routed in a stage of its own (``flow/trunk_route.tcl``, ``11_trunk.odb``). The route stage holds it before
+its first route, and its antenna rounds keep it held in the router's copy. The ECO stage keeps the route stage's trunk
+wires, where it used to take every wire off, and holds them before its first route too.
+
+Run k6 is that scratch trunk stage on the filled database of k3 (46 minutes)::
+
+    clock trunk of clk: 2698 trunk nets (2698 judged by routed wire, 0 by global route guides), 2663 leaf nets; trunk wire 219705.8 um, 219705.8 um on Metal4 and Metal5 (Metal4 115647.7, Metal5 104058.1)
+
+The antenna violation on ``clknet_leaf_253_clk`` is still there after the three rounds. That net runs 435 um on Metal4
+from ``delaybuf_10_clk`` to the CLK pin of ``g_port[1].u_port.g_verdict[5].u_seq_gate.u_gate_1``, and the three diodes
+went in 83 to 94 um from that pin (``ANTENNA_161`` to ``ANTENNA_163``) without curing it.
+
+Run k7, the scratch route stage on ``11_trunk.odb``, started at 08:22 (UTC). It held the 2,698 trunk nets and began
+the route of the rest. Its first pass left 33,796 markers and its second 12,241 (r2's route stage, with the trunk
+routed among the signals, left 39,516 and 12,600), and it was stopped in its third pass at 09:42, with the session's time running out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk wire beyond pin access
+     - Metal2
+     - Metal3
+     - on Metal4 and Metal5
+   * - r5, final database (the flow before this change)
+     - 1,057.3 um
+     - 2,822.4 um
+     - 199,333.6 of 217,812 um
+   * - k1, trunk alone on Metal2 to Metal5
+     - 976.6 um
+     - 2,184.0 um
+     - 201,860.6 of 218,088.2 um
+   * - k2, trunk alone on Metal4-Metal5
+     - 0
+     - 0
+     - 219,614.9 of 219,614.9 um
+   * - k6, the scratch trunk stage
+     - 0
+     - 0
+     - 219,705.8 of 219,705.8 um
+
+Not yet checked
+---------------
+
+- The route stage with the trunk held has not been run to its end (k7 was stopped). Its markers, its antenna rounds, and the trunk
+  check on ``12_route.odb`` are still unknown, and the same goes for timing, clock skew and insertion, and the kit's DRC
+  deck.
+- The ECO stage with the trunk held has not run.
+- No check measures the spacing of other nets to the trunk. The widened hold keeps them 0.42 um away in the router's
+  view, but sign-off's routing check holds nets with a non-default rule only to the LEF's spacing.
+- If a later antenna round puts a diode on a trunk net, the router's copy still treats that net as special. The diode
+  may then be left unconnected. The trunk stage's own rounds are meant to prevent this, but on this tree one net still
+  broke the rule after them.
+- An open trunk net that the ECO's rerouting rounds take the wire off is routed among the signals, on all layers.
