@@ -717,3 +717,76 @@ among r5's worst at global route. With the netlist changed in one state machine 
 repair came out 0.8 ns better and global route 1.2 ns worse than in r5: the margin of the bank logic depends on where
 placement puts it, and is not held by the flow. Run r7 gives no verdict; its build folder holds the stages to global
 route.
+
+Run r8: the floorplan of trial t7a, to the ECO stage
+----------------------------------------------------
+
+Run r8 is ``make handoff`` of e6eff76 (every SRAM at MX, channel of 140 um of rows, and the ECO stage of f571cc1, which
+routed only the nets that repair changed) in a clean clone with an empty build folder, on 10 threads with other runs
+beside it. Times are the stages' own (``logs/stage_times.txt``, UTC, 2026-12-22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures (slow corner unless named)
+   * - synthesis to detailed placement
+     - 05:58 to 06:12
+     - as trial t7a: -0.17 ns placed (ideal clocks)
+   * - clock tree and repair
+     - 06:12 to 06:17
+     - -0.418 ns (TNS -0.68 ns), hold +0.034 ns slow and -0.008 ns fast, 75,052 cells, 64.68%
+   * - global route and repair
+     - 06:17 to 06:23
+     - no overflow, no antenna net, no trunk net without its rule; setup -0.089 ns (TNS -0.72 ns), hold +0.142 ns
+       slow and +0.050 ns fast; 75,398 cells, 64.81% (r7: -1.485 ns; the same figures as t7a on 4 threads)
+   * - fill, detailed route and antennas
+     - 06:23 to 08:09
+     - first route 25,730, 11,852, 10,396, 190 and then no marker; two antenna rounds, each a new detailed route (1,359
+       and 104 markers after their first passes, none at their ends); no antenna net left; 75,518 cells, 64.83%
+   * - ECO
+     - from 08:09
+     - below; the stage stopped
+
+The ECO stage on the extracted routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r8 before (extracted)
+     - r8 after repair (estimated)
+     - r5 before (extracted)
+   * - setup WNS, slow
+     - -0.598 ns
+     - +0.203 ns
+     - -1.310 ns
+   * - setup WNS, fast
+     - +2.503 ns
+     - +2.503 ns
+     - +2.592 ns
+   * - hold, slow / fast
+     - +0.159 / +0.031 ns
+     - +0.067 / +0.051 ns
+     - +0.121 / +0.004 ns
+   * - pins over a slew or capacitance limit (the flow's count, 25% margin)
+     - 105
+     - 1
+     - 247
+
+The worst extracted path before repair runs from port 0's ``verdict_select[6]`` to the egress register
+``out0_flit[2]``: with the banks placed at their pins, the worst paths are now in the ports' datapath. Repair added
+137 cells and removed 3, and changed 2,818 nets. Only those nets lost their wires and were routed again. Their route
+left 7,178 markers after its first pass and between 4 and 11 from the fifth pass on, and after 64 passes six Metal5
+shorts remained, all between one new net (``net32261``) and the ``VDD`` stripes over bank 3's SRAM::
+
+    violation type: Short
+        srcs: net:net32261 net:VDD
+        bbox = (1969.0000, 324.9600) - (1969.2000, 326.9600) on Layer Metal5
+
+Extraction then found 182 nets partly open (the route over kept wires had left them), and the rerouting rounds
+left 23 and then 106 open, so the stage failed as it should. The route of every net from its guides had closed in runs r4 and
+r5, so the ECO stage goes back to that form (8b3baa4), at the cost of its run time (110 of the 144 minutes of r5's
+ECO). Run r8 gives no final database and no verdict. Not run: the final views, the hand-off views and their checks,
+the sign-off command and the own checks after the ECO.

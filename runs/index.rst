@@ -250,3 +250,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      - 75,264 cells, 64.74% at global route
      - floorplan_banks.rst
+   * - r8
+     - e6eff76 (every SRAM at MX, 140 um channel, ECO routing only changed nets), from an empty build folder
+     - ECO; it stopped with six Metal5 shorts and open nets after its rerouting rounds
+     - -0.089 at global route; -0.598 extracted before the ECO
+     - -0.72 at global route
+     - +0.050 (fast), +0.142 (slow) at global route
+     - 0
+     - route stage: no marker; ECO: 6 shorts
+     - 75,518 cells, 64.83% routed
+     - full_pass.rst

@@ -26,9 +26,12 @@ latest measured figure, with the run that measured it (runs/index.rst). The benc
 command's bench check, and coverage and mutants from its coverage and mutation checks, on the named commit. Open items
 stand in `signoff/pending`.
 
-The flow of the current commit differs from r5's in its synthesis (no state machine recoding, for the `rtl` check) and
-in setting the frozen outline. Its first run, r7, stopped at the route stage's gate: global route at -1.485 ns, below
-the -1.0 ns floor for detailed routing (runs/full_pass.rst).
+The flow of the current commit differs from r5's in its synthesis (no state machine recoding, for the `rtl` check), in
+setting the frozen outline, and in its floorplan: every SRAM's pins face north and the channel is 140 um of rows
+(runs/floorplan_banks.rst). Run r7, before the floorplan change, stopped at global route at -1.485 ns. Run r8, with it,
+reached global route at -0.089 ns, routed without a marker and was -0.598 ns extracted before its ECO, whose route of
+only the changed nets then failed (runs/full_pass.rst); the ECO routes every net again since. No final database of
+the current flow exists yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
