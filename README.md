@@ -115,10 +115,9 @@ Besides the open items in `signoff/pending`:
   r5 and r6. The flow now keeps the RTL encoding (`synth -nofsm`), which passed that check on the netlist before scan
   in scratch trial t3b; no final database has been built with it yet, so the records above are of the recoded
   netlist.
-- The setup and SRAM-pin misses come from placement: entry registers of banks 0, 2 and 3 lie north of the upper SRAM
-  row, away from its pins. Moving them (t1), clocking the SRAMs early (t2) and fencing the bank registers into the
-  channel (t4) have been tried without a cure (runs/full_pass.rst). Run r7 shows the same spread in bank 0's entry
-  update logic, and its global route missed by 1.485 ns where r5's missed by 0.314 ns.
+- The setup and SRAM-pin misses of r5 and r6 came from the bank placement across the upper SRAM row. The floorplan
+  of trial t7a (every SRAM at MX, channel of 140 um) cures it at global route (r8: -0.089 ns, two netlists 0.082 ns
+  apart), but no final database has been built with it, so the `slack` and `electrical` rows keep r6's figures.
 - The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
 - `make signoff` from an empty build folder takes about 6 hours 20 minutes on 14 threads (runs r5 and r6). The route
   stage's detailed route (about 85 minutes) is thrown away by the ECO's full reroute, and one pass of the ECO's
