@@ -11,6 +11,7 @@ source flow/extraction.tcl
 source flow/eco_close.tcl
 open_stage 12_route.odb
 apply_lef_cut_resistance
+scale_estimates_to_corners
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -33,6 +34,8 @@ read_corner_spefs $build/12_route.spef
 
 # Repair judges new and changed nets by placement estimates until they are routed and extracted, so its setup margin
 # is four times that of the global route stage.
+# The stage repairs only a miss of the sign-off bars (slack below zero, a pin over its limit), since any repair costs
+# a detailed route of every net; once it repairs, it repairs to these margins.
 set setup_margin 0.2
 set hold_margin 0.05
 set misses {}
@@ -40,10 +43,10 @@ foreach corner {slow fast} {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
     puts [format "eco: before, %s corner: setup %.3f ns, hold %.3f ns" $corner $setup $hold]
-    if {$setup < $setup_margin} {
+    if {$setup < 0} {
         lappend misses "setup $corner"
     }
-    if {$hold < $hold_margin} {
+    if {$hold < 0} {
         lappend misses "hold $corner"
     }
 }

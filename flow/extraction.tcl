@@ -61,3 +61,34 @@ proc read_corner_spefs {spef} {
         read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
 }
+
+# Corner views of the estimates
+# Repair before routing and in the ECO estimates wires from the platform's layer and wire RC, which are nominal. The
+# sign-off corners take the extracted capacitance 12% up at the slow corner and 12% down at the fast one, so the
+# estimates are scaled the same way at each corner. In run r8 the worst slow-corner slack went from -0.089 ns at global
+# route to -0.598 ns extracted, and 105 pins were over a limit that global route's repair had cleared by estimate.
+proc scale_estimates_to_corners {} {
+    set script [open $::env(SET_RC)]
+    set layers 0
+    set wires 0
+    foreach line [split [read $script] "\n"] {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line \
+                -> layer ohms farads]} {
+            foreach {corner scale} $::rc_corner_scale {
+                set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+            }
+            incr layers
+        } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line \
+                -> kind ohms farads]} {
+            foreach {corner scale} $::rc_corner_scale {
+                set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+            }
+            incr wires
+        }
+    }
+    close $script
+    if {$layers < 5 || $wires < 2} {
+        error "$::env(SET_RC) gave $layers layers and $wires wire kinds to scale, not 5 and 2"
+    }
+    puts "estimates scaled to the corners: $::rc_corner_scale, $layers layers, $wires wire kinds"
+}

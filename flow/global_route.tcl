@@ -4,10 +4,14 @@ source flow/figures.tcl
 source flow/paths.tcl
 source flow/clock_network.tcl
 source flow/repair.tcl
+source flow/extraction.tcl
 open_stage 9_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
+# Estimates as sign-off extracts: the technology LEF's cut resistance and each corner's capacitance
+apply_lef_cut_resistance
+scale_estimates_to_corners
 
 # Clock trunk rule
 # Every net of the clk network that drives a buffer or a clock gate lies between the root and the last buffer
@@ -42,13 +46,20 @@ global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_r
 
 # Repair on routed parasitics
 # Cells that repair adds or moves are routed again incrementally.
+# The margins cover what the detailed route adds to the global route's wires. In run r8 (margins 0.05 ns and 10%,
+# unscaled estimates) the worst slow-corner slack fell from -0.089 ns here to -0.598 ns extracted, and 105 pins were
+# over a limit, so that the ECO stage had to repair and route every net again (110 of r5's 144 ECO minutes). With the
+# estimates scaled to the corners, part of that gap is in the estimate; the margins take the rest.
+set groute_setup_margin 0.25
+set groute_slew_margin 20
+set groute_cap_margin 20
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
 # Setup once more, without removing buffers, so that the hold cells stay
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -skip_buffer_removal
 remove_rebuffer_chains
 
 # Legal placement and incremental routing

@@ -20,7 +20,7 @@ $(BUILD)/9_cts.odb: $(BUILD)/8_gates.odb $(GRADE) $(STAMPS)/cts.sum
 cts: $(BUILD)/9_cts.odb
 
 # Global routing
-INPUTS_groute := flow/global_route.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
+INPUTS_groute := flow/global_route.tcl flow/extraction.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb $(GRADE) $(STAMPS)/groute.sum
 	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/13_groute.log flow/global_route.tcl > /dev/null
