@@ -2,6 +2,7 @@
 source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
+source flow/extraction.tcl
 open_stage 11_fill.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -49,7 +50,16 @@ if {[file exists $markers]} {
 }
 # The database is written before extraction, which drops the router's patches.
 save_stage 12_route.odb
+
+# Parasitics for the figures and for the ECO stage
+# Timing right after extract_parasitics in this session saw no parasitics (run r9's route figures: setup +0.951 ns,
+# hold -0.567 ns, where the ECO stage read -0.031 ns from the same database), so the corner views are written and read
+# back, as the ECO stage does.
+apply_lef_cut_resistance
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/12_route.spef
+write_corner_spefs $build/12_route.spef
+read_corner_spefs $build/12_route.spef
 stage_figures route [dict create router_violations $violations antenna_nets $antenna_nets]
 stage_paths route

@@ -28,8 +28,8 @@ foreach {layer adjustment} {Metal2 0.30 Metal3 0.20 Metal4 0.15 Metal5 0.15} {
 }
 
 # Parasitics of the routed wires, from the kit's extraction rules, at maximum RC for the slow corner and minimum RC
-# for the fast one (flow/extraction.tcl). They are extracted in a session of their own (flow/eco_parasitics.tcl),
-# since extraction rewrites the wires that this session routes again.
+# for the fast one (flow/extraction.tcl). The route stage extracts them after saving its database, since extraction
+# rewrites the wires that this session routes again.
 read_corner_spefs $build/12_route.spef
 
 # Repair judges new and changed nets by placement estimates until they are routed and extracted, so its setup margin
@@ -51,9 +51,11 @@ foreach corner {slow fast} {
     }
 }
 
-# Slew and capacitance over Liberty's and the SDC's limits, at either corner
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: before, $electrical pins over their slew or capacitance limit"
+# Slew, capacitance and fanout over Liberty's and the SDC's limits, at either corner
+# Antenna diodes count as loads, so the route stage's diodes can take a net over the fanout limit of 8 (15 drivers in
+# run r9).
+set electrical [electrical_violations]
+puts "eco: before, $electrical pins over their slew, capacitance or fanout limit"
 if {$electrical} {
     lappend misses "electrical"
 }
@@ -111,8 +113,7 @@ foreach corner {slow fast} {
     puts [format "eco: after repair, %s corner: setup %.3f ns, hold %.3f ns" $corner \
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
-puts "eco: after repair, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over\
-    their slew or capacitance limit"
+puts "eco: after repair, [electrical_violations] pins over their slew, capacitance or fanout limit"
 
 # Legal placement of what repair added or resized
 # Unchanged cells are locked around detailed placement, so that only new and resized cells move.

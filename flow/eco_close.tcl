@@ -26,6 +26,15 @@ proc eco_antennas {markers} {
     return [check_antennas]
 }
 
+# Pins over a slew, capacitance or fanout limit
+# sta::max_fanout_violation_count stops openroad with a segmentation fault on this design, so fanout is counted from
+# the report.
+proc electrical_violations {} {
+    tee -quiet -variable report {report_check_types -max_fanout -violators}
+    set fanout [regexp -all -line {\(VIOLATED\)\s*$} $report]
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout}]
+}
+
 # Fill, save under a scratch name, extract, and judge the nets' closure
 # The database is written before extraction, which rewrites the wires, and takes its stage name only once every
 # loaded net is found closed. A net that is only partly annotated is open. Its driver pins are then written to
@@ -65,7 +74,7 @@ proc eco_close {markers figures} {
     puts "eco: $unannotated drivers without parasitics, $partial partly annotated"
     dict set figures router_violations $violations
     dict set figures partly_annotated_nets $partial
-    dict set figures pins_over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    dict set figures pins_over_limits [electrical_violations]
     stage_figures eco $figures
     stage_paths eco
     set listed $::build/13_eco_open.txt

@@ -34,7 +34,7 @@ $(BUILD)/11_fill.odb: $(BUILD)/10_groute.odb $(STAMPS)/fill.sum
 	$(OPENROAD_RUN) -log $(LOGS)/14_fill.log flow/fill.tcl > /dev/null || { grep "^Error" $(LOGS)/14_fill.log; exit 1; }
 	$(STAGE_END)
 
-INPUTS_route := flow/detail_route.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
+INPUTS_route := flow/detail_route.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
 	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/15_route.log flow/detail_route.tcl > /dev/null
@@ -42,15 +42,15 @@ $(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
 route: $(BUILD)/12_route.odb
 
 # Timing ECO on the routed database: repairs what extracted timing misses, else passes the database on
-# Parasitics are extracted in a session of their own, since extraction rewrites the wires that the ECO reroutes.
+# It reads the route stage's parasitics, extracted after that stage saved its database, since extraction rewrites the
+# wires that the ECO reroutes.
 # A net that the stage's extraction finds open is routed again in up to three rounds, each a session of its own; the
 # stage fails if one is still open after them.
-INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/eco_parasitics.tcl flow/extraction.tcl \
+INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/extraction.tcl \
     flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	$(STAGE_BEGIN)
 	rm -f $@ $(BUILD)/13_eco_open.txt
-	$(OPENROAD_RUN) -log $(LOGS)/16_eco_parasitics.log flow/eco_parasitics.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
 	for round in 1 2 3; do \
 	    test -f $@ && break; \
