@@ -52,8 +52,6 @@ foreach corner {slow fast} {
 }
 
 # Slew, capacitance and fanout over Liberty's and the SDC's limits, at either corner
-# Antenna diodes count as loads, so the route stage's diodes can take a net over the fanout limit of 8 (15 drivers in
-# run r9).
 set electrical [electrical_violations]
 puts "eco: before, $electrical pins over their slew, capacitance or fanout limit"
 if {$electrical} {
