@@ -61,7 +61,7 @@ module e2ec_port
 );
 
   localparam int BUFFER_DEPTH = 16;
-  localparam int READ_COPIES = 4;
+  localparam int READ_COPIES = 8;
   localparam int COPY_WIDTH = FLIT_WIDTH / READ_COPIES;
 
   // Nine entries cover the worst case. A header is accepted only while at most 15 flits are buffered, and every
@@ -241,7 +241,7 @@ module e2ec_port
   end
 
   // Buffer read
-  // Each quarter of the flit has its own copy of the read pointer, and the control bits have theirs beside the
+  // Each eighth of the flit has its own copy of the read pointer, and the control bits have theirs beside the
   // departure logic. No register then drives a select across the whole pin row.
   logic [FLIT_WIDTH-1:0] head_flit;
   logic                  head_tail;
@@ -511,7 +511,7 @@ module e2ec_port
   end
 
   // Egress register
-  // Each quarter of the flit takes its own copy of the departure decision, formed with its own copy of the read
+  // Each eighth of the flit takes its own copy of the departure decision, formed with its own copy of the read
   // pointer, so that no single net carries the decision to all 144 register bits at the pins.
   logic [FLIT_WIDTH-1:0]  departing_flit;
   logic [READ_COPIES-1:0] head_tail_copy;
