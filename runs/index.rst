@@ -260,3 +260,34 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - route stage: no marker; ECO: 6 shorts
      - 75,518 cells, 64.83% routed
      - full_pass.rst
+   * - r9
+     - d954b19 (global route on estimates scaled to the sign-off corners, margins 0.25 ns and 20%), from an empty build
+       folder
+     - sign-off (see full_pass.rst for the verdict)
+     - -0.160 at global route (scaled estimates); +0.075 extracted before the ECO; -0.125 after it (sign-off)
+     - -1.37 at global route; -0.13 after the ECO
+     - -0.056 (fast) at global route; -0.031 (fast) before the ECO; +0.048 (fast), +0.161 (slow) after it
+     - 0
+     - route stage: no marker; ECO: 3 Metal5 shorts of one net with VDD (sign-off's routing and LVS: 1)
+     - 75,975 cells, 65.10% final
+     - full_pass.rst
+   * - t8
+     - scratch trial on r9's clock tree database: global route with a hold margin of 0.15 ns
+     - stopped inside global route's repair after 100 minutes on 2 threads, with no figure
+     -
+     -
+     -
+     -
+     -
+     -
+     - full_pass.rst
+   * - t9
+     - c52b6f6 with eight read pointer copies per port (committed as fb1f549), from an empty build folder
+     - global route; detailed route started
+     - +0.062 at global route (scaled estimates; -0.287 after the tree)
+     - 0.00
+     - -0.045 (fast), +0.043 (slow) at global route
+     - 0
+     - not routed
+     - 77,458 cells, 65.79% at global route
+     - full_pass.rst

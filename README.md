@@ -9,29 +9,30 @@ on IHP SG13G2 at 133 MHz.
 
 ![Final layout](runs/final.png)
 
-The picture shows the final database of run r5 (judged by sign-off in run r6): cell density in grey without fillers,
-the eight SRAMs in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
+The picture shows the final database of run r9: cell density in grey without fillers, the eight SRAMs in blue, the
+corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: not signed off.** The RTL and the outline are frozen (below). The latest verdict is that of run r6,
-`make signoff` of f083587 on the stages of run r5 (r5 was `make signoff` of ee60baf from an empty build folder; every
-stage's inputs are unchanged since, so r6 reran only the hand-off views and the sign-off command):
+**Status: not signed off.** The outline is frozen (below). The latest full run is r9, `make signoff THREADS=14
+SIGNOFF_ARGS=--record` of d954b19 in a clean clone with an empty build folder (runs/full_pass.rst). Its sign-off
+command was still in the kit's DRC deck when these records were written, so r9 has no verdict line here. Of its
+checks that had ended, `rtl` (now passing: the flow keeps the RTL's state encoding), equivalence, gate-level
+simulation, bench, coverage, mutants, antenna, parasitics, grid, macros, clocks, constraints, power and IR drop pass.
+`slack` is open at -0.125 ns on one endpoint and `electrical` at one SRAM input 9% over its slew limit. `routing` and
+`lvs` fail on one Metal5 short between a net that the ECO added and the `VDD` stripe at the top edge of bank 3's SRAM.
+Of the own checks, only the clock trunk check misses. The latest verdict line is still that of run r6 (SIGNOFF FAIL,
+on run r5's database).
 
-    SIGNOFF FAIL levanzo_e2ec (not signed off): 24 passed; failed: drc; open: rtl, slack, electrical
+r9 was the first run whose routed database met setup (+0.075 ns before the ECO), after global route began to repair
+on estimates scaled to the sign-off corners with a margin of 0.25 ns. Two SRAM inputs missed hold by 0.031 ns and 26
+pins their slew limit by up to 9%, so the ECO repaired and routed every net again, which cost 0.2 ns of setup and left
+the short. The commits after d954b19 take the route stage's figures from read-back parasitics, count fanout in the ECO
+as sign-off does, and give each eighth of the egress flit its own read pointer copy (fb1f549, an RTL change after the
+freeze: trial t9 reached global route at +0.062 ns, where r9 had -0.160 ns). No final database of the current commit
+exists yet.
 
-drc fails only on its pending row, which r6 no longer needs: the kit's DRC deck found no violation (density not
-checked), and the row is removed since. slack, electrical and rtl are open on the pending list. LVS, routing,
-antenna, parasitics, grid, macros, equivalence, gate-level simulation, clocks, constraints, power and IR drop pass.
-Of the own checks, only the clock trunk check misses. The table gives every target of the requirements against its
-latest measured figure, with the run that measured it (runs/index.rst). The bench figures come from the sign-off
-command's bench check, and coverage and mutants from its coverage and mutation checks, on the named commit. Open items
-stand in `signoff/pending`.
-
-The flow of the current commit differs from r5's in its synthesis (no state machine recoding, for the `rtl` check), in
-setting the frozen outline, and in its floorplan: every SRAM's pins face north and the channel is 140 um of rows
-(runs/floorplan_banks.rst). Run r7, before the floorplan change, stopped at global route at -1.485 ns. Run r8, with it,
-reached global route at -0.089 ns, routed without a marker and was -0.598 ns extracted before its ECO, whose route of
-only the changed nets then failed (runs/full_pass.rst); the ECO routes every net again since. No final database of
-the current flow exists yet.
+The table gives every target of the requirements against its latest measured figure, with the run that measured it
+(runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
+coverage and mutation checks, on the named commit. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,18 +40,18 @@ the current flow exists yet.
 | latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) and f083587 (r6) |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6); coverage passes on ee60baf (r5) and f083587 (r6) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6); mutants pass on ee60baf (r5) and f083587 (r6) |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: -0.293 ns, 7 of 23,951 endpoints, TNS -0.61 ns (bank 3's SRAM output to its read register; open item) | r6, f083587 (database of r5) |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: -0.125 ns, 1 of 23,949 endpoints (port 0's read pointer copy to `out0_flit[113]`; open item); +0.075 ns on the routed database before the ECO (flow's extraction) | r9, d954b19 |
 | register clock | 50 MHz (20 ns), asynchronous | sign-off, func: setup +6.81 ns slow; hold +0.330 ns slow, +0.086 ns fast | r5, ee60baf (same database in r6) |
 | scan shift | 25 MHz (40 ns) | sign-off, shift mode: setup +25.80 ns slow on clk; hold +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
-| hold, both corners | met after extraction | sign-off: met in both modes at every corner it times; clk +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
-| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 51,796 cells and 11,291 flip-flops from synthesis (r7); 52,048 and 11,292 (r5), 52,046 in sign-off's size check (at most 99,000, r6); 76,247 in r5's final database, 24,201 of them added by the flow (runs/cell_count.rst) | r5, r6, r7 |
+| hold, both corners | met after extraction | sign-off: met in both modes at every corner it times (final database: +0.161 ns slow, +0.048 ns fast, flow's extraction) | r9, d954b19 |
+| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 51,796 cells and 11,291 flip-flops from synthesis (r7); 52,048 and 11,292 (r5), 52,046 in sign-off's size check (at most 99,000, r6); 76,247 in r5's final database, 24,201 of them added by the flow (runs/cell_count.rst); 75,975 in r9's final database; fb1f549 adds 128 flip-flops (11,419 from synthesis, trial t9) | r5, r6, r7, r9, t9 |
 | SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r5 |
-| starting utilization | 52% | 51.99% at floorplan (`make check-utilization`), 65.31% final | r5 |
+| starting utilization | 52% | 51.99% at floorplan (`make check-utilization`), 65.31% final (r5), 65.10% final (r9) | r5, r9 |
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r5 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.384 ns / 2.486 ns over 11,219 registers (`make check-clock`) | r5 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.407 ns / 2.487 ns over 11,219 registers (`make check-clock`) | r9, d954b19 |
 | static IR drop | 3% per rail | sign-off: 0.19% (2.3 mV) on VDD, 0.13% (1.6 mV) on VSS, static, fed at the TopMetal1 pins | r5 (ir passes again in r6) |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing, antenna, parasitics and LVS checks pass on the final database; the kit's DRC deck finds no violation (density not checked) | r5, r6 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 199,334 of 217,812 um on Metal4 and Metal5, and 3,880 um beyond pin access on Metal2 and Metal3; `make check-trunk` fails (open item) | r5 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing and LVS checks fail on one Metal5 short left by the ECO's route; antenna and parasitics pass (r9). In r5 and r6 routing and LVS passed and the kit's DRC deck found no violation (density not checked) | r9, d954b19; r5, r6 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 201,372.9 of 218,568 um on Metal4 and Metal5, and 935.9 um on Metal2 and 2,356.8 um on Metal3 beyond pin access; `make check-trunk` fails (open item) | r9, d954b19 |
 
 ## RTL freeze
 
@@ -64,8 +65,9 @@ cells and 11,292 flip-flops from synthesis) is fixed from then on:
 
 The flow sets this core (the frozen outline in `flow/design.py`) instead of sizing it again from each netlist, and
 the floorplan check, which CI runs, fails on any database whose die or core differs. After the freeze, an RTL change
-needs a reason from a report, a review finding or a failing test, named in its commit. Coverage (sign-off's coverage
-check, 90% of lines and branches) runs in CI.
+needs a reason from a report, a review finding or a failing test, named in its commit. The one such change so far is
+fb1f549 (eight read pointer copies in each port, for r9's egress setup miss). Coverage (sign-off's coverage check, 90%
+of lines and branches) runs in CI.
 
 ## Running
 
@@ -91,10 +93,10 @@ Other targets:
 |---|---|
 | `make flow` | synthesis through detailed placement and the placed timing report |
 | `make cts`, `make groute`, `make route` | clock gates split by placement and the clock trees; global route with repair and antennas; fill and detailed route |
-| `make eco` | repair of what extracted timing, slew and capacitance miss on the routed database, with incremental routing (passes it on unchanged when nothing misses) |
+| `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net from its guides (passes the database on unchanged when nothing misses) |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 4 hours 18 minutes to the sign-off command on 14 threads (run r5), and the command 2 hours 1 minute more (run r6). `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 3 hours 23 minutes to the sign-off command on 14 threads (run r9), and the command about 2 hours more (run r6: 2 hours 1 minute). `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -111,23 +113,24 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 Besides the open items in `signoff/pending`:
 
-- Synthesis recoded the register port's state machine to one-hot, which left sign-off's `rtl` check open in runs r2,
-  r5 and r6. The flow now keeps the RTL encoding (`synth -nofsm`), which passed that check on the netlist before scan
-  in scratch trial t3b; no final database has been built with it yet, so the records above are of the recoded
-  netlist.
-- The setup and SRAM-pin misses of r5 and r6 came from the bank placement across the upper SRAM row. The floorplan
-  of trial t7a (every SRAM at MX, channel of 140 um) cures it at global route (r8: -0.089 ns, two netlists 0.082 ns
-  apart), but no final database has been built with it, so the `slack` and `electrical` rows keep r6's figures.
+- The ECO routes every net again from its guides. In run r9 it took 102 minutes, turned +0.075 ns of setup on the
+  routed database into -0.125 ns, and left a Metal5 short between a new net and the `VDD` stripe at the top edge of
+  bank 3's SRAM (the ECO of run r8, which routed only the changed nets, stopped on the same kind of short). Routing
+  only the changed nets left open nets in runs r2, r3 and r8. Reaching the routed database without a miss, so that
+  the ECO passes it on, is the open way round both.
+- Global route's hold repair reaches +0.05 ns, and legalization, the incremental route and the antenna diodes after
+  it take up to 0.1 ns off at SRAM data inputs (r9, t9). A larger margin (trial t8) had given no result after 100
+  minutes on 2 threads.
+- The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage and
+  mutation checks pass on it (t9); its equivalence, `rtl` and timing on extracted wires have not run.
 - The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
-- `make signoff` from an empty build folder takes about 6 hours 20 minutes on 14 threads (runs r5 and r6). The route
-  stage's detailed route (about 85 minutes) is thrown away by the ECO's full reroute, and one pass of the ECO's
-  detailed route ran 25.5 minutes on a single thread.
+- `make signoff` from an empty build folder took 3 hours 23 minutes to the sign-off command on 14 threads (run r9,
+  15:17 to 18:40 UTC), 102 minutes of it in the ECO, and the command about 2 hours more (r6: 2 hours 1 minute).
 - Sign-off's DRC check does not check density.
 - Sign-off's lock check compares the locked limits only in the working checkout; in CI and release clones it is not
   applicable.
-- Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), the sizes of 24 and 40
-  initiators are simulated only (`make ci-sizes`), never synthesized or placed, and the route stage's timing figures
-  (route.json) are taken without wire parasitics.
+- Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), and the sizes of 24 and 40
+  initiators are simulated only (`make ci-sizes`), never synthesized or placed.
 
 ## Tools
 
