@@ -263,7 +263,7 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
    * - r9
      - d954b19 (global route on estimates scaled to the sign-off corners, margins 0.25 ns and 20%), from an empty build
        folder
-     - sign-off (see full_pass.rst for the verdict)
+     - sign-off: SIGNOFF FAIL (rtl on its stale pending row, routing and LVS on one short; slack and electrical open)
      - -0.160 at global route (scaled estimates); +0.075 extracted before the ECO; -0.125 after it (sign-off)
      - -1.37 at global route; -0.13 after the ECO
      - -0.056 (fast) at global route; -0.031 (fast) before the ECO; +0.048 (fast), +0.161 (slow) after it

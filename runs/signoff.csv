@@ -3,16 +3,16 @@ levanzo_e2ec,bench_latency_cycles,7
 levanzo_e2ec,bench_single_bank_latency_cycles,7
 levanzo_e2ec,bench_single_bank_throughput_pct,100
 levanzo_e2ec,bench_throughput_pct,100
-levanzo_e2ec,cell_area_um2,1.49966e+06
+levanzo_e2ec,cell_area_um2,1.49356e+06
 levanzo_e2ec,core_area_um2,2.90249e+06
 levanzo_e2ec,die_area_um2,2.96104e+06
 levanzo_e2ec,excepted_endpoints,248
 levanzo_e2ec,exceptions,14
-levanzo_e2ec,hold_slack_ns,0.039947
+levanzo_e2ec,hold_slack_ns,0.011836
 levanzo_e2ec,max_delays_ns,7.5
 levanzo_e2ec,period_ns,7.5
-levanzo_e2ec,power_mw,97.7581
-levanzo_e2ec,setup_slack_ns,-0.292994
-levanzo_e2ec,synth_cells,107307
-levanzo_e2ec,timed_endpoints,54004
-levanzo_e2ec,wire_length_um,5.69585e+06
+levanzo_e2ec,power_mw,97.028
+levanzo_e2ec,setup_slack_ns,-0.125397
+levanzo_e2ec,synth_cells,106903
+levanzo_e2ec,timed_endpoints,53999
+levanzo_e2ec,wire_length_um,5.46925e+06

@@ -13,14 +13,17 @@ The picture shows the final database of run r9: cell density in grey without fil
 corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
 **Status: not signed off.** The outline is frozen (below). The latest full run is r9, `make signoff THREADS=14
-SIGNOFF_ARGS=--record` of d954b19 in a clean clone with an empty build folder (runs/full_pass.rst). Its sign-off
-command was still in the kit's DRC deck when these records were written, so r9 has no verdict line here. Of its
-checks that had ended, `rtl` (now passing: the flow keeps the RTL's state encoding), equivalence, gate-level
-simulation, bench, coverage, mutants, antenna, parasitics, grid, macros, clocks, constraints, power and IR drop pass.
+SIGNOFF_ARGS=--record` of d954b19 in a clean clone with an empty build folder (runs/full_pass.rst,
+runs/r9_signoff.txt):
+
+    SIGNOFF FAIL levanzo_e2ec (not signed off): 23 passed; failed: rtl, routing, lvs; open: slack, electrical
+
+`rtl` failed only on its pending row, which had nothing left under it (the flow keeps the RTL's state encoding now),
+and the row is removed since. Equivalence, gate-level simulation, bench, coverage, mutants, antenna, parasitics,
+grid, macros, clocks, constraints, power, IR drop and the kit's DRC deck (density not checked) pass.
 `slack` is open at -0.125 ns on one endpoint and `electrical` at one SRAM input 9% over its slew limit. `routing` and
 `lvs` fail on one Metal5 short between a net that the ECO added and the `VDD` stripe at the top edge of bank 3's SRAM.
-Of the own checks, only the clock trunk check misses. The latest verdict line is still that of run r6 (SIGNOFF FAIL,
-on run r5's database).
+Of the own checks, only the clock trunk check misses.
 
 r9 was the first run whose routed database met setup (+0.075 ns before the ECO), after global route began to repair
 on estimates scaled to the sign-off corners with a margin of 0.25 ns. Two SRAM inputs missed hold by 0.031 ns and 26
@@ -96,7 +99,7 @@ Other targets:
 | `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net from its guides (passes the database on unchanged when nothing misses) |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 3 hours 23 minutes to the sign-off command on 14 threads (run r9), and the command about 2 hours more (run r6: 2 hours 1 minute). `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 5 hours 15 minutes on 14 threads (run r9), 1 hour 52 minutes of it in the command. `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -124,8 +127,8 @@ Besides the open items in `signoff/pending`:
 - The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage and
   mutation checks pass on it (t9); its equivalence, `rtl` and timing on extracted wires have not run.
 - The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
-- `make signoff` from an empty build folder took 3 hours 23 minutes to the sign-off command on 14 threads (run r9,
-  15:17 to 18:40 UTC), 102 minutes of it in the ECO, and the command about 2 hours more (r6: 2 hours 1 minute).
+- `make signoff` from an empty build folder took 5 hours 15 minutes on 14 threads (run r9): 3 hours 23 minutes to
+  the sign-off command, 102 minutes of it in the ECO, and 1 hour 52 minutes in the command.
 - Sign-off's DRC check does not check density.
 - Sign-off's lock check compares the locked limits only in the working checkout; in CI and release clones it is not
   applicable.
