@@ -283,7 +283,7 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - full_pass.rst
    * - t9
      - c52b6f6 with eight read pointer copies per port (committed as fb1f549), from an empty build folder
-     - global route; detailed route started
+     - global route; detailed route stopped after two passes
      - +0.062 at global route (scaled estimates; -0.287 after the tree)
      - 0.00
      - -0.045 (fast), +0.043 (slow) at global route
