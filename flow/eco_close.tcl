@@ -1,5 +1,5 @@
 # Closing steps of the ECO stage, shared by its first session (flow/eco.tcl) and its rerouting rounds
-# (flow/eco_reroute.tcl)
+# (flow/eco_reroute.tcl); electrical_violations is in flow/repair.tcl
 
 # Antenna repair on the rerouted nets, as in the route stage: the tree's cells are held where they are, so that no
 # trunk is routed again for a diode.
@@ -24,48 +24,6 @@ proc eco_antennas {markers} {
         $inst setPlacementStatus PLACED
     }
     return [check_antennas]
-}
-
-# Pins over a slew, capacitance or fanout limit
-# Sign-off counts an antenna diode as capacitance and not as fanout, so a net counts here only when its loads without
-# diodes exceed the limit. On the routed database of run r9 the report listed 15 drivers over 8, every one of them
-# only through its diodes. sta::max_fanout_violation_count stops openroad with a segmentation fault on this design,
-# so the report is read instead.
-proc electrical_violations {} {
-    tee -quiet -variable report {report_check_types -max_fanout -violators}
-    set block [ord::get_db_block]
-    set drivers {}
-    foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)\s*$} $line -> pin limit fanout]} {
-            continue
-        }
-        # The report prints instance names without the database's escapes.
-        set cut [string last "/" $pin]
-        if {$cut < 0} {
-            set net [[$block findBTerm $pin] getNet]
-        } else {
-            set name [string range $pin 0 [expr {$cut - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-            }
-            if {$inst eq "NULL"} {
-                error "eco: no instance for the fanout report's pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-        }
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-                incr loads
-            }
-        }
-        incr loads [llength [$net getBTerms]]
-        if {$loads > $limit} {
-            dict set drivers $pin 1
-        }
-    }
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [dict size $drivers]}]
 }
 
 # Fill, save under a scratch name, extract, and judge the nets' closure

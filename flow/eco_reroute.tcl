@@ -7,6 +7,7 @@ source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
 source flow/extraction.tcl
+source flow/repair.tcl
 source flow/eco_close.tcl
 open_stage 13_eco_unchecked.odb
 apply_lef_cut_resistance
