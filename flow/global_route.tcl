@@ -1,4 +1,4 @@
-# Global routing, repair on its parasitics, antenna repair
+# Global routing, repair on its parasitics, antenna repair; hold repair follows in flow/groute_hold.tcl
 source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
@@ -12,14 +12,6 @@ set_propagated_clock [all_clocks]
 # Estimates as sign-off extracts: the technology LEF's cut resistance and each corner's capacitance
 apply_lef_cut_resistance
 scale_estimates_to_corners
-
-# Figures of a step, written to the log, so that each step's change of slack and limits can be read there
-proc groute_state {step} {
-    estimate_parasitics -global_routing
-    puts [format "groute %s: setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast, %d pins over a limit" $step \
-        [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
-        [electrical_violations]]
-}
 
 # Clock trunk rule
 # Every net of the clk network that drives a buffer or a clock gate lies between the root and the last buffer
@@ -63,7 +55,6 @@ global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_r
 set groute_setup_margin 0.25
 set groute_slew_margin 35
 set groute_cap_margin 20
-set groute_hold_margin 0.05
 estimate_parasitics -global_routing
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
@@ -96,70 +87,9 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect
 groute_state "after antenna repair"
 
-# Hold repair last, on the final guides, with only its new cells legalized
-# Hold repaired ahead of the second setup repair and the legalization did not last: in trial t9 (fb1f549) the fast
-# corner's hold went from +0.050 ns after its repair to -0.044 ns after the setup repair that followed, and stayed
-# there (-0.045 ns at bank 0's A_DIN[0]), which cost run r9's ECO stage a new route of every net. Repaired on t9's
-# final guides, with every other cell locked through legalization, hold read +0.051 ns after the incremental route
-# (setup +0.062 to -0.053 ns). Electrical repair is not run here: it counts the antenna diodes as loads over the
-# fanout limit of 8 and buffers them away, which on the same guides took setup to -0.767 ns.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -hold -hold_margin $groute_hold_margin
-groute_state "after hold repair"
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-global_route -start_incremental
-if {[catch {detailed_placement} failure]} {
-    # A cell may find no room among locked ones; every cell but the tree's may then move.
-    puts "groute: detailed placement with unchanged cells locked failed ($failure); all cells but the tree's may move"
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set locked {}
-    detailed_placement
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
-    global_connect
-}
 foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
-set antenna_nets [check_antennas]
-
-# Figures at global routing
-# Each marker of the congestion report is one overflowing edge of the routing grid.
-set overflow 0
-if {[file exists $congestion]} {
-    set report [open $congestion]
-    set overflow [regexp -all -line {^violation type:} [read $report]]
-    close $report
-}
-estimate_parasitics -global_routing
-# The router may take the trunk rule off a clock net to relieve congestion (GRT-0273), so those are counted.
-set dropped 0
-foreach name $trunk_names {
-    if {[[$block findNet $name] getNonDefaultRule] eq "NULL"} {
-        incr dropped
-    }
-}
-stage_figures groute [dict create overflow $overflow antenna_nets $antenna_nets trunk_rule_dropped $dropped \
-    pins_over_limits [electrical_violations]]
-stage_paths groute
-save_stage 10_groute.odb
+# Hold repair follows in a session of its own (flow/groute_hold.tcl), since in this one, after antenna repair,
+# repair stopped at once on EST-0104 (inconsistent parasitics state) in trial t10; from the saved database it ran.
+save_stage 10_groute_antennas.odb

@@ -124,3 +124,11 @@ proc electrical_violations {} {
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [dict size $drivers]}]
 }
+
+# Figures of a step, written to the log, so that each step's change of slack and limits can be read there
+proc groute_state {step} {
+    estimate_parasitics -global_routing
+    puts [format "groute %s: setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast, %d pins over a limit" $step \
+        [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+        [electrical_violations]]
+}

@@ -19,11 +19,13 @@ $(BUILD)/9_cts.odb: $(BUILD)/8_gates.odb $(GRADE) $(STAMPS)/cts.sum
 	$(STAGE_END)
 cts: $(BUILD)/9_cts.odb
 
-# Global routing
-INPUTS_groute := flow/global_route.tcl flow/extraction.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
+# Global routing, in two sessions: route, repair and antennas, then hold repair on the final guides
+INPUTS_groute := flow/global_route.tcl flow/groute_hold.tcl flow/extraction.tcl flow/clock_network.tcl flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb $(GRADE) $(STAMPS)/groute.sum
 	$(STAGE_BEGIN)
+	rm -f $@ $(BUILD)/10_groute_antennas.odb
 	$(OPENROAD_RUN) -log $(LOGS)/13_groute.log flow/global_route.tcl > /dev/null
+	$(OPENROAD_RUN) -log $(LOGS)/13_groute_hold.log flow/groute_hold.tcl > /dev/null
 	$(STAGE_END)
 groute: $(BUILD)/10_groute.odb
 
