@@ -1,8 +1,8 @@
 Levanzo-E2EC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it
-(R1 to R12). A second reading of the plan and the requirements added the cases S1 to S4. Each of these failed on the plan
+The plan was reviewed once, before design work, from the requirements and the plan alone, in three reviews that
+worked concrete cases through it (R1 to R12): ordinary operation; limits, errors and mode changes; and the budgets. A second reading of the plan and the requirements added the cases S1 to S4. Each of these failed on the plan
 as first written, and the specification was changed as the fix column says. The model checking of the sequence tracker
 found no fault in the specified rules. It added M1 and M2, which fail on a variant of the design that drops one of its
 rules, so that each rule has a case that shows why it is there. The last column names the testbench run, model or flow
