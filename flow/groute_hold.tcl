@@ -86,6 +86,105 @@ if {[check_antennas]} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
     global_connect
 }
+
+# Drivers of nets over a slew or capacitance limit, sized up in place
+# Antenna repair routes some nets again, with jumpers and diodes: in run r10 (b9fb1dd) no pin was over a limit before
+# it and 8 after it, on net21491, which runs 0.37 pF from a buf_2 (place21491) to timebase_local[4] of banks 2, 3 and
+# 7 on a guide that now goes 260 um west of its driver first (1.46 ns at bank 7 against 1 ns). repair_design is not
+# run here, since it buffers the diodes away as fanout (see above). Each such net's driver takes the strongest
+# variant of its own function up to a drive of 8, and is legalized with every other cell locked; up to two rounds.
+proc over_limit_drivers {} {
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            continue
+        }
+        # A port has no driver inside the block to size. The report prints instance names without the database's
+        # escapes.
+        set cut [string last "/" $pin]
+        if {$cut < 0} {
+            continue
+        }
+        set name [string range $pin 0 [expr {$cut - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "groute: no instance for the limit report's pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    return [dict values $drivers]
+}
+proc stronger_master {master_name} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> base drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive $drive
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[regexp "^${base}_(\\d+)\$" $name -> other] && $other > $best_drive && $other <= 8
+                    && [lsearch -exact $::env(DONT_USE_CELLS) $name] < 0} {
+                set best $master
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set sized {}
+    foreach inst [over_limit_drivers] {
+        set name [$inst getName]
+        set master [stronger_master [[$inst getMaster] getName]]
+        if {$master eq "" || [$inst getPlacementStatus] ne "PLACED"} {
+            puts "groute: driver $name ([[$inst getMaster] getName], [$inst getPlacementStatus]) left as it is"
+            continue
+        }
+        puts "groute: driver $name sized from [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+        lappend sized $inst
+    }
+    if {![llength $sized]} {
+        break
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    if {[catch {detailed_placement} failure]} {
+        puts "groute: detailed placement with unchanged cells locked failed ($failure); all cells but the tree's may move"
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set locked {}
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    file delete -force $congestion
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+    groute_state "after sizing round $round"
+}
+
 foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
 }
