@@ -291,3 +291,43 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - not routed
      - 77,458 cells, 65.79% at global route
      - full_pass.rst
+   * - t10
+     - aeb47d2's global route stage on t9's clock tree database (scratch, 4 threads)
+     - global route; hold repair stopped on EST-0104 after antenna repair
+     - +0.016 after antenna repair
+     -
+     - -0.078 (fast) before hold repair
+     -
+     - not routed
+     - 8 pins over a limit after antenna repair
+     - full_pass.rst
+   * - r10
+     - b9fb1dd (hold repaired last, in a session of its own), from an empty build folder
+     - detailed route, stopped to start r11
+     - -0.060 at global route (scaled estimates; -0.287 after the tree)
+     - -0.06 at global route
+     - +0.050 (fast), +0.199 (slow) at global route
+     - 0
+     - not routed to the end
+     - 8 pins over their slew limit on one net at global route
+     - full_pass.rst
+   * - t10c
+     - be72f75's hold session on r10's database after antenna repair (scratch)
+     - global route
+     - -0.060
+     -
+     - +0.050 (fast)
+     - 0
+     - not routed
+     - no pin over a limit
+     - full_pass.rst
+   * - r11
+     - be72f75 (drivers over a limit sized up after hold repair), from an empty build folder
+     - ECO, stopped in its detailed route of every net
+     - -0.060 at global route; -0.235 extracted before the ECO; +0.183 by the ECO's estimates
+     - -0.06 at global route; -0.27 extracted
+     - +0.050 (fast), +0.199 (slow) at global route; +0.017 (fast), +0.154 (slow) extracted
+     - 0
+     - route stage: no marker
+     - 77,844 cells, 65.94% routed
+     - full_pass.rst
