@@ -102,6 +102,12 @@ read_corner_spefs $build/12_route.spef
 # margins here are therefore 25% where the stages before routing keep 10%.
 set eco_slew_margin 25
 set eco_cap_margin 25
+# New buffers drive at least as a buf_2 does. Repair judges their nets by placement estimates, which fall short on
+# long nets: in run r12 it put a sg13g2_buf_1 (fanout33292) on eight loads that its estimate had within the 25%
+# margin; routed and extracted, the net took 0.167 pF and the buffer's output slew was 1.047 ns against the limit of
+# 1 ns, the run's only electrical miss (9 pins), and 1.51 ns when the ECO routed every net from a new global route
+# (trial e1). The other cells that the flow may use are unchanged, and a buf_1 already placed may still be resized.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
