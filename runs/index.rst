@@ -331,3 +331,23 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - route stage: no marker
      - 77,844 cells, 65.94% routed
      - full_pass.rst
+   * - r12
+     - be72f75 (r11's commit), from an empty build folder, on the replacement machine
+     - sign-off: SIGNOFF FAIL (electrical: one net over its slew limit); slack met
+     - -0.060 at global route; -0.235 extracted before the ECO; +0.145 after it (sign-off)
+     - 0.00 after the ECO
+     - +0.044 (fast), +0.154 (slow) after the ECO
+     - 0
+     - no marker; sign-off's routing, LVS and the kit's DRC deck pass
+     - 78,003 cells, 65.99% final
+     - full_pass.rst
+   * - e1
+     - ECO of a working copy on r12's routed database: a new global route of every net after repair (scratch)
+     - ECO
+     - +0.005 extracted
+     - 0.00
+     - -0.022 (fast), +0.160 (slow)
+     - 0
+     - no marker
+     - 14 pins over the slew limit
+     - full_pass.rst
