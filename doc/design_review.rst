@@ -63,10 +63,10 @@ run that covers the case.
      - A 160 um channel between the bank rows holds 50,000 um2 of slices at about 88% after the tree and repair.
      - Channel of about 240 um; from trial t7a the upper row's pins face north and the channel, which then holds only
        the lower banks' slices, is about 180 um.
-     - placed runs p1 to p3; global route of runs c2, r1, r2 and r5 without overflow (r5: Metal2 50.0%, Metal3 56.2%
-       of the adjusted capacity); detailed route and ECO of run r5 with no router marker and no open net; on its
-       final database, sign-off of run r6 passes routing, antenna, parasitics and LVS, and the kit's DRC deck finds
-       no violation (density not checked; the ECO of run r2 had left 192 clock nets open)
+     - placed runs p1 to p3; global route of runs c2, r1, r2, r5 and r13 without overflow (r13: Metal2 49.7%, Metal3
+       57.0% of the adjusted capacity); detailed route and ECO of run r13 with no router marker and no open net; on
+       its final database sign-off passes routing, antenna, parasitics and LVS, and the kit's DRC deck finds no
+       violation (density not checked; the ECO of run r2 had left 192 clock nets open)
    * - R8
      - medium
      - A stream reordered steadily (0, 2, 4, 1, 6, 3, ...) never empties its window, the gap start stays at the first
@@ -84,8 +84,9 @@ run that covers the case.
      - medium
      - An outline sized before scan reaches 56 to 58% once 9,000 flops take their scan twins.
      - The outline is sized with every flip-flop at its scan twin's area and never narrower than the bank row.
-     - floorplan check in CI (runs p1 to p3); the frozen outline of d2682b6 is 51.99% at the floorplan, 65.14% at
-       global route and 65.31% in the final database of run r5 (sign-off's placement check passes)
+     - floorplan check in CI (runs p1 to p3); the frozen outline of d2682b6 is 51.99% at the floorplan (52.52% with
+       the 11,419 flip-flops of fb1f549, run r13), 65.91% at global route and 65.99% in the final database of run r13
+       (sign-off's placement check passes)
    * - R11
      - medium
      - The size rule picks 40 initiators and ten banks, which need a wider row than the core.
@@ -97,8 +98,8 @@ run that covers the case.
      - Delay cells on the SRAM inputs (decided from run c1: their setup has 2.9 ns to spare, and the tree builder keeps no
        SRAM clock offset).
      - decided in run c1: delay cells. Hold met at both corners after the tree and at global route in runs c2, r1,
-       r2 and r5, and in sign-off's timing of run r5's final database (runs r5 and r6) in both modes at the slow,
-       typical and fast corners (clk: +0.115 ns slow, +0.040 ns fast). Run r2's misses at bank 6's SRAM inputs came
+       r2 and r5, and in sign-off's timing of run r13's final database in both modes at the slow, typical and fast
+       corners (+0.153 ns slow, +0.051 ns fast). Run r2's misses at bank 6's SRAM inputs came
        from the clock nets that its ECO left open. An early SRAM clock was tried again in scratch trial t2 (the tree
        builder's delay buffers on SRAM-only branches taken out): the SRAMs came 0.23 to 0.34 ns before the
        registers' mean at the slow corner but after some registers at the fast one, and global route was worse

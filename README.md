@@ -9,29 +9,25 @@ on IHP SG13G2 at 133 MHz.
 
 ![Final layout](runs/final.png)
 
-The picture shows the final database of run r9: cell density in grey without fillers, the eight SRAMs in blue, the
+The picture shows the final database of run r13: cell density in grey without fillers, the eight SRAMs in blue, the
 corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: not signed off.** The outline is frozen (below). The latest full run is r9, `make signoff THREADS=14
-SIGNOFF_ARGS=--record` of d954b19 in a clean clone with an empty build folder (runs/full_pass.rst,
-runs/r9_signoff.txt):
+**Status: SIGNOFF PASS, with one own check open.** Run r13 is `make signoff THREADS=14 SIGNOFF_ARGS=--record` of
+fe0ce05 in a clean clone with an empty build folder (runs/full_pass.rst, runs/r13_signoff.txt, runs/signoff.csv):
 
-    SIGNOFF FAIL levanzo_e2ec (not signed off): 23 passed; failed: rtl, routing, lvs; open: slack, electrical
+    SIGNOFF PASS levanzo_e2ec: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-`rtl` failed only on its pending row, which had nothing left under it (the flow keeps the RTL's state encoding now),
-and the row is removed since. Equivalence, gate-level simulation, bench, coverage, mutants, antenna, parasitics,
-grid, macros, clocks, constraints, power, IR drop and the kit's DRC deck (density not checked) pass.
-`slack` is open at -0.125 ns on one endpoint and `electrical` at one SRAM input 9% over its slew limit. `routing` and
-`lvs` fail on one Metal5 short between a net that the ECO added and the `VDD` stripe at the top edge of bank 3's SRAM.
-Of the own checks, only the clock trunk check misses.
+Setup and hold are met in `func` and `shift` at the slow, typical and fast corners on extracted parasitics, with no
+slew, capacitance or fanout miss, and routing, LVS, the kit's DRC deck (density not checked), IR drop, equivalence
+of the final netlist (`rtl`) and the gate-level simulation pass. Of the project's own checks, `make check-trunk`
+misses: 3,447 um of the 220,297 um of clock trunk wire lie on Metal2 and Metal3 (`signoff/pending`). So the block
+is signed off by the sign-off command, and the clock trunk rule of the grade set-up is the one open item. The
+commits after fe0ce05 change only records, documents and that row's figures. No release run has been made yet:
+runs/signoff.csv holds r13's figures for the release run to be compared with.
 
-r9 was the first run whose routed database met setup (+0.075 ns before the ECO), after global route began to repair
-on estimates scaled to the sign-off corners with a margin of 0.25 ns. Two SRAM inputs missed hold by 0.031 ns and 26
-pins their slew limit by up to 9%, so the ECO repaired and routed every net again, which cost 0.2 ns of setup and left
-the short. The commits after d954b19 take the route stage's figures from read-back parasitics, count fanout in the ECO
-as sign-off does, and give each eighth of the egress flit its own read pointer copy (fb1f549, an RTL change after the
-freeze: trial t9 reached global route at +0.062 ns, where r9 had -0.160 ns). No final database of the current commit
-exists yet.
+r13 routed at -0.235 ns; the ECO repaired it on the extracted parasitics and routed every net again, to +0.150 ns.
+Run r12, of the commit before, ended the same way but for one buffer that the ECO's repair had put on a long net
+(`electrical`, 1.047 ns against 1 ns); from fe0ce05 that repair adds no `sg13g2_buf_1`.
 
 The table gives every target of the requirements against its latest measured figure, with the run that measured it
 (runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
@@ -39,22 +35,22 @@ coverage and mutation checks, on the named commit. Open items stand in `signoff/
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) and f083587 (r6) |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, d25811b (sign-off of r2); bench passes on ee60baf (r5) and f083587 (r6) |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | coverage, 04130c5 (RTL of d2682b6); coverage passes on ee60baf (r5) and f083587 (r6) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor clears port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, 04130c5 (RTL of d2682b6); mutants pass on ee60baf (r5) and f083587 (r6) |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: -0.125 ns, 1 of 23,949 endpoints (port 0's read pointer copy to `out0_flit[113]`; open item); +0.075 ns on the routed database before the ECO (flow's extraction) | r9, d954b19 |
-| register clock | 50 MHz (20 ns), asynchronous | sign-off, func: setup +6.81 ns slow; hold +0.330 ns slow, +0.086 ns fast | r5, ee60baf (same database in r6) |
-| scan shift | 25 MHz (40 ns) | sign-off, shift mode: setup +25.80 ns slow on clk; hold +0.115 ns slow, +0.040 ns fast | r5, ee60baf |
-| hold, both corners | met after extraction | sign-off: met in both modes at every corner it times (final database: +0.161 ns slow, +0.048 ns fast, flow's extraction) | r9, d954b19 |
-| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 51,796 cells and 11,291 flip-flops from synthesis (r7); 52,048 and 11,292 (r5), 52,046 in sign-off's size check (at most 99,000, r6); 76,247 in r5's final database, 24,201 of them added by the flow (runs/cell_count.rst); 75,975 in r9's final database; fb1f549 adds 128 flip-flops (11,419 from synthesis, trial t9) | r5, r6, r7, r9, t9 |
-| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r5 |
-| starting utilization | 52% | 51.99% at floorplan (`make check-utilization`), 65.31% final (r5), 65.10% final (r9) | r5, r9 |
-| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r5 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.407 ns / 2.487 ns over 11,219 registers (`make check-clock`) | r9, d954b19 |
-| static IR drop | 3% per rail | sign-off: 0.19% (2.3 mV) on VDD, 0.13% (1.6 mV) on VSS, static, fed at the TopMetal1 pins | r5 (ir passes again in r6) |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing and LVS checks fail on one Metal5 short left by the ECO's route; antenna and parasitics pass (r9). In r5 and r6 routing and LVS passed and the kit's DRC deck found no violation (density not checked) | r9, d954b19; r5, r6 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 201,372.9 of 218,568 um on Metal4 and Metal5, and 935.9 um on Metal2 and 2,356.8 um on Metal3 beyond pin access; `make check-trunk` fails (open item) | r9, d954b19 |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, r13, fe0ce05 |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r13, fe0ce05 |
+| coverage | 90% of lines and branches | passes (sign-off's coverage check); 99.5% of lines, 98.8% of branches were measured on 04130c5 (RTL of d2682b6) | coverage, r13, fe0ce05; 04130c5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (sign-off's mutation check); 30 of 30 and 19 of 20 on 04130c5, the survivor clearing port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r13, fe0ce05; 04130c5 |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: +0.150 ns (`g_bank[0].u_seq_bank.loss_limit[1]` to `bank_sweep_event[182]`), 54,639 timed endpoints | r13, fe0ce05 |
+| register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.031 ns (at most 0.6) | r13, fe0ce05 |
+| scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.40 ns slow; hold +0.153 ns slow, +0.051 ns fast; removal of `rst_n` +0.0012 ns fast | r13, fe0ce05 |
+| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.153 ns slow, +0.108 ns typical, +0.051 ns fast) | r13, fe0ce05 |
+| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,980 in the final database, 24,711 of them added by the flow (runs/cell_count.rst, runs/full_pass.rst) | r7, r13 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r13 |
+| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r13 |
+| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r13 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.487 ns / 2.542 ns over 11,347 registers (`make check-clock`) | r13, fe0ce05 |
+| static IR drop | 3% per rail | sign-off: 0.21% (2.57 mV) on VDD, 0.16% (1.92 mV) on VSS, static, fed at the TopMetal1 pins, 99.01 mW | r13, fe0ce05 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck found no violation (density not checked) | r13, fe0ce05 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 202,663.7 of 220,297.1 um on Metal4 and Metal5, and 886.7 um on Metal2 and 2,560.3 um on Metal3 beyond pin access; `make check-trunk` fails (open item) | r13, fe0ce05 |
 
 ## RTL freeze
 
@@ -99,7 +95,7 @@ Other targets:
 | `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net from its guides (passes the database on unchanged when nothing misses) |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 5 hours 15 minutes on 14 threads (run r9), 1 hour 52 minutes of it in the command. `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 43 minutes on 14 threads (run r13), 57 minutes of it in the command. `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -114,21 +110,21 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 ## Known weaknesses
 
-Besides the open items in `signoff/pending`:
+Besides the open item in `signoff/pending`:
 
-- The ECO routes every net again from its guides. In run r9 it took 102 minutes, turned +0.075 ns of setup on the
-  routed database into -0.125 ns, and left a Metal5 short between a new net and the `VDD` stripe at the top edge of
-  bank 3's SRAM (the ECO of run r8, which routed only the changed nets, stopped on the same kind of short). Routing
-  only the changed nets left open nets in runs r2, r3 and r8. Reaching the routed database without a miss, so that
-  the ECO passes it on, is the open way round both.
-- Global route's hold repair reaches +0.05 ns, and legalization, the incremental route and the antenna diodes after
-  it take up to 0.1 ns off at SRAM data inputs (r9, t9). A larger margin (trial t8) had given no result after 100
-  minutes on 2 threads.
-- The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage and
-  mutation checks pass on it (t9); its equivalence, `rtl` and timing on extracted wires have not run.
 - The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
-- `make signoff` from an empty build folder took 5 hours 15 minutes on 14 threads (run r9): 3 hours 23 minutes to
-  the sign-off command, 102 minutes of it in the ECO, and 1 hour 52 minutes in the command.
+- The routed database does not meet setup by itself: r13 routed at -0.235 ns, and the ECO repaired it and routed
+  every net again from the route stage's guides (44 minutes). Global route's repair reached +0.090 ns of its 0.25 ns
+  margin, and legalization, the hold cells and the antenna diodes took it to -0.060 ns. Routing only the changed
+  nets left open clock nets in runs r2, r3 and r8, and a new global route of every net in the ECO (trial e1) moved
+  every route and ended at +0.005 ns with 14 pins over a limit.
+- The ECO's route has twice left a Metal5 short between a net that repair created and the `VDD` stripe at the top
+  edge of bank 3's SRAM (runs r8 and r9); r12 and r13 left none. New nets that the incremental global route leaves
+  out get guides over their pins only (12 in r13).
+- The thinnest timing item is the removal check of `rst_n` at the core reset synchronizer's first stage in `shift`
+  at the fast corner, +0.0012 ns, which the flow does not repair.
+- The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage, mutation,
+  equivalence and `rtl` checks pass on it (r13).
 - Sign-off's DRC check does not check density.
 - Sign-off's lock check compares the locked limits only in the working checkout; in CI and release clones it is not
   applicable.
