@@ -12,7 +12,7 @@ on IHP SG13G2 at 133 MHz.
 The picture shows the final database of run r13: cell density in grey without fillers, the eight SRAMs in blue, the
 corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: SIGNOFF PASS, with one own check open.** Run r13 is `make signoff THREADS=14 SIGNOFF_ARGS=--record` of
+**Status: SIGNOFF PASS; one target open (clock trunk).** Run r13 is `make signoff THREADS=14 SIGNOFF_ARGS=--record` of
 fe0ce05 in a clean clone with an empty build folder (runs/full_pass.rst, runs/r13_signoff.txt, runs/signoff.csv):
 
     SIGNOFF PASS levanzo_e2ec: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
@@ -20,8 +20,9 @@ fe0ce05 in a clean clone with an empty build folder (runs/full_pass.rst, runs/r1
 Setup and hold are met in `func` and `shift` at the slow, typical and fast corners on extracted parasitics, with no
 slew, capacitance or fanout miss, and routing, LVS, the kit's DRC deck (density not checked), IR drop, equivalence
 of the final netlist (`rtl`) and the gate-level simulation pass. Of the project's own checks, `make check-trunk`
-misses: 3,447 um of the 220,297 um of clock trunk wire lie on Metal2 and Metal3 (`signoff/pending`). So the block
-is signed off by the sign-off command, and the clock trunk rule of the grade set-up is the one open item. The
+misses: 3,447 um of the 220,297 um of clock trunk wire lie on Metal2 and Metal3 (`signoff/pending`). The sign-off
+command passes the block, but the clock trunk target of the requirements is not met, so the block is not signed off
+against every target: that row is its one open item. The
 commits after fe0ce05 change only records, documents and that row's figures. No release run has been made yet:
 runs/signoff.csv holds r13's figures for the release run to be compared with.
 
