@@ -3,6 +3,7 @@ import argparse
 import importlib.util
 import pathlib
 import sys
+import tempfile
 
 from layout_text import LayoutError, def_pins, lef_macro
 
@@ -38,9 +39,11 @@ def finish(failures):
     sys.exit(1 if failures else 0)
 
 
+# A bad abstract is written to a folder of its own, so that the hand-off folder holds only the views.
 lef_path = args.lef
 if case is not None:
-    lef_path = pathlib.Path(args.lef.parent, f"case_{args.case.stem}.lef")
+    scratch = tempfile.TemporaryDirectory()
+    lef_path = pathlib.Path(scratch.name, f"case_{args.case.stem}.lef")
     lef_path.write_text(case.damage(args.lef.read_text()))
 try:
     die, placed = def_pins(args.def_path)
