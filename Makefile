@@ -11,7 +11,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: all flow grade synth floorplan place report picture ci-flow ci-checks floorplan-cases clean-flow FORCE
+.PHONY: all flow grade synth floorplan place report picture final-picture ci-flow ci-checks floorplan-cases clean-flow FORCE
 all: flow
 
 # Kit views
@@ -150,6 +150,12 @@ $(REPORTS)/placed.png: $(BUILD)/placed.odb $(STAMPS)/picture.sum
 	@mkdir -p $(REPORTS)
 	$(OPENROAD_PYTHON) flow/picture.py $(BUILD)/placed.odb $@ > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 picture: $(REPORTS)/placed.png
+
+# Release picture: the final database, small enough to open the README
+$(REPORTS)/final.png: $(BUILD)/final.odb $(STAMPS)/picture.sum
+	@mkdir -p $(REPORTS)
+	$(OPENROAD_PYTHON) flow/picture.py $(BUILD)/final.odb $@ 600 > $(LOGS)/final_picture.log 2>&1 || { tail -5 $(LOGS)/final_picture.log; exit 1; }
+final-picture: $(REPORTS)/final.png
 
 # CI: through global placement and scan stitching, then the checks that stop a landing
 CHECKED := $(BUILD)/7_scan_chains.odb

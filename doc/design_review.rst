@@ -6,7 +6,8 @@ worked concrete cases through it (R1 to R12): ordinary operation; limits, errors
 as first written, and the specification was changed as the fix column says. The model checking of the sequence tracker
 found no fault in the specified rules. It added M1 and M2, which fail on a variant of the design that drops one of its
 rules, so that each rule has a case that shows why it is there. The last column names the testbench run, model or flow
-run that covers the case.
+run that covers the case. Every testbench run named there passed in the sign-off command's bench check of the release
+run r14, at 32 initiators.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +64,9 @@ run that covers the case.
      - A 160 um channel between the bank rows holds 50,000 um2 of slices at about 88% after the tree and repair.
      - Channel of about 240 um; from trial t7a the upper row's pins face north and the channel, which then holds only
        the lower banks' slices, is about 180 um.
-     - placed runs p1 to p3; global route of runs c2, r1, r2, r5 and r13 without overflow (r13: Metal2 49.7%, Metal3
-       57.0% of the adjusted capacity); detailed route and ECO of run r13 with no router marker and no open net; on
+     - placed runs p1 to p3; global route of runs c2, r1, r2, r5, r13 and r14 without overflow (r14: Metal2 49.7%, Metal3
+       57.0% of the adjusted capacity); detailed route and ECO of the release run r14 with no router marker and no
+       open net; on
        its final database sign-off passes routing, antenna, parasitics and LVS, and the kit's DRC deck finds no
        violation (density not checked; the ECO of run r2 had left 192 clock nets open)
    * - R8
@@ -85,7 +87,7 @@ run that covers the case.
      - An outline sized before scan reaches 56 to 58% once 9,000 flops take their scan twins.
      - The outline is sized with every flip-flop at its scan twin's area and never narrower than the bank row.
      - floorplan check in CI (runs p1 to p3); the frozen outline of d2682b6 is 51.99% at the floorplan (52.52% with
-       the 11,419 flip-flops of fb1f549, run r13), 65.91% at global route and 65.99% in the final database of run r13
+       the 11,419 flip-flops of fb1f549, run r14), 65.91% at global route and 65.99% in the final database of run r14
        (sign-off's placement check passes)
    * - R11
      - medium
@@ -98,8 +100,8 @@ run that covers the case.
      - Delay cells on the SRAM inputs (decided from run c1: their setup has 2.9 ns to spare, and the tree builder keeps no
        SRAM clock offset).
      - decided in run c1: delay cells. Hold met at both corners after the tree and at global route in runs c2, r1,
-       r2 and r5, and in sign-off's timing of run r13's final database in both modes at the slow, typical and fast
-       corners (+0.153 ns slow, +0.051 ns fast). Run r2's misses at bank 6's SRAM inputs came
+       r2 and r5, and in sign-off's timing of the release run r14's final database in both modes at the slow,
+       typical and fast corners (+0.153 ns slow, +0.051 ns fast). Run r2's misses at bank 6's SRAM inputs came
        from the clock nets that its ECO left open. An early SRAM clock was tried again in scratch trial t2 (the tree
        builder's delay buffers on SRAM-only branches taken out): the SRAMs came 0.23 to 0.34 ns before the
        registers' mean at the slow corner but after some registers at the fast one, and global route was worse

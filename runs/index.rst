@@ -361,3 +361,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no marker; sign-off's routing, LVS and the kit's DRC deck pass
      - 77,980 cells, 65.99% final
      - full_pass.rst
+   * - r14
+     - c348552 (release 1.0), from an empty build folder in a clean clone; then ``signoff run --release``
+     - sign-off: SIGNOFF PASS (30 passed); release: SIGNOFF PASS (30 passed); own checks: only ``check-trunk`` misses (pending row)
+     - -0.060 at global route; -0.235 extracted before the ECO; +0.150 after it (sign-off +0.14998)
+     - 0.00 after the ECO
+     - +0.041 (fast), +0.153 (slow) after the ECO (sign-off +0.051 fast, +0.153 slow)
+     - 0
+     - no marker; sign-off's routing, LVS and the kit's DRC deck pass
+     - 77,980 cells, 65.99% final
+     - full_pass.rst

@@ -7,51 +7,79 @@ its place in its stream's sequence, tracked for 32 initiators x 64 transaction I
 leaves with a verdict code, and errors go to a log, saturating counters and two interrupt outputs. The block is flat,
 on IHP SG13G2 at 133 MHz.
 
-![Final layout](runs/final.png)
+![Release layout](runs/release.png)
 
-The picture shows the final database of run r13: cell density in grey without fillers, the eight SRAMs in blue, the
-corridor's soft blockages in yellow, and the switch's pins along the north edge.
+The picture shows the final database of the release run r14: cell density in grey without fillers, the eight SRAMs in
+blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: SIGNOFF PASS; one target open (clock trunk).** Run r13 is `make signoff THREADS=14 SIGNOFF_ARGS=--record` of
-fe0ce05 in a clean clone with an empty build folder (runs/full_pass.rst, runs/r13_signoff.txt, runs/signoff.csv):
+**Status: release 1.0 (c348552). SIGNOFF PASS, also at the release bars; one target open (clock trunk).** The sign-off
+command passes the block, but the clock trunk target of the requirements is not met (`make check-trunk`, the one row
+in `signoff/pending`), so the block is not signed off against every target. The release section below gives the run,
+its verdicts and the hand-off views.
 
-    SIGNOFF PASS levanzo_e2ec: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+The routed database alone misses setup (-0.235 ns in r14). The ECO repairs it on the extracted parasitics and routes
+every net again, to +0.150 ns. Run r12 ended the same way but for one buffer that the ECO's repair had put on a long
+net (`electrical`, 1.047 ns against 1 ns), and from fe0ce05 that repair adds no `sg13g2_buf_1`.
 
-Setup and hold are met in `func` and `shift` at the slow, typical and fast corners on extracted parasitics, with no
-slew, capacitance or fanout miss, and routing, LVS, the kit's DRC deck (density not checked), IR drop, equivalence
-of the final netlist (`rtl`) and the gate-level simulation pass. Of the project's own checks, `make check-trunk`
-misses: 3,447 um of the 220,297 um of clock trunk wire lie on Metal2 and Metal3 (`signoff/pending`). The sign-off
-command passes the block, but the clock trunk target of the requirements is not met, so the block is not signed off
-against every target: that row is its one open item. The
-commits after fe0ce05 change only records, documents and that row's figures. No release run has been made yet:
-runs/signoff.csv holds r13's figures for the release run to be compared with.
-
-r13 routed at -0.235 ns; the ECO repaired it on the extracted parasitics and routed every net again, to +0.150 ns.
-Run r12, of the commit before, ended the same way but for one buffer that the ECO's repair had put on a long net
-(`electrical`, 1.047 ns against 1 ns); from fe0ce05 that repair adds no `sg13g2_buf_1`.
-
-The table gives every target of the requirements against its latest measured figure, with the run that measured it
-(runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
-coverage and mutation checks, on the named commit. Open items stand in `signoff/pending`.
+The table gives every target of the requirements against its measured figure, with the run and commit that measured
+it (runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
+coverage and mutation checks. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, r13, fe0ce05 |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r13, fe0ce05 |
-| coverage | 90% of lines and branches | passes (sign-off's coverage check); 99.5% of lines, 98.8% of branches were measured on 04130c5 (RTL of d2682b6) | coverage, r13, fe0ce05; 04130c5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | passes (sign-off's mutation check); 30 of 30 and 19 of 20 on 04130c5, the survivor clearing port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r13, fe0ce05; 04130c5 |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: +0.150 ns (`g_bank[0].u_seq_bank.loss_limit[1]` to `bank_sweep_event[182]`), 54,639 timed endpoints | r13, fe0ce05 |
-| register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.031 ns (at most 0.6) | r13, fe0ce05 |
-| scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.40 ns slow; hold +0.153 ns slow, +0.051 ns fast; removal of `rst_n` +0.0012 ns fast | r13, fe0ce05 |
-| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.153 ns slow, +0.108 ns typical, +0.051 ns fast) | r13, fe0ce05 |
-| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,980 in the final database, 24,711 of them added by the flow (runs/cell_count.rst, runs/full_pass.rst) | r7, r13 |
-| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r13 |
-| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r13 |
-| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r13 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.487 ns / 2.542 ns over 11,347 registers (`make check-clock`) | r13, fe0ce05 |
-| static IR drop | 3% per rail | sign-off: 0.21% (2.57 mV) on VDD, 0.16% (1.92 mV) on VSS, static, fed at the TopMetal1 pins, 99.01 mW | r13, fe0ce05 |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck found no violation (density not checked) | r13, fe0ce05 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 202,663.7 of 220,297.1 um on Metal4 and Metal5, and 886.7 um on Metal2 and 2,560.3 um on Metal3 beyond pin access; `make check-trunk` fails (open item) | r13, fe0ce05 |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, r14, c348552 |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r14, c348552 |
+| coverage | 90% of lines and branches | passes (sign-off's coverage check); 99.5% of lines, 98.8% of branches were measured on 04130c5 (RTL of d2682b6) | coverage, r14, c348552; 04130c5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (sign-off's mutation check); 30 of 30 and 19 of 20 on 04130c5, the survivor clearing port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r14, c348552; 04130c5 |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: +0.150 ns (`g_bank[0].u_seq_bank.loss_limit[1]` to `bank_sweep_event[182]`), 54,639 timed endpoints | r14, c348552 |
+| register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.031 ns (at most 0.6) | r14, c348552 |
+| scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.40 ns slow; hold +0.153 ns slow, +0.051 ns fast; removal of `rst_n` +0.0012 ns fast | r14, c348552 |
+| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.153 ns slow, +0.108 ns typical, +0.051 ns fast) | r14, c348552 |
+| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,980 in the final database, 24,711 of them added by the flow (runs/cell_count.rst, runs/full_pass.rst) | r7, r14 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r14, c348552 |
+| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r14, c348552 |
+| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r14, c348552 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.487 ns / 2.542 ns over 11,347 registers (`make check-clock`) | r14, c348552 |
+| static IR drop | 3% per rail | sign-off: 0.21% (2.57 mV) on VDD, 0.16% (1.92 mV) on VSS, static, fed at the TopMetal1 pins, 99.01 mW | r14, c348552 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck found no violation (density not checked) | r14, c348552 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 202,663.7 of 220,297.1 um on Metal4 and Metal5, and 886.7 um on Metal2 and 2,560.3 um on Metal3 beyond pin access; `make check-trunk` fails (open item) | r14, c348552 |
+
+## Release 1.0
+
+Release 1.0 is commit c348552, and its release run is r14 (runs/full_pass.rst, runs/r14_signoff.txt,
+runs/r14_release.txt, runs/r14_excerpts.txt). In a clean clone of that commit, beside the locked limits and with an
+empty build folder, `make signoff THREADS=14` built every stage and the hand-off views and ran the sign-off command
+with the own checks beside it. `signoff run signoff/levanzo_e2ec.toml --release -j 14` then judged the same build
+folder at the release bars.
+
+| step | verdict |
+|---|---|
+| `make signoff THREADS=14` (2 h 27 min) | `SIGNOFF PASS levanzo_e2ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`; of the own checks only `make check-trunk` missed (its pending row), so the target exited with an error |
+| `signoff run signoff/levanzo_e2ec.toml --release -j 14` (10.5 min) | `SIGNOFF PASS levanzo_e2ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`; its DRC ran the kit's main deck only (590 rules), as the release bars do for a block of over 10,000 cells |
+
+Every stage report and every sign-off item of r14 came out as in r13 (fe0ce05), since the commits between them
+change only records and documents. The record check held every figure of runs/signoff.csv, which r13 wrote, within
+its 2%. The kit's extra DRC rules ran in the first verdict (862 rules in all) and found no violation there.
+
+`make handoff` builds the hand-off views into `build/flow/levanzo_e2ec/handoff/` from the final database of the
+same run, and `make signoff` runs it and their checks. In r14 every hand-off check and each of its bad-input cases
+passed.
+
+| view | file |
+|---|---|
+| layout | `levanzo_e2ec.gds` |
+| netlist, as routed with the scan chains, and its power-aware form as LVS compares it | `levanzo_e2ec.v`, `levanzo_e2ec.pg.v` |
+| timing models of `func` with both clocks: slow with the grade set-up (aging and 5% OCV), typical, fast | `levanzo_e2ec_slow.lib`, `levanzo_e2ec_typ.lib`, `levanzo_e2ec_fast.lib` |
+| abstract: signal pins on their edges and layers, TopMetal1 supply pins, Metal1 to TopMetal1 blocked, TopMetal2 free | `levanzo_e2ec.lef` |
+| parasitics: nominal, maximum RC, minimum RC | `levanzo_e2ec.spef`, `levanzo_e2ec_slow.spef`, `levanzo_e2ec_fast.spef` |
+| constraints of `func` and `shift` | `constraints/func.sdc`, `constraints/shift.sdc` |
+| pin order | `pin_order.txt` |
+| grade set-up and its generator | `grade/grade.py`, `grade/grade.sdc`, `grade/clock_ndr.tcl` |
+
+Closed at release: every check of the sign-off command in both modes and at the slow, typical and fast corners,
+the own checks but one, the hand-off views and their checks, the integration notes (doc/integration.rst) and the
+bench at 24 and 40 initiators (`make ci-sizes`, in CI). Open: the clock trunk target (3,447 um of 220,297 um of trunk
+wire on Metal2 and Metal3), with the weaknesses listed below.
 
 ## RTL freeze
 
@@ -96,7 +124,7 @@ Other targets:
 | `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net from its guides (passes the database on unchanged when nothing misses) |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 43 minutes on 14 threads (run r13), 57 minutes of it in the command. `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads (release run r14), 49 minutes of it in the command. `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -104,7 +132,7 @@ Other targets:
 | `make check-utilization` | utilization of the scan netlist against the 52% start |
 | `make backend-cases` | each of those checks run on the bad inputs under `tests/cases/`, each of which must fail |
 | `make sizes-cases` | the bench at 40 initiators on RTL copies whose banks 8 and 9 send their sweep events in the wrong cycle (`tests/cases/sizes/`), each of which must fail |
-| `make picture`, `make model` | the layout picture; the Murphi models of the sequence tracker (outside CI; installs the Debian package rumur if it is missing) |
+| `make picture`, `make final-picture`, `make model` | the layout picture of the placed database, and the 600-pixel one of the final database that opens this file; the Murphi models of the sequence tracker (outside CI; installs the Debian package rumur if it is missing) |
 
 The sign-off command, not these checks, decides sign-off; the checks cover what it does not measure. Each prints its
 figure, and a miss stands in `signoff/pending` under a key without a colon.
@@ -114,21 +142,23 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 Besides the open item in `signoff/pending`:
 
 - The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
-- The routed database does not meet setup by itself: r13 routed at -0.235 ns, and the ECO repaired it and routed
-  every net again from the route stage's guides (44 minutes). Global route's repair reached +0.090 ns of its 0.25 ns
+- The routed database does not meet setup by itself: r14 routed at -0.235 ns, and the ECO repaired it and routed
+  every net again from the route stage's guides (39 minutes). Global route's repair reached +0.090 ns of its 0.25 ns
   margin, and legalization, the hold cells and the antenna diodes took it to -0.060 ns. Routing only the changed
   nets left open clock nets in runs r2, r3 and r8, and a new global route of every net in the ECO (trial e1) moved
   every route and ended at +0.005 ns with 14 pins over a limit.
 - The ECO's route has twice left a Metal5 short between a net that repair created and the `VDD` stripe at the top
-  edge of bank 3's SRAM (runs r8 and r9); r12 and r13 left none. New nets that the incremental global route leaves
-  out get guides over their pins only (12 in r13).
+  edge of bank 3's SRAM (runs r8 and r9); r12, r13 and r14 left none. New nets that the incremental global route
+  leaves out get guides over their pins only (12 in r14).
 - The thinnest timing item is the removal check of `rst_n` at the core reset synchronizer's first stage in `shift`
   at the fast corner, +0.0012 ns, which the flow does not repair.
 - The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage, mutation,
-  equivalence and `rtl` checks pass on it (r13).
+  equivalence and `rtl` checks pass on it (r14).
 - Sign-off's DRC check does not check density.
-- Sign-off's lock check compares the locked limits only in the working checkout; in CI and release clones it is not
-  applicable.
+- Sign-off's lock check compares the locked limits only in a checkout that lies beside them. The working checkout
+  and the release clone of r14 did, and the check passed there. In CI's clone it is not applicable.
+- In r14 the bad-input cases of the abstract check wrote their two damaged abstracts (`case_abstract_*.lef`) into
+  the hand-off folder, beside the views. They are not views. From 42514f6 they go to a temporary folder.
 - Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), and the sizes of 24 and 40
   initiators are simulated only (`make ci-sizes`), never synthesized or placed.
 
