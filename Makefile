@@ -153,7 +153,7 @@ picture: $(REPORTS)/placed.png
 
 # Release picture: the final database, small enough to open the README
 $(REPORTS)/final.png: $(BUILD)/final.odb $(STAMPS)/picture.sum
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD_PYTHON) flow/picture.py $(BUILD)/final.odb $@ 600 > $(LOGS)/final_picture.log 2>&1 || { tail -5 $(LOGS)/final_picture.log; exit 1; }
 final-picture: $(REPORTS)/final.png
 
