@@ -1,5 +1,7 @@
-"""Clock trunk of clk, from the root to the last buffer level: wire only on Metal4 and Metal5, under the trunk rule."""
+"""Clock trunk of clk, from the root to the last buffer level: wire only on Metal4 and Metal5, under the trunk rule,
+and every other wire on those layers at least twice the layer's minimum spacing from it."""
 import argparse
+import math
 import importlib.util
 import pathlib
 import re
@@ -158,6 +160,100 @@ for net in trunk:
             if layer in widths and width < widths[layer] and box.getDX() != box.getDY():
                 narrow[layer] = narrow.get(layer, 0.0) + um(max(box.getDX(), box.getDY()) - width)
 
+
+# Spacing to the trunk
+# The rule asks for twice the minimum spacing around trunk wire, and sign-off's routing check holds a net under a
+# non-default rule only to the LEF's spacing. So every shape of another net on a trunk layer (signal and clock wire,
+# vias' metal, and supply wire) is measured here against the trunk's shapes on that layer, edge to edge, from the
+# routed shapes. Only routed trunk nets are measured.
+def wire_shapes(wire, layers):
+    """(layer name, x0, y0, x1, y1) of a wire's segments and of its vias' metal, on the given layers"""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            box = item.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                x, y = item.point.getX(), item.point.getY()
+                for part in via.getBoxes():
+                    layer = part.getTechLayer()
+                    if layer is not None and layer.getName() in layers:
+                        yield layer.getName(), x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()
+            elif box.getTechLayer().getName() in layers:
+                yield box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def special_shapes(net, layers):
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                x, y = sbox.getViaXY()
+                for part in via.getBoxes():
+                    layer = part.getTechLayer()
+                    if layer is not None and layer.getName() in layers:
+                        yield layer.getName(), x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()
+            elif sbox.getTechLayer().getName() in layers:
+                yield sbox.getTechLayer().getName(), sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()
+
+
+required = {name: SCALE * tech.findLayer(name).getSpacing() for name in TRUNK_LAYERS}
+BUCKET = int(10 * unit)
+buckets = {}
+trunk_names = set()
+for net in trunk:
+    trunk_names.add(net.getName())
+    if net.getWire() is None:
+        continue
+    for layer, x0, y0, x1, y1 in wire_shapes(net.getWire(), TRUNK_LAYERS):
+        for bx in range(x0 // BUCKET, x1 // BUCKET + 1):
+            for by in range(y0 // BUCKET, y1 // BUCKET + 1):
+                buckets.setdefault((layer, bx, by), []).append((x0, y0, x1, y1, net.getName()))
+
+close = {}
+measured = 0
+worst = {}
+for net in block.getNets():
+    if net.getName() in trunk_names:
+        continue
+    if net.isSpecial():
+        shapes = special_shapes(net, TRUNK_LAYERS)
+        kind = "supply"
+    elif net.getWire() is not None:
+        shapes = wire_shapes(net.getWire(), TRUNK_LAYERS)
+        kind = "signal"
+    else:
+        continue
+    for layer, x0, y0, x1, y1 in shapes:
+        measured += 1
+        reach = int(math.ceil(required[layer]))
+        seen = set()
+        for bx in range((x0 - reach) // BUCKET, (x1 + reach) // BUCKET + 1):
+            for by in range((y0 - reach) // BUCKET, (y1 + reach) // BUCKET + 1):
+                for other in buckets.get((layer, bx, by), ()):
+                    if id(other) in seen:
+                        continue
+                    seen.add(id(other))
+                    tx0, ty0, tx1, ty1, trunk_net = other
+                    gap_x = max(0, tx0 - x1, x0 - tx1)
+                    gap_y = max(0, ty0 - y1, y0 - ty1)
+                    gap = math.hypot(gap_x, gap_y)
+                    if gap < required[layer]:
+                        key = (kind, layer)
+                        entry = close.setdefault(key, {"count": 0, "nets": set(), "worst": None})
+                        entry["count"] += 1
+                        entry["nets"].add((net.getName(), trunk_net))
+                        if entry["worst"] is None or gap < entry["worst"][0]:
+                            entry["worst"] = (gap, net.getName(), trunk_net, (um(x0), um(y0)))
+for (kind, layer), entry in sorted(close.items()):
+    gap, name, trunk_net, where = entry["worst"]
+    failures.append(f"spacing: {entry['count']} {kind} shapes on {layer} closer to trunk wire than "
+                    f"{um(required[layer]):.2f} um (twice the minimum), the closest {um(gap):.3f} um: {name} to "
+                    f"{trunk_net} at ({where[0]:.2f}, {where[1]:.2f})")
+
 total = sum(length.values())
 on_trunk_layers = sum(length.get(name, 0.0) for name in TRUNK_LAYERS)
 if unrouted:
@@ -175,6 +271,9 @@ source = f"{routed} judged by routed wire, {guided} by global route guides"
 print(f"clock trunk of {CLOCK_PORT}: {len(trunk)} trunk nets ({source}), {len(leaves)} leaf nets; trunk wire {total:.1f} um, "
       f"{on_trunk_layers:.1f} um on {' and '.join(TRUNK_LAYERS)} "
       f"({', '.join(f'{layer} {run:.1f}' for layer, run in sorted(length.items()))})")
+print(f"spacing to trunk wire: {measured} shapes of other nets on {' and '.join(TRUNK_LAYERS)} measured against "
+      f"{', '.join(f'{um(required[name]):.2f} um on {name}' for name in TRUNK_LAYERS)}; "
+      f"{sum(entry['count'] for entry in close.values())} closer")
 if case is not None:
     caught = [failure for failure in failures if case.EXPECT in failure]
     print(f"case {args.case.name}: " + ("caught: " + caught[0] if caught else f"not caught, failures {failures}"))
