@@ -1,13 +1,24 @@
-# Detailed routing with antenna repair
+# Detailed routing with antenna repair, with the clock trunk held as routed by the trunk stage
 source flow/load.tcl
+source flow/trunk.tcl
 source flow/figures.tcl
 source flow/paths.tcl
 source flow/extraction.tcl
-open_stage 11_fill.odb
+open_stage 11_trunk.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
+
+# The trunk stage routed every trunk net on Metal4 and Metal5. It is held through this session's routes, its antenna
+# rounds included, and restored as ordinary wire before the database is written (flow/trunk.tcl).
+set trunk [trunk_rule_nets]
+foreach net $trunk {
+    if {[$net getWire] eq "NULL"} {
+        error "route: trunk net [$net getName] has no wire from the trunk stage"
+    }
+}
+hold_nets $trunk
 
 set markers $build/reports/route_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
@@ -26,6 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+lappend tree_cells {*}[fix_trunk_cells]
 # The routed database is kept before antenna repair, so that a failure there does not cost the route.
 write_db $build/12_route_first_pass.odb
 # Diodes need free sites, so the fillers are taken out around each repair and put back after it.
@@ -39,6 +51,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
 }
+release_nets
 set antenna_nets [check_antennas]
 
 # Figures after routing

@@ -2,7 +2,7 @@
 
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: cts groute route final gds eco backend check-utilization check-trunk check-clock check-scan check-reset check-cells \
+.PHONY: cts groute trunk route final gds eco backend check-utilization check-trunk check-clock check-scan check-reset check-cells \
     backend-checks backend-cases
 
 # Clock gates split by placement, then the clock tree
@@ -36,8 +36,17 @@ $(BUILD)/11_fill.odb: $(BUILD)/10_groute.odb $(STAMPS)/fill.sum
 	$(OPENROAD_RUN) -log $(LOGS)/14_fill.log flow/fill.tcl > /dev/null || { grep "^Error" $(LOGS)/14_fill.log; exit 1; }
 	$(STAGE_END)
 
-INPUTS_route := flow/detail_route.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
-$(BUILD)/12_route.odb: $(BUILD)/11_fill.odb $(GRADE) $(STAMPS)/route.sum
+# The clock trunk alone on Metal4 and Metal5, then the rest with the trunk held
+INPUTS_trunk := flow/trunk_route.tcl flow/trunk.tcl $(TCL_COMMON)
+$(BUILD)/11_trunk.odb: $(BUILD)/11_fill.odb $(STAMPS)/trunk.sum
+	$(STAGE_BEGIN)
+	rm -f $@
+	$(OPENROAD_RUN) -log $(LOGS)/14_trunk.log flow/trunk_route.tcl > /dev/null || { grep -E "^(trunk|Error)|ERROR" $(LOGS)/14_trunk.log | tail -5; exit 1; }
+	$(STAGE_END)
+trunk: $(BUILD)/11_trunk.odb
+
+INPUTS_route := flow/detail_route.tcl flow/trunk.tcl flow/extraction.tcl flow/figures.tcl flow/paths.tcl $(TCL_COMMON) $(SDC)
+$(BUILD)/12_route.odb: $(BUILD)/11_trunk.odb $(GRADE) $(STAMPS)/route.sum
 	$(STAGE_BEGIN)
 	$(OPENROAD_RUN) -log $(LOGS)/15_route.log flow/detail_route.tcl > /dev/null
 	$(STAGE_END)
@@ -48,12 +57,19 @@ route: $(BUILD)/12_route.odb
 # wires that the ECO reroutes.
 # A net that the stage's extraction finds open is routed again in up to three rounds, each a session of its own; the
 # stage fails if one is still open after them.
-INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/extraction.tcl \
+# Trunk nets that the ECO touches are routed by the trunk stage's rules in a session of their own, and the rest in a
+# round 0 of the rerouting session (flow/eco.tcl).
+INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/trunk.tcl flow/trunk_route.tcl flow/extraction.tcl \
     flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	$(STAGE_BEGIN)
-	rm -f $@ $(BUILD)/13_eco_open.txt
+	rm -f $@ $(BUILD)/13_eco_open.txt $(BUILD)/13_eco_trunk.txt
 	$(OPENROAD_RUN) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
+	if test -f $(BUILD)/13_eco_trunk.txt; then \
+	    TRUNK_IN=13_eco_trunk_in.odb TRUNK_OUT=13_eco_trunk.odb TRUNK_NETS=$(BUILD)/13_eco_trunk.txt \
+	        $(OPENROAD_RUN) -log $(LOGS)/16_eco_trunk.log flow/trunk_route.tcl > /dev/null || exit 1; \
+	    ECO_ROUND=0 $(OPENROAD_RUN) -log $(LOGS)/16_eco_reroute_0.log flow/eco_reroute.tcl > /dev/null || exit 1; \
+	fi
 	for round in 1 2 3; do \
 	    test -f $@ && break; \
 	    test -f $(BUILD)/13_eco_open.txt || { echo "eco: no database and no list of open nets" >&2; exit 1; }; \

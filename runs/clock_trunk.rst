@@ -112,8 +112,43 @@ routed among the signals, left 39,516 and 12,600), and it was stopped in its thi
      - 0
      - 219,705.8 of 219,705.8 um
 
-Not yet checked
----------------
+Trunk stage in the flow
+-----------------------
+
+The trunk stage is now part of the flow: ``flow/trunk_route.tcl`` makes ``11_trunk.odb`` from ``11_fill.odb``, and the
+procedures that hold and release the trunk are in ``flow/trunk.tcl``, which the route and ECO stages share. The stage
+takes every net but the trunk out of the route (guides off, special), sets the routing layers to Metal4-Metal5, routes,
+checks antennas and repairs them in at most two rounds with the fillers taken out, so that a diode finds a free site
+at its pin, then restores the other nets and writes the trunk wire by layer, the router's markers and the antenna
+misses to ``reports/11_trunk.json``. It fails on any marker or antenna miss left on the trunk.
+
+These trials ran on copies of release run r14's databases (c348552), with the stage scripts of the working tree,
+each on a build folder of its own.
+
+Trial k8, the trunk stage on r14's ``11_fill.odb`` (8 threads, 2.5 minutes). The first try stopped at once on
+``[ERROR DRT-0509] -bottom_routing_layer is deprecated``, so the stage sets the layers by ``set_routing_layers``. The
+second ended in ``double free or corruption`` after the route, where the figures' procedure deleted its wire path
+iterator by hand; the procedures now make one iterator and reuse it. The third::
+
+    trunk: 75413 nets left out of the route
+    trunk: routing 2688 trunk nets on Metal4-Metal5
+    [INFO DRT-0199]   Number of violations = 0.
+    trunk: 0 trunk nets over the antenna rule after the route
+    trunk: wire by layer (um): Metal4 116110.57999999964 Metal5 105141.65999999907
+    trunk: 0 router markers, 0 trunk nets over the antenna rule after 0 rounds
+
+All 221,252.2 um of trunk wire lies on Metal4 and Metal5, against 202,663.7 of 220,297.1 um in r14's final database.
+On r14's tree no trunk net broke the antenna rule, so the stage's antenna rounds did not run in this trial. The tree
+of k6 was that of trial t7a, and its database is not kept, so the cause of the miss on ``clknet_leaf_253_clk`` could
+not be read off it. The diode's diffusion area (2.0154 um2 for ``sg13g2_antennanp``) lifts the cumulative ratio's limit
+on every layer from 200 to over 3,200 by the technology LEF's table, so a diode that the router joins to the gate's
+Metal4 wire cures a ratio of 277. That three diodes 83 to 94 um away did not cure it means that none of them was joined
+to that wire below Metal5: with the routing layers at Metal4-Metal5, a diode away from the pin is reached through
+Metal5, which is not in the gate's Metal4 area. k6 ran on the filled database, and its record does not say that
+the fillers came out for its repair; if they stayed, fillers held the free sites next to the pin. The stage therefore takes the fillers out before its repair, as the route stage does, so that
+the diode goes in beside the pin. This is reasoning from the figures of k6, not a run: the repair has not yet been
+seen to cure a trunk miss.
+
 
 - The route stage with the trunk held has not been run to its end (k7 was stopped). Its markers, its antenna rounds, and the trunk
   check on ``12_route.odb`` are still unknown, and the same goes for timing, clock skew and insertion, and the kit's DRC

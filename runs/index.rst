@@ -371,3 +371,33 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no marker; sign-off's routing, LVS and the kit's DRC deck pass
      - 77,980 cells, 65.99% final
      - full_pass.rst
+   * - h1
+     - working tree after 881fabc (``rst_n`` removal timed in the flow), on a copy of r14's global route
+     - global route, hold session
+     - -0.060
+     - -0.06
+     - +0.050 (fast); ``rst_n`` removal in ``shift`` at the fast corner by estimate +0.28, from -0.01 on r14's database
+     - 0
+     - not routed
+     - 77,665 cells, 65.91%
+     - clock_trunk.rst
+   * - k8
+     - working tree after 881fabc (trunk stage), on a copy of r14's ``11_fill.odb``
+     - trunk route
+     -
+     -
+     -
+     - 0
+     - no marker, no antenna miss on the trunk; 221,252.2 um of trunk wire, all on Metal4 and Metal5
+     -
+     - clock_trunk.rst
+   * - k9
+     - working tree after 881fabc (route stage with the trunk held), on k8's ``11_trunk.odb``
+     - detailed route
+     - -0.097 extracted (r14: -0.235)
+     - -0.20
+     - -0.013 (fast), +0.120 (slow)
+     - 0
+     - no marker, no antenna miss; trunk check passes, spacing included
+     - 77,793 cells, 65.93%
+     - clock_trunk.rst
