@@ -9,6 +9,7 @@ source flow/paths.tcl
 source flow/repair.tcl
 source flow/extraction.tcl
 source flow/eco_close.tcl
+source flow/trunk.tcl
 open_stage 12_route.odb
 apply_lef_cut_resistance
 scale_estimates_to_corners
@@ -82,6 +83,18 @@ proc cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
 set block [ord::get_db_block]
+# Pins of each trunk net before the change, to find the trunk nets that it touches
+proc trunk_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set trunk_before {}
+foreach net [trunk_rule_nets] {
+    dict set trunk_before [$net getName] [trunk_pins $net]
+}
 set before {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -135,6 +148,7 @@ if {[catch {detailed_placement} failure]} {
     # With every unchanged cell locked, a resized flop found no room within the placer's reach on run r2's routed
     # database (DPL-0036, stored_flit[135]_reg of port 1's entry 5). Every cell but the tree's buffers and gates may
     # then move; a moved cell counts as changed below, so its nets get new guides like the rest.
+    # Every cell on a trunk net stays too (antenna diodes included), so that the trunk keeps its wire.
     puts "eco: detailed placement with unchanged cells locked failed ($failure); the tree's cells alone stay locked"
     set tree_cells {}
     foreach inst [$block getInsts] {
@@ -142,6 +156,11 @@ if {[catch {detailed_placement} failure]} {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
                 dict set tree_cells [$inst getName] 1
             }
+        }
+    }
+    foreach net [trunk_rule_nets] {
+        foreach iterm [$net getITerms] {
+            dict set tree_cells [[$iterm getInst] getName] 1
         }
     }
     set kept {}
@@ -252,15 +271,41 @@ dict for {name net} $touched {
     incr guided
 }
 puts "eco: $guided new nets given guides over their pins"
-# Every net is routed again from its guides
+# Trunk nets that the change touched: new or lost pins, or a cell on the net that is new, resized or moved
+# The trunk keeps its wire through the ECO. A touched trunk net is routed again by the trunk stage's rules, on Metal4
+# and Metal5 (flow/trunk_route.tcl), in a session of its own ahead of the signals' route (see the stage's recipe),
+# since the router keeps the design as it read it at its first run in a session (flow/trunk.tcl).
+set trunk [trunk_rule_nets]
+set trunk_changed {}
+foreach net $trunk {
+    set name [$net getName]
+    set changed [expr {![dict exists $trunk_before $name] || [dict get $trunk_before $name] ne [trunk_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {![dict exists $before $cell] || [lrange [dict get $before $cell] 0 1] ne \
+                [lrange [cell_state [$iterm getInst]] 0 1]} {
+            set changed 1
+        }
+    }
+    if {$changed || [$net getWire] eq "NULL"} {
+        lappend trunk_changed $net
+    }
+}
+set trunk_names {}
+foreach net $trunk {
+    dict set trunk_names [$net getName] 1
+}
+puts "eco: [llength $trunk_changed] of [llength $trunk] trunk nets touched"
+
+# Every other net is routed again from its guides
 # A detailed route over the routed wires left open nets each time it ran on run r2's database: 192 clock nets in the
 # ECO of e4a2d18, 188 in the scratch run r3 (their guides and pins unchanged, their wires rerouted by the router), and
-# 15 after one more route of those 188. From no wires at all, the route stage closed every net. So every wire is
-# taken off, and the router starts from the guides alone, as in the route stage.
+# 15 after one more route of those 188. From no wires at all, the route stage closed every net. So every wire but the
+# trunk's is taken off, and the router starts from the guides alone, as in the route stage, with the trunk held.
 set unguided {}
 set cleared 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || ([dict exists $trunk_names [$net getName]] && $net ni $trunk_changed)} {
         continue
     }
     if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
@@ -275,13 +320,31 @@ if {[llength $unguided]} {
     error "eco: [llength $unguided] nets to route have no guides, such as [lrange $unguided 0 2]"
 }
 puts "eco: wires taken off $cleared nets"
+set figures [dict create cells_added $added cells_removed $removed nets_changed [dict size $touched] \
+    nets_routed $cleared trunk_nets_rerouted [llength $trunk_changed] reroute_rounds 0]
+if {[llength $trunk_changed]} {
+    # The trunk session and the route of the rest follow in sessions of their own (ECO_ROUND=0 in
+    # flow/eco_reroute.tcl).
+    set out [open $build/13_eco_trunk.txt w]
+    foreach net $trunk_changed {
+        puts $out [$net getName]
+    }
+    close $out
+    set out [open $build/reports/eco_repair.tcl w]
+    puts $out $figures
+    close $out
+    save_stage 13_eco_trunk_in.odb
+    puts "eco: [llength $trunk_changed] trunk nets to route by the trunk stage's rules, listed in $build/13_eco_trunk.txt"
+    exit
+}
+hold_nets $trunk
 set markers $build/reports/eco_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 set antenna_nets [eco_antennas $markers]
+release_nets
 
 # Figures for the stage and for its rerouting rounds
-set figures [dict create cells_added $added cells_removed $removed nets_changed [dict size $touched] \
-    nets_routed $cleared antenna_nets $antenna_nets reroute_rounds 0]
+dict set figures antenna_nets $antenna_nets
 set out [open $build/reports/eco_repair.tcl w]
 puts $out $figures
 close $out

@@ -1,8 +1,8 @@
 # Closing steps of the ECO stage, shared by its first session (flow/eco.tcl) and its rerouting rounds
 # (flow/eco_reroute.tcl); electrical_violations is in flow/repair.tcl
 
-# Antenna repair on the rerouted nets, as in the route stage: the tree's cells are held where they are, so that no
-# trunk is routed again for a diode.
+# Antenna repair on the rerouted nets, as in the route stage: the tree's cells and every cell on a held trunk net are
+# held where they are, so that no trunk is routed again for a diode.
 proc eco_antennas {markers} {
     set tree_cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -15,6 +15,7 @@ proc eco_antennas {markers} {
             }
         }
     }
+    lappend tree_cells {*}[fix_trunk_cells]
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp -iterations 1
         global_connect
