@@ -112,8 +112,10 @@ estimate_parasitics -placement
 read_corner_spefs $build/12_route.spef
 # Electrical repair judges new nets by placement estimates too, and the routes came out longer: on the routed database
 # of run r2, 16 pins over a limit by estimate after repair were 58 once routed and extracted (scratch run r3). Its
-# margins here are therefore 25% where the stages before routing keep 10%.
-set eco_slew_margin 25
+# margins here are therefore 25% where the stages before routing keep 10%. In trial k10 the route of the ECO raised the
+# slew of a net whose load repair had resized and moved (_135243_/Y, nor3_1 to nor3_2, 23 um) from 0.68 to 1.02 ns, a
+# ratio of 1.5, so the slew margin is 30%.
+set eco_slew_margin 30
 set eco_cap_margin 25
 # New buffers drive at least as a buf_2 does. Repair judges their nets by placement estimates, which fall short on
 # long nets: in run r12 it put a sg13g2_buf_1 (fanout33292) on eight loads that its estimate had within the 25%
@@ -146,10 +148,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {[catch {detailed_placement} failure]} {
     # With every unchanged cell locked, a resized flop found no room within the placer's reach on run r2's routed
-    # database (DPL-0036, stored_flit[135]_reg of port 1's entry 5). Every cell but the tree's buffers and gates may
-    # then move; a moved cell counts as changed below, so its nets get new guides like the rest.
-    # Every cell on a trunk net stays too (antenna diodes included), so that the trunk keeps its wire.
-    puts "eco: detailed placement with unchanged cells locked failed ($failure); the tree's cells alone stay locked"
+    # database (DPL-0036, stored_flit[135]_reg of port 1's entry 5). A moved cell counts as changed below, so its nets
+    # get new guides from the incremental global route, which counts every routed wire as used: in trial k10 (on k9's
+    # routed database) that fallback moved port 0's stored_flit[142] flops of entries 0, 4 and 15 by a row, their
+    # scan nets' guides grew from 626 to 922 um and from 583 to 958 um, and their slew at the slow corner rose from
+    # 0.74 and 0.70 ns to 1.13 and 1.06 ns, over the limit of 1 ns. So the cells near a new or changed cell are
+    # unlocked first, and every cell only if that fails too. The tree's buffers and gates and every cell on a trunk
+    # net (antenna diodes included) stay locked, so that the trunk keeps its wire.
+    puts "eco: detailed placement with unchanged cells locked failed ($failure)"
     set tree_cells {}
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
@@ -163,16 +169,53 @@ if {[catch {detailed_placement} failure]} {
             dict set tree_cells [[$iterm getInst] getName] 1
         }
     }
+    # Changed cells by a grid of the reach, then the locked cells within one reach of one
+    set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+    set near {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict set near "[expr {$x / $reach}],[expr {$y / $reach}]" 1
+    }
+    set unlocked 0
     set kept {}
     foreach inst $locked {
-        if {[dict exists $tree_cells [$inst getName]]} {
-            lappend kept $inst
-        } else {
+        lassign [$inst getLocation] x y
+        set cx [expr {$x / $reach}]
+        set cy [expr {$y / $reach}]
+        set close 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $near "[expr {$cx + $dx}],[expr {$cy + $dy}]"]} {
+                    set close 1
+                }
+            }
+        }
+        if {$close && ![dict exists $tree_cells [$inst getName]]} {
             $inst setPlacementStatus PLACED
+            incr unlocked
+        } else {
+            lappend kept $inst
         }
     }
     set locked $kept
-    detailed_placement
+    puts "eco: $unlocked cells near the changed ones may move"
+    if {[catch {detailed_placement} failure]} {
+        puts "eco: detailed placement failed again ($failure); the tree's cells alone stay locked"
+        set kept {}
+        foreach inst $locked {
+            if {[dict exists $tree_cells [$inst getName]]} {
+                lappend kept $inst
+            } else {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        set locked $kept
+        detailed_placement
+    }
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -120,12 +120,12 @@ Other targets:
 | target | what it builds or checks |
 |---|---|
 | `make flow` | synthesis through detailed placement and the placed timing report |
-| `make cts`, `make groute`, `make route` | clock gates split by placement and the clock trees; global route with repair and antennas; fill and detailed route |
-| `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net from its guides (passes the database on unchanged when nothing misses) |
+| `make cts`, `make groute`, `make trunk`, `make route` | clock gates split by placement and the clock trees; global route with repair and antennas; fill, then the clock trunk routed alone on Metal4 and Metal5 with its antennas repaired (`flow/trunk_route.tcl`); the detailed route of the rest with the trunk held as it lies (`flow/trunk.tcl`) |
+| `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net but the trunk from its guides, with the trunk held (passes the database on unchanged when nothing misses); a trunk net that the repair touches is routed again by the trunk stage's rules |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
 | `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads (release run r14), 49 minutes of it in the command. `make -n signoff` starts nothing |
-| `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule (OpenDB) |
+| `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule, and every other wire on those layers at least twice the layer's minimum spacing from it, measured from the routed shapes (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
 | `make check-reset` | a four-state simulation in Icarus in which no control output is unknown after either reset |
