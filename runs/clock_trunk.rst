@@ -145,18 +145,76 @@ on every layer from 200 to over 3,200 by the technology LEF's table, so a diode 
 Metal4 wire cures a ratio of 277. That three diodes 83 to 94 um away did not cure it means that none of them was joined
 to that wire below Metal5: with the routing layers at Metal4-Metal5, a diode away from the pin is reached through
 Metal5, which is not in the gate's Metal4 area. k6 ran on the filled database, and its record does not say that
-the fillers came out for its repair; if they stayed, fillers held the free sites next to the pin. The stage therefore takes the fillers out before its repair, as the route stage does, so that
-the diode goes in beside the pin. This is reasoning from the figures of k6, not a run: the repair has not yet been
+the fillers came out for its repair; if they stayed, fillers held the free sites next to the pin. The stage therefore
+takes the fillers out before its repair, as the route stage does, so that the diode goes in beside the pin. This is reasoning from the figures of k6, not a run: the repair has not yet been
 seen to cure a trunk miss.
 
 
-- The route stage with the trunk held has not been run to its end (k7 was stopped). Its markers, its antenna rounds, and the trunk
-  check on ``12_route.odb`` are still unknown, and the same goes for timing, clock skew and insertion, and the kit's DRC
-  deck.
-- The ECO stage with the trunk held has not run.
-- No check measures the spacing of other nets to the trunk. The widened hold keeps them 0.42 um away in the router's
-  view, but sign-off's routing check holds nets with a non-default rule only to the LEF's spacing.
-- If a later antenna round puts a diode on a trunk net, the router's copy still treats that net as special. The diode
-  may then be left unconnected. The trunk stage's own rounds are meant to prevent this, but on this tree one net still
-  broke the rule after them.
-- An open trunk net that the ECO's rerouting rounds take the wire off is routed among the signals, on all layers.
+Trial k9, the route stage (``flow/detail_route.tcl``) on k8's ``11_trunk.odb`` with the trunk held (14 threads,
+26 minutes to the database). The hold made 111,741 special shapes of the 2,688 trunk nets. The router's passes ran
+as in r14's route stage, where the trunk was routed among the signals::
+
+    k9   first route: 36,842  12,730  12,040  321  62  0; antenna rounds: 57 nets, then 2, then 1, then 0
+    r14  first route: 38,948  11,926  11,019   65   3  3  0; antenna rounds: 73 nets, then 2, then 0
+
+It ended with no marker and no antenna miss, released the trunk, wrote ``12_route.odb`` and extracted it::
+
+    trunk: 2688 held and 0 skipped nets restored
+    setup_wns_ns       -0.097      (r14's route stage: -0.235)
+    hold_fast_ns       -0.013      (r14: +0.017)
+    router_violations  0
+    antenna_nets       0
+
+The session then stopped on ``invalid command name "a_nets"`` after its figures, before the worst paths were
+written. The stage's script had been edited while the session ran (a line added above that point), and the session
+reads its script as it goes, so it went on from the old offset in the new text. The flow's scripts are not edited
+while a run uses them; the release run has a clone of its own.
+
+``scripts/check_clock_trunk.py`` on k9's ``12_route.odb``::
+
+    clock trunk of clk: 2688 trunk nets (2688 judged by routed wire, 0 by global route guides), 2702 leaf nets; trunk wire 221252.2 um, 221252.2 um on Metal4 and Metal5 (Metal4 116110.6, Metal5 105141.7)
+    spacing to trunk wire: 132810 shapes of other nets on Metal4 and Metal5 measured against 0.42 um on Metal4, 0.42 um on Metal5; 0 closer
+
+Each of the check's four bad-input cases failed it on that database, the new one with ``the closest 0.220 um:
+case_signal_beside_trunk``. On r14's final database the spacing part finds 26 signal shapes on Metal4 closer than
+0.42 um to trunk wire (the closest 0.275 um), where the trunk was routed among the signals.
+
+Since k9 started, the route stage also keeps every cell on a held trunk net (its antenna diodes included) where it is
+through the antenna rounds' legalization, and so do the trunk stage and the ECO; k9 ran without that.
+
+Trial k10, the ECO stage on k9's ``12_route.odb`` with the trunk held (14 threads, 31 minutes; CI ran beside it for
+its first ten). It repaired setup, hold and two pins over a limit, kept the trunk, and routed the rest::
+
+    eco: before, slow corner: setup -0.097 ns, hold 0.120 ns
+    eco: before, fast corner: setup 2.732 ns, hold -0.013 ns
+    eco: after repair, slow corner: setup 0.185 ns, hold 0.147 ns
+    eco: detailed placement with unchanged cells locked failed (DPL-0036); the tree's cells alone stay locked
+    eco: 60 cells added, 0 removed, 567 nets changed
+    eco: 0 of 2688 trunk nets touched
+    eco: wires taken off 74884 nets
+    trunk: 2688 routed nets held as special wire (111741 shapes)
+    "setup_wns_ns": 0.066, "hold_fast_ns": 0.044, "router_violations": 0, "antenna_nets": 0, "pins_over_limits": 8
+
+The trunk check passed on ``13_eco.odb`` as on k9's database (221,252.2 um, all on Metal4 and Metal5; 134,183 shapes
+measured, none closer than 0.42 um). But 8 pins were over the slew limit of 1 ns at the slow corner, where r14's ECO
+left none. Read off the databases: the fallback legalization, which lets every cell but the tree's move, moved port
+0's ``stored_flit[142]`` flops of entries 0, 4 and 15 by a row, so their scan nets counted as changed and got new
+guides from the incremental global route, which counts every routed wire as used. The guides grew from 626 to 922 um
+and from 583 to 958 um, the wire from 481 to 799 um and from 478 to 766 um, and the slew at ``_132722_/B`` and
+``_132637_/B`` from 0.74 and 0.70 ns to 1.13 and 1.06 ns. The third net (``_135243_/Y``) drives a cell that repair
+had resized and moved 23 um, and its slew rose from 0.68 to 1.02 ns, 1.5 times.
+
+Fix, from f5fac8f: when legalization with the unchanged cells locked fails, the cells within about 25 um of a new or
+changed cell are unlocked first, and every cell only if that fails too; and the ECO's slew margin is 30% instead of
+25%. Trial k11 ran that ECO on the same database (4 threads, beside the release run).
+
+Not yet checked
+---------------
+
+- The trunk stage's antenna repair has not been seen to cure a trunk miss, since no trunk net of r14's tree broke the
+  rule (k8). The cause given above for k6's miss is reasoning, not a run.
+- No run has touched a trunk net in the ECO (k10: 0 of 2,688), so the ECO's path that routes such nets by the trunk
+  stage's rules (``16_eco_trunk.log`` and round 0 of the rerouting session) has not run, and neither has the
+  rerouting round's stop on an open trunk net.
+- The spacing part of the trunk check measures wire against wire on Metal4 and Metal5. Pins on those layers (the
+  SRAMs' Metal4 pins) are not measured.

@@ -401,3 +401,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no marker, no antenna miss; trunk check passes, spacing included
      - 77,793 cells, 65.93%
      - clock_trunk.rst
+   * - k10
+     - c5a8932 (ECO with the trunk held), on k9's ``12_route.odb``
+     - ECO
+     - +0.066 extracted
+     - 0.00
+     - +0.044 (fast), +0.134 (slow)
+     - 0
+     - no marker, no antenna miss; trunk check passes; 8 pins over the slew limit (1.02 to 1.13 ns)
+     - 77,955 cells, 65.98%
+     - clock_trunk.rst
