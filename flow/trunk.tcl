@@ -116,6 +116,56 @@ proc wire_walker {} {
     return $::trunk_walker
 }
 
+# The router's patches in a wire (RECT entries: min-area patches at the via stacks down to the pins, on Metal2 and
+# Metal3 for the trunk), which the path iterator leaves out. Left out of the hold, signals were routed through them:
+# release run r15 had 705 Metal2 and 7 Metal3 spacing violations and 6 shorts against trunk nets at sign-off, such as
+# the trunk's Metal2 patch RECT ( -100 -570 100 0 ) at the via stack of clknet_leaf_14_clk at (574.56, 667.17) over
+# net14718. The decoder gives each patch's layer and point, and the wire's own entries its offsets, in the same order.
+proc wire_patches {wire} {
+    set offsets {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        if {([$wire getOpcode $i] & 31) == 14} {
+            lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+                [$wire getData [expr {$i + 3}]]]
+        }
+    }
+    set patches {}
+    if {![llength $offsets]} {
+        return $patches
+    }
+    set decoder [wire_decoder]
+    $decoder begin $wire
+    set point {}
+    set index 0
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == 12} {
+            break
+        }
+        if {$opcode == 4 || $opcode == 5} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == 8} {
+            lassign $point x y
+            lassign [lindex $offsets $index] dx0 dy0 dx1 dy1
+            lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] \
+                [expr {$y + $dy1}]]
+            incr index
+        }
+    }
+    if {$index != [llength $offsets]} {
+        error "trunk: [llength $offsets] patches in the wire of [[$wire getNet] getName], $index decoded"
+    }
+    return $patches
+}
+
+proc wire_decoder {} {
+    if {![info exists ::trunk_decoder]} {
+        set ::trunk_decoder [odb::dbWireDecoder]
+    }
+    return $::trunk_decoder
+}
+
 # Hold routed nets as special wire for the routes of this session (see the head of this file)
 set ::trunk_held {}
 proc hold_nets {nets} {
@@ -152,6 +202,11 @@ proc hold_nets {nets} {
                         incr shapes
                     }
                 }
+            }
+            foreach patch [wire_patches $wire] {
+                lassign $patch layer x0 y0 x1 y1
+                hold_box $swire $layer $x0 $y0 $x1 $y1 $widening
+                incr shapes
             }
             $wire detach
         }

@@ -184,6 +184,34 @@ def wire_shapes(wire, layers):
                         yield layer.getName(), x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()
             elif box.getTechLayer().getName() in layers:
                 yield box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    yield from wire_patches(wire, layers)
+
+
+def wire_patches(wire, layers):
+    """(layer name, x0, y0, x1, y1) of the router's patches in a wire (RECT entries), which the path iterator leaves
+    out: the decoder gives each patch's layer and point, and the wire's own entries its offsets, in the same order"""
+    offsets = [tuple(wire.getData(i + k) for k in range(4))
+               for i in range(wire.length()) if wire.getOpcode(i) & 31 == 14]
+    if not offsets:
+        return
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    index = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            dx0, dy0, dx1, dy1 = offsets[index]
+            index += 1
+            layer = decoder.getLayer().getName()
+            if layer in layers:
+                yield layer, point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1
+    if index != len(offsets):
+        sys.exit(f"FAIL: {len(offsets)} patches in the wire of {wire.getNet().getName()}, {index} decoded")
 
 
 def special_shapes(net, layers):
