@@ -206,7 +206,36 @@ had resized and moved 23 um, and its slew rose from 0.68 to 1.02 ns, 1.5 times.
 
 Fix, from f5fac8f: when legalization with the unchanged cells locked fails, the cells within about 25 um of a new or
 changed cell are unlocked first, and every cell only if that fails too; and the ECO's slew margin is 30% instead of
-25%. Trial k11 ran that ECO on the same database (4 threads, beside the release run).
+25%. Trial k11 ran that ECO on the same database (4 threads, beside the release run r15). Its legalization fallback
+worked as meant (``eco: 17609 cells near the changed ones may move``, then 77 cells added and 777 nets changed, 0 trunk
+nets touched), but it was stopped in its route's second pass, since it slowed the release run's route, so its pins
+over a limit are not known. The release run r15 is the first ECO with this fix that ran to its end.
+
+Release run r15 and the router's patches
+----------------------------------------
+
+The release run r15 (f5fac8f, runs/full_pass.rst) ran the trunk stage, the route and the ECO with the trunk held, and
+its final database passed ``make check-trunk``: all 221,255.6 um of trunk wire on Metal4 and Metal5, and none of
+134,283 shapes of other nets on those layers closer than 0.42 um. But sign-off's routing check found 718 violations,
+each between a trunk net and another net (705 Metal2 spacing, 7 Metal3 spacing, 6 shorts), and LVS the 6 shorts::
+
+    fail rules/Metal_Spacing/Metal2: 705 in build/signoff/levanzo_e2ec/routing/violations.txt: _000414_ and clknet_0_g_port[0].u_port.g_entry[10].entry_clock_7 at 747.360 1350.905 u
+    fail rules/Short/Metal2: 5 in build/signoff/levanzo_e2ec/routing/violations.txt: clknet_leaf_14_clk and net14718 at 574.560 666.620 um, ...
+
+The short between ``clknet_leaf_14_clk`` and ``net14718`` lies at 574.46 to 574.66, 666.60 to 666.64 um on Metal2.
+The trunk net's shapes as ``odb::dbWirePathItr`` gives them have only the via stack at (574.56, 667.17 um) below
+Metal4, whose Metal2 pads begin at 667.025 um. The final DEF has, for that net::
+
+    NEW Metal2 TAPER ( 574560 667170 ) RECT ( -100 -570 100 0 )
+    NEW Metal3 TAPER ( 574560 667170 ) RECT ( -570 -100 0 100 )
+
+and the GDS the Metal2 shape (574.46, 666.60; 574.66, 667.17) in the top cell. These are the router's patches, RECT
+entries of the wire, which the path iterator leaves out. The trunk stage's route made them (r15's ``11_trunk.odb`` has
+19,256 on the trunk, the final database 19,178), and the hold copied the trunk from the path iterator, so the routes
+of the rest never saw them. e447c37 reads them from the wire's entries with ``odb::dbWireDecoder`` for their layer and
+point, copies them into the hold (130,997 shapes on r15's trunk, where there were 111,741), and the trunk check
+measures them too. Trial k12, the route stage with that hold on r15's ``11_trunk.odb``, ended with no marker, and sign-off's routing
+check passed on its database (``PASS  routing      6 of 6 items passed``; runs/full_pass.rst).
 
 Not yet checked
 ---------------

@@ -411,3 +411,33 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no marker, no antenna miss; trunk check passes; 8 pins over the slew limit (1.02 to 1.13 ns)
      - 77,955 cells, 65.98%
      - clock_trunk.rst
+   * - k11
+     - f5fac8f (ECO's local legalization fallback, slew margin 30%), on k9's ``12_route.odb``
+     - ECO, stopped in its route's second pass
+     - +0.185 after repair, by estimate
+     -
+     - +0.050 (fast) after repair
+     -
+     - not known (stopped)
+     - 77 cells added, 777 nets changed
+     - clock_trunk.rst
+   * - r15
+     - f5fac8f (release 1.1), from an empty build folder in a clean clone; then ``signoff run --release``
+     - sign-off: SIGNOFF FAIL (25 passed; failed: routing, drc, lvs, electrical); release: SIGNOFF FAIL (26 passed; the same four failed); own checks: all pass, ``check-trunk`` included
+     - -0.060 at global route; -0.312 extracted before the ECO; +0.140 after it (sign-off +0.1398)
+     - 0.00 after the ECO
+     - +0.051 (fast), +0.132 (slow) after the ECO (sign-off +0.053 fast, +0.132 slow)
+     - 0
+     - no router marker; sign-off's routing: 718 violations against trunk nets, DRC: 714 spacing, LVS: 6 shorts; electrical: 6 pins over the slew limit
+     - 77,950 cells, 66.00% final
+     - full_pass.rst
+   * - k12
+     - e447c37 (hold with the router's patches), on r15's ``11_trunk.odb``
+     - detailed route; sign-off ``--only routing`` on its database
+     - -0.202 extracted
+     - -0.20
+     - +0.022 (fast), +0.145 (slow)
+     - 0
+     - no marker, no antenna miss; sign-off's routing check passes
+     - 77,766 cells, 65.93%
+     - full_pass.rst

@@ -12,13 +12,19 @@ on IHP SG13G2 at 133 MHz.
 The picture shows the final database of the release run r14: cell density in grey without fillers, the eight SRAMs in
 blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: release 1.0 (c348552). SIGNOFF PASS, also at the release bars; one target open (clock trunk).** The sign-off
-command passes the block, but the clock trunk target of the requirements is not met (`make check-trunk`, the one row
-in `signoff/pending`), so the block is not signed off against every target. The release section below gives the run,
-its verdicts and the hand-off views.
+**Status: release 1.0 (c348552) is the signed-off release: SIGNOFF PASS, also at the release bars, with one target
+open (clock trunk). The release run r15 of release 1.1 (f5fac8f), which closes the clock trunk target, ended in
+SIGNOFF FAIL (routing, DRC, LVS, electrical), so release 1.1 is not signed off.** In r15's final database all 221,255.6 um of
+trunk wire lies on Metal4 and Metal5 and `make check-trunk` passes, its spacing part included. But sign-off's routing
+check found 718 violations, every one between a trunk net and another net on Metal2 or Metal3 (705 spacing on Metal2,
+7 on Metal3, 6 shorts), although the router reported none: the copy of the trunk that the route and ECO stages held left out
+the router's small patches at the trunk's via stacks, and signals were routed through them. Its electrical check
+found 6 pins of one scan net over the slew limit (1.12 ns against 1 ns). e447c37 holds the patches too, and its route stage
+on r15's trunk passed sign-off's routing check (trial k12); no full run has used it yet. The release sections below give both runs, and `signoff/pending` holds the misses with their
+causes. Hand-off views for chip integration remain those of release 1.0.
 
-The routed database alone misses setup (-0.235 ns in r14). The ECO repairs it on the extracted parasitics and routes
-every net again, to +0.150 ns. Run r12 ended the same way but for one buffer that the ECO's repair had put on a long
+The routed database alone misses setup (-0.235 ns in r14, -0.312 ns in r15). The ECO repairs it on the extracted
+parasitics and routes every net again, to +0.150 ns (r14) and +0.140 ns (r15). Run r12 ended the same way but for one buffer that the ECO's repair had put on a long
 net (`electrical`, 1.047 ns against 1 ns), and from fe0ce05 that repair adds no `sg13g2_buf_1`.
 
 The table gives every target of the requirements against its measured figure, with the run and commit that measured
@@ -34,15 +40,58 @@ coverage and mutation checks. Open items stand in `signoff/pending`.
 | core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: +0.150 ns (`g_bank[0].u_seq_bank.loss_limit[1]` to `bank_sweep_event[182]`), 54,639 timed endpoints | r14, c348552 |
 | register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.031 ns (at most 0.6) | r14, c348552 |
 | scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.40 ns slow; hold +0.153 ns slow, +0.051 ns fast; removal of `rst_n` +0.0012 ns fast | r14, c348552 |
+| scan shift, release 1.1 flow | 25 MHz (40 ns) | sign-off, `shift`: setup +6.44 ns slow; hold +0.132 ns slow, +0.053 ns fast; removal of `rst_n` +0.258 ns fast, now repaired by the flow; the thinnest removal item is `reg_rst_n`, +0.067 ns | r15, f5fac8f |
 | hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.153 ns slow, +0.108 ns typical, +0.051 ns fast) | r14, c348552 |
 | standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,980 in the final database, 24,711 of them added by the flow (runs/cell_count.rst, runs/full_pass.rst) | r7, r14 |
 | SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r14, c348552 |
 | starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r14, c348552 |
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r14, c348552 |
 | core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.487 ns / 2.542 ns over 11,347 registers (`make check-clock`) | r14, c348552 |
+| core clock skew / insertion, release 1.1 flow | 0.6 ns / 2.7 ns | final database, maximum RC: 0.493 ns / 2.543 ns over 11,347 registers (`make check-clock`); sign-off's timing in both modes at every corner met (`func` setup +0.140 ns slow, hold +0.132 slow, +0.102 typical, +0.053 fast) | r15, f5fac8f |
 | static IR drop | 3% per rail | sign-off: 0.21% (2.57 mV) on VDD, 0.16% (1.92 mV) on VSS, static, fed at the TopMetal1 pins, 99.01 mW | r14, c348552 |
 | routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck found no violation (density not checked) | r14, c348552 |
 | clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 202,663.7 of 220,297.1 um on Metal4 and Metal5, and 886.7 um on Metal2 and 2,560.3 um on Metal3 beyond pin access; `make check-trunk` fails (open item) | r14, c348552 |
+| clock trunk, release 1.1 flow | all trunk wire | final database: all 221,255.6 um on Metal4 and Metal5, no other wire on those layers closer than 0.42 um to it (134,283 shapes measured); `make check-trunk` passes; but this database fails sign-off's routing check at the trunk nets (718 violations) and its electrical check (6 pins), so the target is not met in a signed-off database | r15, f5fac8f |
+
+## Release 1.1 (not signed off)
+
+Release 1.1 was to be commit f5fac8f, and its release run is r15 (runs/full_pass.rst, section "Run r15: release 1.1",
+runs/r15_signoff.txt, runs/r15_release.txt, runs/r15_excerpts.txt). It adds a stage that routes the clock trunk
+alone on Metal4 and Metal5 (`make trunk`, `flow/trunk_route.tcl`); the route and ECO stages hold that wire as widened
+special wire while they route the rest and restore it afterwards (`flow/trunk.tcl`; the trials are in
+runs/clock_trunk.rst). The flow also times the removal of `rst_n` as the shift mode states it, so that hold repair
+gives it margin. In a clean clone of f5fac8f, beside the locked limits and with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record THREADS=14` built every stage and the hand-off views and ran the sign-off command
+with the own checks beside it; `signoff run signoff/levanzo_e2ec.toml --release -j 14` then judged the same build
+folder at the release bars.
+
+| step | verdict |
+|---|---|
+| `make signoff SIGNOFF_ARGS=--record THREADS=14` (2 h 30 min) | `SIGNOFF FAIL levanzo_e2ec (not signed off): 25 passed; failed: routing, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults, record`; every own check passed, `make check-trunk` included |
+| `signoff run signoff/levanzo_e2ec.toml --release -j 14` (12 min) | `SIGNOFF FAIL levanzo_e2ec (not signed off): 26 passed; failed: routing, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults`; its record check passed on the figures just written |
+
+Stage times of r15 in minutes (14 threads): synthesis to detailed placement 7.5, clock gates and tree 3, global route
+8.8, trunk route 2.7, detailed route 35.4, ECO 30.2, final views and GDS 1.5, hand-off views 5.3, sign-off command
+55.5.
+
+The picture of r15's final database is runs/release_1_1.png (`flow/picture.py` at 600 pixels, as `make final-picture`
+makes it). Met in r15: the clock trunk target (`make check-trunk` passes on the final database: all 221,255.6 um on Metal4 and
+Metal5, no other wire closer than 0.42 um to it), sign-off's timing in both modes at every corner (`func` setup +0.140
+ns, hold +0.053 ns fast; `rst_n` removal in `shift` at the fast corner +0.258 ns, from +0.0012 ns in r14), skew
+0.493 ns and insertion 2.543 ns (`make check-clock`), and every own check. Missed:
+
+- sign-off's routing check: 718 violations, each between a trunk net and another net (705 Metal2 spacing, 7 Metal3
+  spacing, 6 shorts), at the trunk's via stacks down to its pins. The route and ECO stages held the trunk as a copy of
+  the shapes that the wire path iterator gives, which leaves out the wire's RECT entries: the router's patches, on
+  Metal2 and Metal3 at each via stack (19,178 on the trunk). Signals were routed through them, and the router, which
+  saw only the copy, reported no marker. The short of `clknet_leaf_14_clk` and `net14718` at (574.56, 666.62 um) is
+  such a patch (`RECT ( -100 -570 100 0 )` on Metal2 at the via stack at 574.56, 667.17 um in the final DEF and in the
+  GDS). e447c37 copies the patches into the hold (130,997 shapes on r15's trunk where there were 111,741). Its route
+  stage on r15's trunk (trial k12) passed sign-off's routing check (`--only routing`); no full run has used it yet.
+- sign-off's LVS and DRC checks: the same 6 shorts, and 707 Metal2 and 7 Metal3 spacing violations (M2.b, M3.b).
+- sign-off's electrical check: 6 pins of the scan net from port 0's entry 12 `stored_flit[142]` flop at 1.11 to
+  1.12 ns of slew at the slow corner against 1 ns. The ECO's legalization moved such flops and the incremental global
+  route gave their nets longer guides, as in trial k10; its local fallback of f5fac8f did not stop it on this net.
 
 ## Release 1.0
 
@@ -124,7 +173,7 @@ Other targets:
 | `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net but the trunk from its guides, with the trunk held (passes the database on unchanged when nothing misses); a trunk net that the repair touches is routed again by the trunk stage's rules |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads (release run r14), 49 minutes of it in the command. `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads in release run r14 (49 minutes of it in the command) and 2 hours 30 minutes in r15, with the trunk stage (55.5 minutes in the command). `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule, and every other wire on those layers at least twice the layer's minimum spacing from it, measured from the routed shapes (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -139,24 +188,34 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 ## Known weaknesses
 
-Besides the open item in `signoff/pending`:
+Besides the open items in `signoff/pending` (routing, DRC, LVS and electrical of r15):
 
-- The detailed router takes short clock trunk nets off their Metal4 guides (the `clock_trunk` row).
-- The routed database does not meet setup by itself: r14 routed at -0.235 ns, and the ECO repaired it and routed
-  every net again from the route stage's guides (39 minutes). Global route's repair reached +0.090 ns of its 0.25 ns
-  margin, and legalization, the hold cells and the antenna diodes took it to -0.060 ns. Routing only the changed
-  nets left open clock nets in runs r2, r3 and r8, and a new global route of every net in the ECO (trial e1) moved
-  every route and ended at +0.005 ns with 14 pins over a limit.
+- The flow of release 1.1 has been run in full once (r15, f5fac8f). The fix that it needed at the trunk's patches
+  (e447c37) has not been through a full run, nor through sign-off's routing check.
+- The routed database does not meet setup by itself: r15 routed at -0.312 ns (r14: -0.235 ns), and the ECO repaired
+  it and routed every net but the trunk again from the guides (30 minutes). Legalization of the ECO's cells with the
+  unchanged ones locked failed in r14, k10 and r15 (DPL-0036); the cells it then moves get new guides from the
+  incremental global route, which counts every routed wire as used, and in k10 and r15 such nets ended over the slew
+  limit (the `electrical` row). Routing only the changed nets left open clock nets in runs r2, r3 and r8, and a new
+  global route of every net in the ECO (trial e1) moved every route and ended at +0.005 ns with 14 pins over a limit.
 - The ECO's route has twice left a Metal5 short between a net that repair created and the `VDD` stripe at the top
-  edge of bank 3's SRAM (runs r8 and r9); r12, r13 and r14 left none. New nets that the incremental global route
-  leaves out get guides over their pins only (12 in r14).
-- The thinnest timing item is the removal check of `rst_n` at the core reset synchronizer's first stage in `shift`
-  at the fast corner, +0.0012 ns, which the flow does not repair.
+  edge of bank 3's SRAM (runs r8 and r9); r12 to r15 left none. New nets that the incremental global route leaves out
+  get guides over their pins only (19 in r15).
+- The trunk stage's antenna repair has not been seen to cure a trunk miss: no trunk net of r14's or r15's tree broke
+  the rule after the trunk route. The ECO's route of a trunk net that its repair touches (by the trunk stage's rules,
+  in a session of its own) has never run, since no ECO touched one, and neither has the rerouting round's stop on an
+  open trunk net.
+- The trunk check measures the spacing of other wire to the trunk on Metal4 and Metal5 only, from wire and patches;
+  pins on those layers (the SRAMs' Metal4 pins) are not measured.
+- A session reads its script as it runs: trial k9 stopped on a line of a script edited during the run. The release
+  runs use a clone of their own.
+- The thinnest timing item of r15 is the removal check of `reg_rst_n` at the register reset synchronizer in `shift`
+  at the fast corner, +0.067 ns; `rst_n`'s, which the flow repairs from b403f64, is +0.258 ns (r14: +0.0012 ns).
 - The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage, mutation,
-  equivalence and `rtl` checks pass on it (r14).
+  equivalence and `rtl` checks pass on it (r14, r15).
 - Sign-off's DRC check does not check density.
 - Sign-off's lock check compares the locked limits only in a checkout that lies beside them. The working checkout
-  and the release clone of r14 did, and the check passed there. In CI's clone it is not applicable.
+  and the release clones of r14 and r15 did, and the check passed there. In CI's clone it is not applicable.
 - In r14 the bad-input cases of the abstract check wrote their two damaged abstracts (`case_abstract_*.lef`) into
   the hand-off folder, beside the views. They are not views. From 42514f6 they go to a temporary folder.
 - Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), and the sizes of 24 and 40
