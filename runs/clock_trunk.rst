@@ -237,13 +237,25 @@ point, copies them into the hold (130,997 shapes on r15's trunk, where there wer
 measures them too. Trial k12, the route stage with that hold on r15's ``11_trunk.odb``, ended with no marker, and sign-off's routing
 check passed on its database (``PASS  routing      6 of 6 items passed``; runs/full_pass.rst).
 
+Result: release run r16
+-----------------------
+
+Release run r16 (89e2119, runs/full_pass.rst, section "Run r16: release 1.1") ran the flow of e447c37 from an empty
+build folder. Its trunk stage gave the same trunk as r15's (2,688 nets, 116,103.1 um on Metal4 and 105,152.4 um on
+Metal5, no marker, no antenna miss), and its route stage the same figures as trial k12 (-0.202 ns extracted, 77,766
+cells). The route and ECO stages held the trunk with its 130,997 shapes. On the final database ``make check-trunk``
+passes (all 221,255.6 um of trunk wire on Metal4 and Metal5, 137,537 shapes of other nets on those layers measured,
+none closer than 0.42 um), and sign-off passed every check, routing, DRC and LVS among them (SIGNOFF PASS, 29 passed).
+Skew was 0.494 ns and insertion 2.544 ns (``make check-clock``; r14: 0.487 and 2.542 ns). The clock trunk target is
+closed, and ``clock_trunk`` is off the pending list since r15.
+
 Not yet checked
 ---------------
 
-- The trunk stage's antenna repair has not been seen to cure a trunk miss, since no trunk net of r14's tree broke the
-  rule (k8). The cause given above for k6's miss is reasoning, not a run.
-- No run has touched a trunk net in the ECO (k10: 0 of 2,688), so the ECO's path that routes such nets by the trunk
-  stage's rules (``16_eco_trunk.log`` and round 0 of the rerouting session) has not run, and neither has the
+- The trunk stage's antenna repair has not been seen to cure a trunk miss, since no trunk net of r14's, r15's or
+  r16's tree broke the rule after the trunk route (k8). The cause given above for k6's miss is reasoning, not a run.
+- No run has touched a trunk net in the ECO (k10, r15, r16: 0 of 2,688), so the ECO's path that routes such nets by
+  the trunk stage's rules (``16_eco_trunk.log`` and round 0 of the rerouting session) has not run, and neither has the
   rerouting round's stop on an open trunk net.
 - The spacing part of the trunk check measures wire against wire on Metal4 and Metal5. Pins on those layers (the
   SRAMs' Metal4 pins) are not measured.

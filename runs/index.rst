@@ -441,3 +441,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no marker, no antenna miss; sign-off's routing check passes
      - 77,766 cells, 65.93%
      - full_pass.rst
+   * - r16
+     - 89e2119 (release 1.1), from an empty build folder in a clean clone; then ``signoff run --release``
+     - sign-off: SIGNOFF PASS (29 passed); release: SIGNOFF PASS (30 passed); own checks: all pass, ``check-trunk`` included
+     - -0.060 at global route; -0.202 extracted before the ECO; +0.007 after it (sign-off +0.0066)
+     - 0.00 after the ECO
+     - +0.050 (fast), +0.128 (slow) after the ECO (sign-off +0.053 fast, +0.128 slow)
+     - 0
+     - no router marker; sign-off's routing, DRC (862 rules) and LVS clean; no pin over a limit
+     - 77,962 cells, 65.99% final
+     - full_pass.rst

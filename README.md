@@ -7,25 +7,25 @@ its place in its stream's sequence, tracked for 32 initiators x 64 transaction I
 leaves with a verdict code, and errors go to a log, saturating counters and two interrupt outputs. The block is flat,
 on IHP SG13G2 at 133 MHz.
 
-![Release layout](runs/release.png)
+![Release layout](runs/release_1_1.png)
 
-The picture shows the final database of the release run r14: cell density in grey without fillers, the eight SRAMs in
-blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
+The picture shows the final database of the release run r16 of release 1.1: cell density in grey without fillers, the
+eight SRAMs in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: release 1.0 (c348552) is the signed-off release: SIGNOFF PASS, also at the release bars, with one target
-open (clock trunk). The release run r15 of release 1.1 (f5fac8f), which closes the clock trunk target, ended in
-SIGNOFF FAIL (routing, DRC, LVS, electrical), so release 1.1 is not signed off.** In r15's final database all 221,255.6 um of
-trunk wire lies on Metal4 and Metal5 and `make check-trunk` passes, its spacing part included. But sign-off's routing
-check found 718 violations, every one between a trunk net and another net on Metal2 or Metal3 (705 spacing on Metal2,
-7 on Metal3, 6 shorts), although the router reported none: the copy of the trunk that the route and ECO stages held left out
-the router's small patches at the trunk's via stacks, and signals were routed through them. Its electrical check
-found 6 pins of one scan net over the slew limit (1.12 ns against 1 ns). e447c37 holds the patches too, and its route stage
-on r15's trunk passed sign-off's routing check (trial k12); no full run has used it yet. The release sections below give both runs, and `signoff/pending` holds the misses with their
-causes. Hand-off views for chip integration remain those of release 1.0.
+**Status: release 1.1 (89e2119) is the signed-off release: SIGNOFF PASS in release run r16, from an empty build folder
+in a clean clone, and every target of the requirements met in its final database, the clock trunk included.** All
+221,255.6 um of clock trunk wire lies on Metal4 and Metal5 under the double-width, double-spacing rule, no other wire
+on those layers lies closer than 0.42 um to it, and `make check-trunk` passes. Timing is met in both modes at every
+corner on extracted parasitics (thinnest item: `func` setup at the slow corner, +0.0066 ns), with 0.494 ns of skew
+and 2.544 ns of insertion. `signoff/pending` is empty. Release 1.0 (c348552, r14) met every target but the clock
+trunk; release 1.1's run r15 (f5fac8f) failed sign-off's routing, DRC, LVS and electrical checks at the trunk's
+router patches, which e447c37 holds. The release sections below give the three runs. Hand-off views for chip
+integration are those of release 1.1, built by r16.
 
-The routed database alone misses setup (-0.235 ns in r14, -0.312 ns in r15). The ECO repairs it on the extracted
-parasitics and routes every net again, to +0.150 ns (r14) and +0.140 ns (r15). Run r12 ended the same way but for one buffer that the ECO's repair had put on a long
-net (`electrical`, 1.047 ns against 1 ns), and from fe0ce05 that repair adds no `sg13g2_buf_1`.
+The routed database alone misses setup (-0.235 ns in r14, -0.312 ns in r15, -0.202 ns in r16). The ECO repairs it on
+the extracted parasitics and routes every net but the trunk again, to +0.150 ns (r14), +0.140 ns (r15) and +0.0066 ns
+(r16). Run r12 ended the same way but for one buffer that the ECO's repair had put on a long net (`electrical`, 1.047
+ns against 1 ns), and from fe0ce05 that repair adds no `sg13g2_buf_1`.
 
 The table gives every target of the requirements against its measured figure, with the run and commit that measured
 it (runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
@@ -33,34 +33,64 @@ coverage and mutation checks. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, r14, c348552 |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r14, c348552 |
-| coverage | 90% of lines and branches | passes (sign-off's coverage check); 99.5% of lines, 98.8% of branches were measured on 04130c5 (RTL of d2682b6) | coverage, r14, c348552; 04130c5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | passes (sign-off's mutation check); 30 of 30 and 19 of 20 on 04130c5, the survivor clearing port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r14, c348552; 04130c5 |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: +0.150 ns (`g_bank[0].u_seq_bank.loss_limit[1]` to `bank_sweep_event[182]`), 54,639 timed endpoints | r14, c348552 |
-| register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.031 ns (at most 0.6) | r14, c348552 |
-| scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.40 ns slow; hold +0.153 ns slow, +0.051 ns fast; removal of `rst_n` +0.0012 ns fast | r14, c348552 |
-| scan shift, release 1.1 flow | 25 MHz (40 ns) | sign-off, `shift`: setup +6.44 ns slow; hold +0.132 ns slow, +0.053 ns fast; removal of `rst_n` +0.258 ns fast, now repaired by the flow; the thinnest removal item is `reg_rst_n`, +0.067 ns | r15, f5fac8f |
-| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.153 ns slow, +0.108 ns typical, +0.051 ns fast) | r14, c348552 |
-| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,980 in the final database, 24,711 of them added by the flow (runs/cell_count.rst, runs/full_pass.rst) | r7, r14 |
-| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r14, c348552 |
-| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r14, c348552 |
-| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r14, c348552 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.487 ns / 2.542 ns over 11,347 registers (`make check-clock`) | r14, c348552 |
-| core clock skew / insertion, release 1.1 flow | 0.6 ns / 2.7 ns | final database, maximum RC: 0.493 ns / 2.543 ns over 11,347 registers (`make check-clock`); sign-off's timing in both modes at every corner met (`func` setup +0.140 ns slow, hold +0.132 slow, +0.102 typical, +0.053 fast) | r15, f5fac8f |
-| static IR drop | 3% per rail | sign-off: 0.21% (2.57 mV) on VDD, 0.16% (1.92 mV) on VSS, static, fed at the TopMetal1 pins, 99.01 mW | r14, c348552 |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck found no violation (density not checked) | r14, c348552 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: 202,663.7 of 220,297.1 um on Metal4 and Metal5, and 886.7 um on Metal2 and 2,560.3 um on Metal3 beyond pin access; `make check-trunk` fails (open item) | r14, c348552 |
-| clock trunk, release 1.1 flow | all trunk wire | final database: all 221,255.6 um on Metal4 and Metal5, no other wire on those layers closer than 0.42 um to it (134,283 shapes measured); `make check-trunk` passes; but this database fails sign-off's routing check at the trunk nets (718 violations) and its electrical check (6 pins), so the target is not met in a signed-off database | r15, f5fac8f |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, r16, 89e2119 |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r16, 89e2119 |
+| coverage | 90% of lines and branches | passes (sign-off's coverage check); 99.5% of lines, 98.8% of branches were measured on 04130c5 (RTL of d2682b6) | coverage, r16, 89e2119; 04130c5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (sign-off's mutation check); 30 of 30 and 19 of 20 on 04130c5, the survivor clearing port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r16, 89e2119; 04130c5 |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: +0.0066 ns (`g_port[1].u_port.lookup_initiator[4]` to `route_result_mismatch`), 54,639 timed endpoints; release 1.0 (r14): +0.150 ns | r16, 89e2119 |
+| register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.038 ns (at most 0.6) | r16, 89e2119 |
+| scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.41 ns slow; hold +0.128 ns slow, +0.053 ns fast; removal of `rst_n` +0.258 ns fast, repaired by the flow from b403f64 (r14: +0.0012 ns); the thinnest removal item is `reg_rst_n`, +0.059 ns fast | r16, 89e2119 |
+| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.128 ns slow, +0.099 ns typical, +0.053 ns fast) | r16, 89e2119 |
+| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,962 in the final database (r16; runs/cell_count.rst gives r14's breakdown) | r7, r16 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r16, 89e2119 |
+| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r16, 89e2119 |
+| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r16, 89e2119 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.494 ns / 2.544 ns over 11,347 registers (`make check-clock`); r14: 0.487 / 2.542 ns | r16, 89e2119 |
+| static IR drop | 3% per rail | sign-off: 0.17% (2.07 mV) on VDD, 0.15% (1.81 mV) on VSS, static, fed at the TopMetal1 pins, 98.96 mW | r16, 89e2119 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck (862 rules) found no violation (density not checked) | r16, 89e2119 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: all 221,255.6 um on Metal4 (116,103.1 um) and Metal5 (105,152.4 um), no other wire on those layers closer than 0.42 um to it (137,537 shapes measured); `make check-trunk` passes. Release 1.0 (r14) had 886.7 um on Metal2 and 2,560.3 um on Metal3 | r16, 89e2119 |
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
-Release 1.1 was to be commit f5fac8f, and its release run is r15 (runs/full_pass.rst, section "Run r15: release 1.1",
-runs/r15_signoff.txt, runs/r15_release.txt, runs/r15_excerpts.txt). It adds a stage that routes the clock trunk
-alone on Metal4 and Metal5 (`make trunk`, `flow/trunk_route.tcl`); the route and ECO stages hold that wire as widened
-special wire while they route the rest and restore it afterwards (`flow/trunk.tcl`; the trials are in
-runs/clock_trunk.rst). The flow also times the removal of `rst_n` as the shift mode states it, so that hold repair
-gives it margin. In a clean clone of f5fac8f, beside the locked limits and with an empty build folder,
+Release 1.1 is commit 89e2119, and its release run is r16 (runs/full_pass.rst, section "Run r16: release 1.1",
+runs/r16_signoff.txt, runs/r16_release.txt, runs/r16_excerpts.txt, and runs/signoff.csv from its record). It adds a
+stage that routes the clock trunk alone on Metal4 and Metal5 (`make trunk`, `flow/trunk_route.tcl`); the route and
+ECO stages hold that wire, with the router's patches at its via stacks, as widened special wire while they route the
+rest, and restore it afterwards (`flow/trunk.tcl`; the trials are in runs/clock_trunk.rst). The flow also times the
+removal of `rst_n` as the shift mode states it, so that hold repair gives it margin. In a clean clone of 89e2119,
+beside the locked limits and with an empty build folder, `make signoff SIGNOFF_ARGS=--record THREADS=14` built every
+stage and the hand-off views and ran the sign-off command with the own checks beside it; `signoff run
+signoff/levanzo_e2ec.toml --release -j 14` then judged the same build folder at the release bars.
+
+| step | verdict |
+|---|---|
+| `make signoff SIGNOFF_ARGS=--record THREADS=14` (4 h 33 min) | `SIGNOFF PASS levanzo_e2ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; every own check passed, `make check-trunk` included, and the target ended without error |
+| `signoff run signoff/levanzo_e2ec.toml --release -j 14` (23 min) | `SIGNOFF PASS levanzo_e2ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`; its DRC ran the kit's main deck (590 rules), as the release bars do for a block of over 10,000 cells, and its record check passed (19 items) on the figures just written |
+
+Stage times of r16 in minutes (14 threads, on a slower machine than r15's): synthesis to detailed placement 14.1,
+clock gates and tree 4.8, global route 16.1, fill and trunk route 3.5, detailed route 44.4, ECO 59.8, final views and
+GDS 3.4, hand-off views and their checks 11.6, sign-off command 115.0. The ECO took twice r15's time: its detailed
+route needed 13 passes, of which the last ones ran on one thread.
+
+The picture of r16's final database is runs/release_1_1.png (`flow/picture.py` at 600 pixels, as `make
+final-picture` makes it). Its figures: all 221,255.6 um of trunk wire on Metal4 and Metal5, no other wire closer than
+0.42 um to it (`make check-trunk`); skew 0.494 ns and insertion 2.544 ns (`make check-clock`); sign-off's timing met in
+both modes at every corner (`func` setup +0.0066 ns at the slow corner, hold +0.053 ns at the fast one; `rst_n`
+removal in `shift` at the fast corner +0.258 ns; thinnest removal item `reg_rst_n`, +0.059 ns); routing, DRC and LVS
+clean; no pin over a limit. Setup is the thinnest item: the ECO's repair reached +0.176 ns by placement estimates, and
+the routed and extracted result +0.007 ns (see Known weaknesses).
+
+`make handoff` built every view of the table under Release 1.0 from r16's final database, and every hand-off check
+and each of its bad-input cases passed (runs/r16_excerpts.txt): the timing models lay within 1.0 ps of the database
+at both corners. Closed at release 1.1: every check of the sign-off command in both modes and at the slow, typical
+and fast corners, every own check (`make check-trunk` among them), the hand-off views and their checks, and the
+integration notes (doc/integration.rst), now on r16. Open: nothing in `signoff/pending`; the weaknesses below.
+
+## Release 1.1, first release run r15 (not signed off)
+
+The first release run of release 1.1 was r15, of commit f5fac8f (runs/full_pass.rst, section "Run r15: release 1.1",
+runs/r15_signoff.txt, runs/r15_release.txt, runs/r15_excerpts.txt). Its flow differs from release 1.1's only in
+that the trunk's hold left out the router's patches. In a clean clone of f5fac8f, beside the locked limits and with an empty build folder,
 `make signoff SIGNOFF_ARGS=--record THREADS=14` built every stage and the hand-off views and ran the sign-off command
 with the own checks beside it; `signoff run signoff/levanzo_e2ec.toml --release -j 14` then judged the same build
 folder at the release bars.
@@ -74,7 +104,7 @@ Stage times of r15 in minutes (14 threads): synthesis to detailed placement 7.5,
 8.8, trunk route 2.7, detailed route 35.4, ECO 30.2, final views and GDS 1.5, hand-off views 5.3, sign-off command
 55.5.
 
-The picture of r15's final database is runs/release_1_1.png (`flow/picture.py` at 600 pixels, as `make final-picture`
+The picture of r15's final database is runs/r15_final.png (`flow/picture.py` at 600 pixels, as `make final-picture`
 makes it). Met in r15: the clock trunk target (`make check-trunk` passes on the final database: all 221,255.6 um on Metal4 and
 Metal5, no other wire closer than 0.42 um to it), sign-off's timing in both modes at every corner (`func` setup +0.140
 ns, hold +0.053 ns fast; `rst_n` removal in `shift` at the fast corner +0.258 ns, from +0.0012 ns in r14), skew
@@ -87,11 +117,13 @@ ns, hold +0.053 ns fast; `rst_n` removal in `shift` at the fast corner +0.258 ns
   saw only the copy, reported no marker. The short of `clknet_leaf_14_clk` and `net14718` at (574.56, 666.62 um) is
   such a patch (`RECT ( -100 -570 100 0 )` on Metal2 at the via stack at 574.56, 667.17 um in the final DEF and in the
   GDS). e447c37 copies the patches into the hold (130,997 shapes on r15's trunk where there were 111,741). Its route
-  stage on r15's trunk (trial k12) passed sign-off's routing check (`--only routing`); no full run has used it yet.
+  stage on r15's trunk (trial k12) passed sign-off's routing check (`--only routing`), and release run r16 passed
+  every check with it.
 - sign-off's LVS and DRC checks: the same 6 shorts, and 707 Metal2 and 7 Metal3 spacing violations (M2.b, M3.b).
 - sign-off's electrical check: 6 pins of the scan net from port 0's entry 12 `stored_flit[142]` flop at 1.11 to
   1.12 ns of slew at the slow corner against 1 ns. The ECO's legalization moved such flops and the incremental global
   route gave their nets longer guides, as in trial k10; its local fallback of f5fac8f did not stop it on this net.
+  In r16 the same ECO left no pin over a limit; the cause is not removed (see Known weaknesses).
 
 ## Release 1.0
 
@@ -173,7 +205,7 @@ Other targets:
 | `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net but the trunk from its guides, with the trunk held (passes the database on unchanged when nothing misses); a trunk net that the repair touches is routed again by the trunk stage's rules |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads in release run r14 (49 minutes of it in the command) and 2 hours 30 minutes in r15, with the trunk stage (55.5 minutes in the command). `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads in release run r14 (49 minutes of it in the command), 2 hours 30 minutes in r15, with the trunk stage (55.5 minutes in the command), and 4 hours 33 minutes in r16 on a slower machine (115 minutes in the command). `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule, and every other wire on those layers at least twice the layer's minimum spacing from it, measured from the routed shapes (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -188,34 +220,41 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 ## Known weaknesses
 
-Besides the open items in `signoff/pending` (routing, DRC, LVS and electrical of r15):
+`signoff/pending` is empty. The block's weaknesses:
 
-- The flow of release 1.1 has been run in full once (r15, f5fac8f). The fix that it needed at the trunk's patches
-  (e447c37) has not been through a full run, nor through sign-off's routing check.
-- The routed database does not meet setup by itself: r15 routed at -0.312 ns (r14: -0.235 ns), and the ECO repaired
-  it and routed every net but the trunk again from the guides (30 minutes). Legalization of the ECO's cells with the
-  unchanged ones locked failed in r14, k10 and r15 (DPL-0036); the cells it then moves get new guides from the
+- Setup in release 1.1 rests on a margin of +0.0066 ns (sign-off, r16), at `route_result_mismatch` of port 1, where
+  r15 had +0.140 ns on the same path and r14 +0.150 ns. The routed database missed by -0.202 ns, and the
+  ECO's repair reached +0.176 ns by placement estimates, but its reroute of every net but the trunk gave back 0.17 ns.
+  The stage repairs to a margin of 0.2 ns by estimate and does not repair again on the extracted result, so another
+  route of the same flow can end below zero.
+- `make signoff` from an empty build folder took 4 hours 33 minutes in r16, near the 5 hours that the flow is held
+  to; on this machine the ECO alone took 60 minutes, with 13 router passes.
+- The routed database does not meet setup by itself: r16 routed at -0.202 ns (r15: -0.312 ns, r14: -0.235 ns), and the
+  ECO repaired it and routed every net but the trunk again from the guides. Legalization of the ECO's cells with the
+  unchanged ones locked failed in r14, k10, r15 and r16 (DPL-0036); the cells it then moves get new guides from the
   incremental global route, which counts every routed wire as used, and in k10 and r15 such nets ended over the slew
-  limit (the `electrical` row). Routing only the changed nets left open clock nets in runs r2, r3 and r8, and a new
+  limit (r15's `electrical` miss: 6 pins at 1.12 ns). In r16 none did, but nothing in the flow prevents it, and a miss
+  that the ECO's route leaves is not repaired by the flow. Routing only the changed nets left open clock nets in runs r2, r3 and r8, and a new
   global route of every net in the ECO (trial e1) moved every route and ended at +0.005 ns with 14 pins over a limit.
 - The ECO's route has twice left a Metal5 short between a net that repair created and the `VDD` stripe at the top
-  edge of bank 3's SRAM (runs r8 and r9); r12 to r15 left none. New nets that the incremental global route leaves out
-  get guides over their pins only (19 in r15).
+  edge of bank 3's SRAM (runs r8 and r9); r12 to r16 left none. New nets that the incremental global route leaves out
+  get guides over their pins only (19 in r15, 17 in r16).
 - The trunk stage's antenna repair has not been seen to cure a trunk miss: no trunk net of r14's or r15's tree broke
-  the rule after the trunk route. The ECO's route of a trunk net that its repair touches (by the trunk stage's rules,
+  the rule after the trunk route, nor of r16's. The ECO's route of a trunk net that its repair touches (by the trunk stage's rules,
   in a session of its own) has never run, since no ECO touched one, and neither has the rerouting round's stop on an
   open trunk net.
 - The trunk check measures the spacing of other wire to the trunk on Metal4 and Metal5 only, from wire and patches;
   pins on those layers (the SRAMs' Metal4 pins) are not measured.
 - A session reads its script as it runs: trial k9 stopped on a line of a script edited during the run. The release
   runs use a clone of their own.
-- The thinnest timing item of r15 is the removal check of `reg_rst_n` at the register reset synchronizer in `shift`
-  at the fast corner, +0.067 ns; `rst_n`'s, which the flow repairs from b403f64, is +0.258 ns (r14: +0.0012 ns).
+- The thinnest removal item of r16 is the removal check of `reg_rst_n` at the register reset synchronizer at the
+  fast corner, +0.059 ns (r15: +0.067 ns); `rst_n`'s, which the flow repairs from b403f64, is +0.258 ns (r14: +0.0012
+  ns).
 - The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage, mutation,
-  equivalence and `rtl` checks pass on it (r14, r15).
+  equivalence and `rtl` checks pass on it (r14, r15, r16).
 - Sign-off's DRC check does not check density.
 - Sign-off's lock check compares the locked limits only in a checkout that lies beside them. The working checkout
-  and the release clones of r14 and r15 did, and the check passed there. In CI's clone it is not applicable.
+  and the release clones of r14, r15 and r16 did, and the check passed there. In CI's clone it is not applicable.
 - In r14 the bad-input cases of the abstract check wrote their two damaged abstracts (`case_abstract_*.lef`) into
   the hand-off folder, beside the views. They are not views. From 42514f6 they go to a temporary folder.
 - Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), and the sizes of 24 and 40
