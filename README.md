@@ -18,8 +18,8 @@ in a clean clone, and every target of the requirements met in its final database
 on those layers lies closer than 0.42 um to it, and `make check-trunk` passes. Timing is met in both modes at every
 corner on extracted parasitics (thinnest item: `func` setup at the slow corner, +0.0066 ns), with 0.494 ns of skew
 and 2.544 ns of insertion. `signoff/pending` is empty. Release 1.0 (c348552, r14) met every target but the clock
-trunk; release 1.1's run r15 (f5fac8f) failed sign-off's routing, DRC, LVS and electrical checks at the trunk's
-router patches, which e447c37 holds. The release sections below give the three runs. Hand-off views for chip
+trunk; release 1.1's first run r15 (f5fac8f) failed sign-off's routing, DRC and LVS checks at the trunk's
+router patches, which e447c37 holds, and its electrical check on one scan net. The release sections below give the three runs. Hand-off views for chip
 integration are those of release 1.1, built by r16.
 
 The routed database alone misses setup (-0.235 ns in r14, -0.312 ns in r15, -0.202 ns in r16). The ECO repairs it on
@@ -29,7 +29,7 @@ ns against 1 ns), and from fe0ce05 that repair adds no `sg13g2_buf_1`.
 
 The table gives every target of the requirements against its measured figure, with the run and commit that measured
 it (runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
-coverage and mutation checks. Open items stand in `signoff/pending`.
+coverage and mutation checks. Open items would stand in `signoff/pending`, which is empty since r16.
 
 | target | specification | measured | run |
 |---|---|---|---|
