@@ -208,8 +208,8 @@ reset by ``rst_n``.
    * - 0x000
      - ID
      - RO
-     - 0xE2EC_2001
-     - [31:16] 0xE2EC, [15:8] ``NUM_INITIATORS``, [7:0] version 0x01
+     - 0xE2EC_2001, 0xE2EC_2002 in release 1.2
+     - [31:16] 0xE2EC, [15:8] ``NUM_INITIATORS``, [7:0] version: 0x01 in release 1.1, 0x02 in release 1.2
    * - 0x001
      - STATUS
      - RO
@@ -265,6 +265,12 @@ reset by ``rst_n``.
      - RO, write clears
      - 0
      - [15:0] records dropped because the log was full, saturating
+   * - 0x00C
+     - ENTRY_INJECT
+     - RW, bank bits clear themselves
+     - 0
+     - release 1.2 only: [``NUM_BANKS``-1:0] one bit per bank, the next header write of the bank stores a wrong
+       parity bit; [13] the wrong bit is parity high instead of parity low
    * - 0x010
      - LOG_HEAD0
      - RO
@@ -298,6 +304,64 @@ ROUTE addresses with ``i`` at or above ``NUM_INITIATORS`` are unmapped.
 The route table stores even parity over the route, computed on every write, and inverted while ``ROUTE_INJECT`` is set.
 A lookup of an entry with wrong parity gives class ROUTE_PARITY. The route table is reset to zero, which has correct
 parity.
+
+Entry parity injection
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``ENTRY_INJECT`` so that the sequence entries' parity check can be tested in the field. In release 1.1
+the address 0x00C is unmapped. Software tells the releases apart by the version in ``ID``.
+
+A write sets every field of the register to the written value. While bank bit ``b`` is set, the next header of bank
+``b`` writes its entry with one parity bit inverted: parity low (entry bit 30) when bit 13 is zero, parity high (entry
+bit 31) when it is one. The bank bit then clears itself, so exactly one entry takes the fault for each bit that was set.
+The rest of the entry is written as usual. Writing zero to a bank bit cancels a fault that has not been taken yet. A
+read returns the bank bits still set and bit 13 as last written.
+
+Every header that reaches a bank writes its entry, whatever its classes, so the fault goes to whichever stream of the
+bank sends the next header. Initiator ``i`` is held in bank ``i mod NUM_BANKS`` (Levanzo-E2EC specification, Sequence
+tracker). The sweeper's write-backs neither take the fault nor clear the bit. The bank takes the bank bit and bit 13
+together, at the update of the header's entry, one cycle before that entry is written. The bank bit clears in the
+cycle after the faulty write, and the bank's next header update comes two cycles after the previous one at the
+earliest, so a header that follows at once never takes a second fault.
+
+The fault is stored in the SRAM word only. The entry is checked when it is next read from the SRAM, by a header of its
+stream or by the sweeper, as for any parity error:
+
+- a header of the stream gets class ENTRY_PARITY and verdict FAIL_ENTRY on its tail, from its port. Its entry is
+  rewritten as valid with expected number ``s+1``, window zero and gap closed, so the stream's next packet in order
+  passes.
+- the sweeper rewrites the entry as zero and sends an event of class ENTRY_PARITY from the sweeper source, whatever
+  ``CTRL.sweep_enable`` holds. The stream's next header then gets RESYNC.
+
+Either way the error log counts the event in ``COUNT`` of its source and class 3, sets bit 3 of ``IRQ_STATUS`` and, as
+``FATAL_ENABLE`` selects after reset, bit 3 of ``FATAL_STATUS``, and ``err_irq`` and ``err_fatal`` follow as enabled.
+It writes a record of class ENTRY_PARITY if ``LOG_MASK`` bit 3 is set (it is after reset). A port's record gives the
+header's initiator, transaction ID and sequence number. A sweeper's record gives the initiator and transaction ID of the
+entry's row, and zero sequence number and count.
+
+A header reads the bank's write register in place of the SRAM word when the bank's last update was of the same row
+(Levanzo-E2EC specification, Banks and slots). A header of the same stream that follows the faulty header before any
+other header or sweeper visit of that bank has updated it therefore sees the correct entry. It gets no ENTRY_PARITY and
+writes the entry again with correct parity, so the fault is lost while the bank bit already reads zero. The sweeper
+visits a row of every bank every 16 cycles, so this happens only to a header that follows within 16 cycles.
+
+Start-up test of the port's check, for one bank ``b``:
+
+1. Write ``ENTRY_INJECT`` with bit ``b`` set, and bit 13 for the parity bit under test.
+2. Send one packet on a stream of bank ``b`` (an initiator ``i`` with ``i mod NUM_BANKS = b``), with no other traffic
+   to that bank.
+3. Read ``ENTRY_INJECT`` until bit ``b`` is zero, then wait at least 16 ``clk`` cycles (120 ns at 133 MHz).
+4. Send a second packet on the same stream, with the next sequence number. Its tail carries FAIL_ENTRY, and the log
+   gets a record of class ENTRY_PARITY from its port.
+
+The wait in step 3 lets the sweeper update the bank at least once, so the second header reads the SRAM and not the
+write register. If that sweeper visit, or a later one before the second header, is of the faulty row (once in 256 tries
+when the timing is random), the sweeper reports the fault itself and the second packet gets PASS_RESYNC. A test must
+accept either outcome, and exactly one of them.
+
+Start-up test of the sweeper's check: steps 1 to 3 as above, then send nothing to that bank for 4,096 ``clk`` cycles.
+The sweeper finds the entry, rewrites it as zero and logs ENTRY_PARITY from the sweeper source. Several banks can be
+tested at once, one bit each.
 
 Log record
 ~~~~~~~~~~
@@ -383,6 +447,26 @@ Requests that meet
        the core out of reset is served
    * - flit in the first cycle after ``rst_n`` rises
      - ignored, since no credit has been given yet
+   * - ``ENTRY_INJECT`` write in the cycle in which a bank bit clears itself
+     - the write takes precedence. A bank bit written as one stays set and the bank's next header write takes a
+       second fault. From the ports the order is free, so software writes the register only while its bank bits read
+       zero, or to cancel.
+   * - bank bit set while a header of that bank is between its grant and its update
+     - that header takes the fault if its update comes in the cycle after the write or later, else the next header of
+       the bank does. Exactly one of them takes it; from the ports the choice is free.
+   * - several bank bits set at once
+     - each bank takes its own fault at its own next header write, with the same bit 13
+   * - bit 13 changed while bank bits are set
+     - each bank inverts the parity bit that bit 13 selects at its header's update
+   * - header of the same stream right after the faulty header, with no other update of the bank between them
+     - takes the entry from the bank's write register, sees no fault, and writes correct parity. The fault is lost and
+       no ENTRY_PARITY is raised.
+   * - ``rst_n`` while a bank bit is set or a fault is stored
+     - ``ENTRY_INJECT`` is reset to zero and every bank is initialized again, so every entry, faulty or not, is written
+       zero. No ENTRY_PARITY follows.
+   * - ``reg_rst_n`` while a bank bit is set or a fault is stored
+     - no effect on ``ENTRY_INJECT`` or on the banks. A write to ``ENTRY_INJECT`` that the core had taken before the
+       reset is done exactly once.
 
 Test modes
 ----------
