@@ -208,8 +208,8 @@ reset by ``rst_n``.
    * - 0x000
      - ID
      - RO
-     - 0xE2EC_2001, 0xE2EC_2002 in release 1.2
-     - [31:16] 0xE2EC, [15:8] ``NUM_INITIATORS``, [7:0] version: 0x01 in release 1.1, 0x02 in release 1.2
+     - 0xE2EC_2001
+     - [31:16] 0xE2EC, [15:8] ``NUM_INITIATORS``, [7:0] version 0x01
    * - 0x001
      - STATUS
      - RO
@@ -309,7 +309,8 @@ Entry parity injection
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 adds ``ENTRY_INJECT`` so that the sequence entries' parity check can be tested in the field. In release 1.1
-the address 0x00C is unmapped. Software tells the releases apart by the version in ``ID``.
+the address 0x00C is unmapped, so a read of it answers with ``reg_err``, which is how software tells the releases
+apart.
 
 A write sets every field of the register to the written value. While bank bit ``b`` is set, the next header of bank
 ``b`` writes its entry with one parity bit inverted: parity low (entry bit 30) when bit 13 is zero, parity high (entry

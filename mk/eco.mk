@@ -36,3 +36,47 @@ $(ECO_FLOW)/synth.v: $(ECO_DESIGN_JSON) $(STAMPS)/eco_synth.sum
 	RTL_FILES="$(eco_files)" SYNTH_DIR=$(ECO_FLOW) TMPDIR=/tmp $(YOSYS) -q -l $(ECO_LOGS)/1_synth.log -c flow/synth.tcl
 	date -u "+%FT%TZ end eco synth" >> $(ECO_LOGS)/stage_times.txt
 eco-synth: $(ECO_FLOW)/synth.v
+
+# Logic copied into the frozen design's final database
+.PHONY: eco-logic eco-place eco-route eco-final eco-gds
+ECO_START := $(BUILD)/final.odb
+ECO_REPORTS := $(ECO_FLOW)/reports
+INPUTS_eco_logic := flow/eco_logic.py $(COMMON) $(KIT_FILES)
+$(ECO_FLOW)/eco_1_logic.odb: $(ECO_FLOW)/synth.v $(ECO_START) $(STAMPS)/eco_logic.sum
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	date -u "+%FT%TZ begin eco logic" >> $(ECO_LOGS)/stage_times.txt
+	BUILD_DIR=$(ECO_FLOW) $(OPENROAD_PYTHON) flow/eco_logic.py --start $(ECO_START) --netlist $(ECO_FLOW)/synth.v \
+	    --out $@ --report $(ECO_REPORTS)/eco_logic.json > $(ECO_LOGS)/1_logic.log 2>&1 \
+	    || { grep -v '^\[' $(ECO_LOGS)/1_logic.log | tail -20; exit 1; }
+	date -u "+%FT%TZ end eco logic" >> $(ECO_LOGS)/stage_times.txt
+eco-logic: $(ECO_FLOW)/eco_1_logic.odb
+
+# First places, clock, reset and scan connections, then legal places and repair of the new nets
+INPUTS_eco_connect := flow/eco_place.py $(COMMON)
+$(ECO_FLOW)/eco_2_connect.odb: $(ECO_FLOW)/eco_1_logic.odb $(STAMPS)/eco_connect.sum
+	date -u "+%FT%TZ begin eco connect" >> $(ECO_LOGS)/stage_times.txt
+	BUILD_DIR=$(ECO_FLOW) $(OPENROAD_PYTHON) flow/eco_place.py --start $< --logic $(ECO_REPORTS)/eco_logic.json \
+	    --out $@ --report $(ECO_REPORTS)/eco_connect.json > $(ECO_LOGS)/2_connect.log 2>&1 \
+	    || { grep -v '^\[' $(ECO_LOGS)/2_connect.log | tail -20; exit 1; }
+	date -u "+%FT%TZ end eco connect" >> $(ECO_LOGS)/stage_times.txt
+
+INPUTS_eco_place := flow/eco_place.tcl flow/extraction.tcl $(TCL_COMMON) $(SDC)
+$(ECO_FLOW)/eco_3_place.odb: $(ECO_FLOW)/eco_2_connect.odb $(GRADE) $(BUILD)/final.spef $(STAMPS)/eco_place.sum
+	date -u "+%FT%TZ begin eco place" >> $(ECO_LOGS)/stage_times.txt
+	BUILD_DIR=$(ECO_FLOW) ECO_START_SPEF=$(BUILD)/final.spef $(OPENROAD_RUN) -log $(ECO_LOGS)/3_place.log \
+	    flow/eco_place.tcl > /dev/null
+	date -u "+%FT%TZ end eco place" >> $(ECO_LOGS)/stage_times.txt
+eco-place: $(ECO_FLOW)/eco_3_place.odb
+
+# Route of the changed nets, fill and extraction; the result takes the name of the timing ECO's database, which the
+# final stage reads
+INPUTS_eco_route := flow/eco_route.tcl flow/eco_close.tcl flow/trunk.tcl flow/extraction.tcl flow/figures.tcl \
+    flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
+$(ECO_FLOW)/13_eco.odb: $(ECO_FLOW)/eco_3_place.odb $(GRADE) $(STAMPS)/eco_route.sum
+	date -u "+%FT%TZ begin eco route" >> $(ECO_LOGS)/stage_times.txt
+	rm -f $@
+	@mkdir -p $(ECO_FLOW)/grade
+	cp $(GRADE) $(ECO_FLOW)/grade/
+	BUILD_DIR=$(ECO_FLOW) $(OPENROAD_RUN) -log $(ECO_LOGS)/4_route.log flow/eco_route.tcl > /dev/null
+	date -u "+%FT%TZ end eco route" >> $(ECO_LOGS)/stage_times.txt
+eco-route: $(ECO_FLOW)/13_eco.odb

@@ -1,0 +1,239 @@
+"""Functional ECO: first places, and clock, reset and scan connections of the cells that the logic step added.
+
+Fillers come out, and every new cell starts at the middle of the pins that it connects to. An input on a buffered
+net moves to the net of that tree nearest to its cell, and a new register takes the clock net of the nearest
+register of its clock that no clock gate drives, and is spliced into the scan chain of that register. The places
+are made legal in the next step, with every other cell fixed.
+"""
+import argparse
+import json
+import math
+import os
+
+import odb
+
+import design as plan
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--start", required=True)
+parser.add_argument("--logic", required=True, help="JSON record of the logic step")
+parser.add_argument("--out", required=True)
+parser.add_argument("--report", required=True)
+args = parser.parse_args()
+
+tech, eco_design, block = plan.open_design(os.path.abspath(args.start))
+record = json.load(open(args.logic))
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def find_inst(name):
+    inst = block.findInst(name)
+    if inst is None:
+        inst = block.findInst(escaped(name))
+    if inst is None:
+        raise SystemExit(f"eco place: no instance {name}")
+    return inst
+
+
+new_cells = [find_inst(name) for name in record["cells_added"]]
+new_names = {inst.getName() for inst in new_cells}
+
+# Fillers out
+fillers = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]
+for inst in fillers:
+    odb.dbInst_destroy(inst)
+print(f"eco: {len(fillers)} fillers removed")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def is_buffer(inst):
+    return eco_design.isBuffer(inst.getMaster())
+
+
+def placed(inst):
+    return inst.getName() not in new_names or inst.getName() in where
+
+
+# First places: the middle of the placed pins on each new cell's nets, in rounds, so that cells joined only to new
+# cells follow them
+where = {}
+for _ in range(4):
+    for inst in new_cells:
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            for other in net.getITerms():
+                cell = other.getInst()
+                if cell.getName() == inst.getName() or cell.getMaster().getType() == "CORE_ANTENNACELL":
+                    continue
+                if cell.getName() in new_names:
+                    if cell.getName() in where:
+                        points.append(where[cell.getName()])
+                else:
+                    points.append(centre(cell))
+        if points:
+            where[inst.getName()] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+missing = [inst.getName() for inst in new_cells if inst.getName() not in where]
+if missing:
+    raise SystemExit(f"eco place: no placed neighbour for {missing[:3]}")
+
+
+def move(inst, point):
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    inst.setLocation(int(point[0] - width / 2), int(point[1] - height / 2))
+    inst.setPlacementStatus("PLACED")
+
+
+for inst in new_cells:
+    move(inst, where[inst.getName()])
+
+
+# Buffer trees
+def tree_root(net):
+    for _ in range(64):
+        source = driver(net)
+        if source is None or not is_buffer(source.getInst()):
+            return net
+        net = next(i for i in source.getInst().getITerms() if i.isInputSignal()).getNet()
+    return net
+
+
+def tree_nets(root):
+    found = [root]
+    index = 0
+    while index < len(found):
+        for iterm in found[index].getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getName() not in new_names and is_buffer(inst):
+                output = next(i for i in inst.getITerms() if i.isOutputSignal())
+                if output.getNet() is not None:
+                    found.append(output.getNet())
+        index += 1
+    return found
+
+
+def distance(net, point):
+    best = math.inf
+    for iterm in net.getITerms():
+        if iterm.getInst().getName() in new_names:
+            continue
+        x, y = centre(iterm.getInst())
+        best = min(best, abs(x - point[0]) + abs(y - point[1]))
+    return best
+
+
+# Inputs of new cells on buffered nets take the tree's nearest net. Scan and clock pins are joined below.
+moved = 0
+touched = set()
+for inst in new_cells:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isInputSignal() or net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if iterm.getMTerm().getName() in ("CLK", "SCD", "SCE"):
+            continue
+        source = driver(net)
+        if source is not None and source.getInst().getName() in new_names:
+            continue
+        nets = tree_nets(tree_root(net))
+        if len(nets) < 2:
+            continue
+        best = min(nets, key=lambda candidate: distance(candidate, where[inst.getName()]))
+        if best.getName() != net.getName():
+            iterm.disconnect()
+            iterm.connect(best)
+            touched.update((net.getName(), best.getName()))
+            moved += 1
+print(f"eco: {moved} inputs of new cells moved to a nearer net of their buffer tree")
+
+
+# Clock and scan chain of each new register
+def clock_driver_is_gate(net):
+    source = driver(net)
+    return source is not None and source.getInst().findITerm("GCLK") is not None
+
+
+def clock_port(net):
+    for _ in range(64):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        if inst.findITerm("GCLK") is not None:
+            return None
+        net = next(i for i in inst.getITerms() if i.isInputSignal()).getNet()
+    return None
+
+
+registers = []
+for name, clock in record["clocks"].items():
+    registers.append((find_inst(name), clock))
+
+scan_flops = [inst for inst in block.getInsts()
+              if inst.getName() not in new_names and inst.findITerm("SCD") is not None
+              and inst.findITerm("SCD").getNet() is not None]
+port_of = {}
+chain = []
+for inst, clock in registers:
+    point = where[inst.getName()]
+    candidates = []
+    for flop in scan_flops:
+        net = flop.findITerm("CLK").getNet()
+        if net is None or clock_driver_is_gate(net):
+            continue
+        x, y = centre(flop)
+        candidates.append((abs(x - point[0]) + abs(y - point[1]), flop))
+    candidates.sort(key=lambda item: item[0])
+    # Splice after the chosen register: the new register takes the net that fed the next scan input, and the next
+    # register takes the new one's output. A register whose output reaches the next scan input through a buffer,
+    # or that ends its chain, is passed over, so no chain ends on a new register.
+    chosen = None
+    following = None
+    for _, flop in candidates[:200]:
+        net = flop.findITerm("CLK").getNet()
+        key = net.getName()
+        if key not in port_of:
+            port_of[key] = clock_port(net)
+        if port_of[key] != clock["clock"]:
+            continue
+        following = next((i for i in flop.findITerm("Q").getNet().getITerms() if i.getMTerm().getName() == "SCD"),
+                         None)
+        if following is not None:
+            chosen = flop
+            break
+    if chosen is None:
+        raise SystemExit(f"eco place: no chain register of {clock['clock']} without a clock gate near {inst.getName()}")
+    inst.findITerm(clock["pin"]).connect(chosen.findITerm("CLK").getNet())
+    output = chosen.findITerm("Q").getNet()
+    inst.findITerm("SCD").connect(output)
+    inst.findITerm("SCE").connect(chosen.findITerm("SCE").getNet())
+    following.disconnect()
+    following.connect(inst.findITerm("Q").getNet())
+    touched.update((output.getName(), inst.findITerm("Q").getNet().getName(), chosen.findITerm("CLK").getNet().getName(),
+                    chosen.findITerm("SCE").getNet().getName()))
+    chain.append({"register": inst.getName(), "after": chosen.getName(), "before": following.getInst().getName(),
+                  "clock_net": chosen.findITerm("CLK").getNet().getName()})
+    print(f"eco: {inst.getName()} clocked by {chosen.findITerm('CLK').getNet().getName()}, in the chain after "
+          f"{chosen.getName()}")
+
+with open(args.report, "w") as out:
+    json.dump({"fillers_removed": len(fillers), "inputs_moved": moved, "registers": chain,
+               "nets_to_route": sorted(touched)}, out, indent=1)
+eco_design.writeDb(args.out)
