@@ -5,8 +5,9 @@ The plan was reviewed once, before design work, from the requirements and the pl
 worked concrete cases through it (R1 to R12): ordinary operation; limits, errors and mode changes; and the budgets. A second reading of the plan and the requirements added the cases S1 to S4. Each of these failed on the plan
 as first written, and the specification was changed as the fix column says. The model checking of the sequence tracker
 found no fault in the specified rules. It added M1 and M2, which fail on a variant of the design that drops one of its
-rules, so that each rule has a case that shows why it is there. The last column names the testbench run, model or flow
-run that covers the case. Every testbench run named there passed in the sign-off command's bench check of the release
+rules, so that each rule has a case that shows why it is there. The plan of release 1.2, entry parity injection as a functional ECO, was
+reviewed the same way before its design work (R13 to R17). The last column names the testbench run, model or flow run
+that covers the case. Every testbench run named there passed in the sign-off command's bench check of the release
 run r14, at 32 initiators.
 
 .. list-table::
@@ -145,3 +146,45 @@ run r14, at 32 initiators.
        keeps winning one bank.
      - The port that lost the bank's last contest wins the next, so no header waits more than five cycles.
      - Murphi pipeline model (fixed-priority variant); run ``banks``
+   * - R13
+     - high
+     - ``ENTRY_INJECT[0]`` is set and port 0 sends back-to-back 2-flit packets of initiator 0, ID 5. The first header's
+       write stores the bad parity, but the second reads that row before the write, takes the bypass (which holds no
+       parity) and writes the entry with correct parity. No ENTRY_PARITY is raised, yet the bit reads 0. Also, since the
+       sweeper writes back a row of every bank every 16 cycles, "the next write of the bank" puts the fault on a row that
+       the test did not choose.
+     - Only a header's write takes the fault, and sweeper write-backs neither take it nor clear the bit. The bypass case
+       is a specified outcome (fault lost, no ENTRY_PARITY) and is not changed, since the bypass is in the bank's
+       critical cycle. The start-up tests send one packet, wait for the bit to read 0 and 16 cycles more, then send a
+       second packet on that stream (port check) or nothing (sweeper check).
+     - ECO bench runs: both procedures on every bank and both parity bits, the back-to-back case, other streams' headers
+       every two cycles with exactly one faulty write
+   * - R14
+     - high
+     - An ECO that copies only the fan-in of registers never copies the inverting gate, which drives the SRAMs' parity
+       ``A_DIN`` pins and reaches no register, and equivalence with the patched RTL fails on 16 macro pins.
+     - The ECO's endpoints are register inputs, the SRAMs' inputs and output ports, and every repaired endpoint is
+       proved equal to the patched netlist. The gate goes into the existing parity net, ahead of any delay cells.
+     - ECO sign-off: ``equiv`` and ``rtl`` on the ECO's final database
+   * - R15
+     - high
+     - Synthesis maps the new flops as plain flops, and nothing replaces or stitches them, so full scan is broken while
+       the scan simulation, on the unchanged chains, still passes.
+     - The new flops are scan flops, spliced into the chain of the nearest register of their clock, and the scan shift
+       simulation runs on the chains as the ECO leaves them.
+     - ``make check-scan`` on the ECO's final database
+   * - R16
+     - medium
+     - The far east banks are about 2.4 mm from the register file, not 1.5 mm, and a new flop that drives an SRAM input
+       through one gate misses its 0.85 to 0.94 ns of hold.
+     - Request and report are flop-to-flop paths of up to 2.4 mm, buffered by repair. The bank's fault flops stand
+       beside its write register, and delay cells on their new nets give the hold. The ECO's cell target counts the
+       repeaters and delay cells.
+     - ECO sign-off: ``slack`` (setup and hold, both modes, every corner)
+   * - R17
+     - low
+     - The final database has fillers in every free site, so with every cell fixed the ECO's cells cannot be placed.
+     - Fillers are removed before the ECO places its cells and put back after routing, and are left out of the
+       [frozen] placement comparison.
+     - ECO sign-off: ``frozen``, ``placement``, ``drc``
+

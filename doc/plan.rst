@@ -713,6 +713,106 @@ Port budgets are 3.0 ns on the switch links in both directions, 3.8 ns on the ti
 11 ns on the register port. Every input is registered at the pins before any logic, and every output leaves a register
 directly.
 
+Release 1.2: entry parity injection
+-----------------------------------
+
+Release 1.2 adds the register ``ENTRY_INJECT`` (Levanzo-E2EC interface, Entry parity injection), so that the safety
+manager can see the sequence entries' parity check work. It is made as a functional ECO on release 1.1's final
+database. The RTL of release 1.1 and its flow stay as they are, so that ``make`` still builds release 1.1, and the change
+is a patch (``eco/entry_inject.patch``) that ``make`` applies to a copy of the RTL, the reference model and the
+testbench.
+
+In the register file the register holds one request bit per bank and the select bit 13. A write loads both, and
+otherwise each request bit clears in the cycle after its bank reports the faulty write. Its read data and the decode
+of 0x00C join the existing read multiplexer, so that an access to 0x00C no longer answers with ``reg_err``.
+
+In each bank two flops stand beside the write register, ``write_fault_low`` and ``write_fault_high``. They are set in
+the cycle in which the write register loads a header's update (``update_valid`` without ``update_sweep``) while the
+bank's request is set, one or the other by bit 13, and they are clear in every other cycle. They therefore mark exactly
+the write cycle of that header's entry, and each drives an XOR on its parity bit between the parity tree and the SRAM's
+``A_DIN`` pin. The entry update and the bypass do not change. The OR of the two flops is the bank's report to the
+register file, so the request is clear in the register from the cycle after the faulty write, and the bank's next
+header update, two cycles after the last one at the earliest, already sees it clear.
+
+Timing
+~~~~~~
+
+The request runs from the register file at the west edge to the fault flops' data inputs in every bank, and the report
+back from the fault flops to the request bits. Both are flop-to-flop paths within one ``clk`` cycle. The far east banks
+are about 2.4 mm from the register file in Manhattan distance, which with buffers every 0.2 to 0.3 mm takes about
+1.5 ns at the slow corner. With about 0.6 ns of clock to output, two gates of about 0.3 ns each, 0.2 ns of setup and
+0.225 ns of uncertainty, the longest path needs about 3 ns of the 7.5 ns, so no pipeline stage is added and repair may
+buffer the new nets freely.
+
+The XOR adds one gate between the parity tree and ``A_DIN``, which the SRAM's negative setup time leaves far from
+critical. The fault flops, however, reach ``A_DIN`` through that one gate, about 0.6 ns after the clock at the slow
+corner, against the SRAMs' 0.85 to 0.94 ns of hold. Delay cells therefore go on the new nets to the parity pins, with
+0.2 ns of hold margin before routing, since routing changes the estimate.
+
+The read data of 0x00C enters the read path as one more term in front of the answer registers
+(``u_reg_port.answer_read_data``), which adds two gate delays, about 0.3 ns, to paths that had about 0.35 ns of slack
+in release 1.1. This is the thinnest new path, and it is reported at placement and after routing.
+
+The ECO
+~~~~~~~
+
+The patched copy is synthesized by the frozen script. Both netlists are simulated on the same random values at every
+register, macro output and input port (in a quarter of the patterns every bus holds a number from 0 to 31, so that
+decoders see their values), and compared at every register input, macro input and output port. Each endpoint that
+differs is repaired on the final database with the fewest cells: one gate with a signal that the new or old netlist
+already has (XOR with the difference, OR where the new function only adds ones, AND where it only removes them, or an
+OR with the AND of two or three signals), or else a copy of the new cone down to nets that the database already has.
+Every repaired endpoint, and every existing net that stands in for a new one, is proved equal to the patched netlist by
+Z3 before it is kept. New registers are scan flops, and logic that reaches no endpoint any more is removed.
+
+The new cells start at the middle of the pins of existing cells on their nets, and cells joined only to new cells
+settle between their neighbours. The fillers come out, and the new cells are made legal with every other cell fixed.
+Inputs on buffer trees take the nearest net of their tree. Each new register takes the clock net of the nearest
+register of ``clk`` that no clock gate drives, and is spliced into that register's scan chain after it. Repair buffers
+and delays only the new nets. The changed nets get guides from an incremental global route, and are routed in detail
+while every other net, the clock trunk included, is held as it was. The fillers go back after routing.
+
+Estimate
+~~~~~~~~
+
+The count below is derived from the patch and the floorplan alone, not taken from a run of the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - reason
+   * - registers
+     - 25
+     - 8 request bits and bit 13 in the register file, 2 fault flops in each of the 8 banks
+   * - parity inversion
+     - 16
+     - one XOR on each parity pin
+   * - register next state
+     - 35
+     - about 4 gates for each request bit and 3 for bit 13
+   * - fault flop inputs
+     - 20
+     - one gate for each fault flop and a few shared inverters
+   * - read data and error
+     - 20
+     - 2 gates for each of the 9 readable bits, 1 for the error, 1 for the decode
+   * - repeaters
+     - 100
+     - 17 nets of up to 2.4 mm (8 requests, 8 reports, bit 13 to 8 banks), one repeater every 0.3 mm
+   * - hold delay cells
+     - 32
+     - up to 2 on each parity pin's new net
+   * - total
+     - about 250
+     -
+
+Every net on a pin of a new cell is routed again, about 2 nets for each new cell, and so is every existing net whose
+pins change: the clock and scan nets of the registers where new flops join, the nets that moved endpoints leave, and
+the inputs that the new logic taps. That gives about 550 nets. The ECO's own targets are set with room over these
+figures: at most 300 cells added and 650 nets rerouted.
+
 Model checking
 --------------
 

@@ -65,27 +65,48 @@ def placed(inst):
     return inst.getName() not in new_names or inst.getName() in where
 
 
-# First places: the middle of the placed pins on each new cell's nets, in rounds, so that cells joined only to new
-# cells follow them
-where = {}
-for _ in range(4):
-    for inst in new_cells:
-        points = []
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+# First places: the middle of the pins of existing cells on each new cell's nets, and for a cell that touches
+# only new cells, the middle of those already placed, in rounds. Nets of many pins (the reset tree's root, say)
+# tell nothing of a place, and their nearest branch is taken below.
+FANOUT = 16
+anchors = {}
+links = {}
+for inst in new_cells:
+    old_points = []
+    linked = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or len(net.getITerms()) > FANOUT:
+            continue
+        for other in net.getITerms():
+            cell = other.getInst()
+            if cell.getName() == inst.getName() or cell.getMaster().getType() == "CORE_ANTENNACELL":
                 continue
-            for other in net.getITerms():
-                cell = other.getInst()
-                if cell.getName() == inst.getName() or cell.getMaster().getType() == "CORE_ANTENNACELL":
-                    continue
-                if cell.getName() in new_names:
-                    if cell.getName() in where:
-                        points.append(where[cell.getName()])
-                else:
-                    points.append(centre(cell))
-        if points:
-            where[inst.getName()] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if cell.getName() in new_names:
+                linked.append(cell.getName())
+            else:
+                box = other.getBBox()
+                old_points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    links[inst.getName()] = linked
+    if old_points:
+        anchors[inst.getName()] = (sum(p[0] for p in old_points) / len(old_points),
+                                   sum(p[1] for p in old_points) / len(old_points))
+
+# Cells without such pins settle at the middle of their new neighbours, with the anchored cells held
+where = dict(anchors)
+if not anchors:
+    raise SystemExit("eco place: no new cell touches an existing one")
+middle = (sum(p[0] for p in anchors.values()) / len(anchors), sum(p[1] for p in anchors.values()) / len(anchors))
+for inst in new_cells:
+    where.setdefault(inst.getName(), middle)
+for _ in range(50):
+    settled = dict(where)
+    for name, linked in links.items():
+        if name in anchors or not linked:
+            continue
+        settled[name] = (sum(where[other][0] for other in linked) / len(linked),
+                         sum(where[other][1] for other in linked) / len(linked))
+    where = settled
 missing = [inst.getName() for inst in new_cells if inst.getName() not in where]
 if missing:
     raise SystemExit(f"eco place: no placed neighbour for {missing[:3]}")

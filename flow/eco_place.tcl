@@ -17,8 +17,9 @@ close $file
 set block [ord::get_db_block]
 
 # Cells and nets that were there before
-# Every cell but the new ones is fixed in place and left alone by repair, and so is every net that no new cell
-# touches.
+# Every cell but the new ones is fixed in place, and every net that no new cell touches is left alone by repair. So is
+# every cell but the loads on those nets, before which repair may put a buffer; a change of any existing cell's master
+# fails the step below.
 set new_cells {}
 dict for {name master} [dict get $logic cells_added] {
     set inst [$block findInst $name]
@@ -30,22 +31,34 @@ dict for {name master} [dict get $logic cells_added] {
     }
     dict set new_cells [$inst getName] $inst
 }
-set status {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]]} {
-        dict set status [$inst getName] [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-        }
-        $inst setDoNotTouch 1
-    }
-}
 set touched {}
 dict for {name inst} $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
             dict set touched [$net getName] 1
+        }
+    }
+}
+set loads {}
+foreach name [dict keys $touched] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set loads [[$iterm getInst] getName] 1
+        }
+    }
+}
+set status {}
+set masters {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+        if {![dict exists $loads [$inst getName]]} {
+            $inst setDoNotTouch 1
         }
     }
 }
@@ -68,17 +81,28 @@ estimate_parasitics -placement
 read_corner_spefs $::env(ECO_START_SPEF)
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 30 -cap_margin 25
-repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 detailed_placement
 check_placement
 
 # Restore statuses and marks
+set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $status $name]} {
         $inst setPlacementStatus [dict get $status $name]
         $inst setDoNotTouch 0
+        if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+            lappend resized $name
+        }
+    }
+}
+if {[llength $resized]} {
+    error "eco: repair changed [llength $resized] existing cells, such as [lrange $resized 0 2]"
+}
+foreach name [dict keys $status] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "eco: repair removed the existing cell $name"
     }
 }
 foreach net [$block getNets] {

@@ -243,28 +243,38 @@ handoff-cases: $(HANDOFF)/stamp
 	    done; \
 	done
 
-# Full sign-off: every stage to GDS and the hand-off views, the sign-off command, then the project's own checks.
-# The own checks run while the command runs (they read the same final database and write only under sim/,
-# model_check/ and logs/), and the command's verdict is printed once both have ended.
+# Full sign-off: every stage to GDS and the hand-off views of release 1.1 and of the ECO of release 1.2, both sign-off
+# configurations, then the project's own checks on both final databases.
+# The own checks run while the commands run (they read the same final databases and write only under sim/,
+# model_check/ and logs/), and the commands' verdicts are printed once all have ended. The two commands run side by
+# side on half the threads each, since most of each is the kit's extra DRC rules on one core.
 # Every part runs even when an earlier one misses; the target fails if any of them did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 # The own checks are called through a variable of their own: GNU make runs a recipe line that names $(MAKE) directly
 # even under -n, which would start the sign-off command from a dry run.
 OWN_CHECK_MAKE = $(MAKE)
 OWN_CHECKS := check-utilization check-trunk check-clock check-scan check-reset check-cells backend-cases \
-    handoff-checks handoff-cases
+    handoff-checks handoff-cases eco-checks
 .PHONY: signoff handoff check-abstract check-pin-order check-handoff-sdc handoff-checks handoff-cases
-signoff: handoff
+signoff: handoff eco-handoff
 	@status=0; \
 	date -u "+%FT%TZ begin signoff" >> $(STAGE_TIMES); \
-	( signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; \
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; \
 	  echo $$? > $(LOGS)/signoff.rc; date -u "+%FT%TZ end signoff" >> $(STAGE_TIMES) ) & \
 	command_pid=$$!; \
+	( signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(ECO_LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(ECO_LOGS)/signoff.rc; date -u "+%FT%TZ end eco signoff" >> $(STAGE_TIMES) ) & \
+	eco_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; $(OWN_CHECK_MAKE) --no-print-directory $$check || { echo "== $$check missed"; status=1; }; \
 	done; \
 	wait $$command_pid; \
-	test "$$(cat $(LOGS)/signoff.rc 2>/dev/null)" = 0 || status=1; \
-	grep -a -E "^SIGNOFF " $(LOGS)/signoff.log || { echo "signoff gave no verdict"; tail -5 $(LOGS)/signoff.log; status=1; }; \
+	wait $$eco_pid; \
+	for log in $(LOGS) $(ECO_LOGS); do \
+	    test "$$(cat $$log/signoff.rc 2>/dev/null)" = 0 || status=1; \
+	    grep -a -E "^SIGNOFF " $$log/signoff.log || { echo "signoff gave no verdict in $$log"; tail -5 $$log/signoff.log; \
+	        status=1; }; \
+	done; \
 	exit $$status

@@ -6,7 +6,7 @@ CHECKED_DATABASE := build/flow/levanzo_e2ec/7_scan_chains.odb
 
 .PHONY: ci ci-function ci-early ci-sizes sizes-cases test
 
-ci: ci-function ci-sizes ci-flow ci-early
+ci: ci-function ci-eco-function ci-sizes ci-eco-sizes ci-flow ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ONLY) -j $(THREADS) --out build/signoff/ci-function
@@ -39,27 +39,29 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j $(THREADS) \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-# $(call size_build,FOLDER,INITIATORS,CASE): the RTL copy, with the sed script CASE applied first if one is given
+# $(call size_build,FOLDER,INITIATORS,CASE,SOURCE): the RTL copy, with the sed script CASE applied first if one is
+# given, from the folder SOURCE (the ECO's patched copy) if one is given
 define size_build
 @test -n "$(BENCH_FILES)" || { echo "no bench: $(DESIGN_JSON) names no bench files"; exit 1; }
 rm -rf $(1)
 mkdir -p $(1)/rtl
-cp $(RTL_FILES) $(1)/rtl/
+cp $(addprefix $(4),$(RTL_FILES)) $(1)/rtl/
 $(if $(3),sed -i -f $(3) $(1)/rtl/*.sv)
 $(if $(3),@changed=0; for file in $(RTL_FILES); do cmp -s $$file $(1)/rtl/$$(basename $$file) || changed=1; done; \
     test $$changed -eq 1 || { echo "$(3) changes no RTL file"; exit 1; })
 sed -i -e 's/^\(  parameter int NUM_INITIATORS = \)[0-9]*$$/\1$(2)/' $(1)/rtl/$(DESIGN).sv
 @grep -qx '  parameter int NUM_INITIATORS = $(2)' $(1)/rtl/$(DESIGN).sv || { echo "top copy not set to $(2)"; exit 1; }
 $(VERILATOR_BENCH) --Mdir $(1)/obj --top-module $(BENCH_TOP) -o bench $(SRAM_MODELS) tb/e2ec_kit_cells.sv \
-    $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+    $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) $(addprefix $(4),$(BENCH_FILES)) > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; exit 1; }
 endef
 
-# $(call size_runs,FOLDER,INITIATORS): every run of SIZE_RUNS, listed in FOLDER/runs.txt. A run passes when it ends
+# $(call size_runs,FOLDER,INITIATORS,RUNS): every run of RUNS, listed in FOLDER/runs.txt. A run passes when it ends
 # in time, its last line before the simulator's report is BENCH PASS, and it prints no failure, error or failed
 # assertion.
 define size_runs
 @: > $(1)/runs.txt; \
-for run in $(SIZE_RUNS); do \
+for run in $(3); do \
     log=$(1)/run_$$(echo $$run | tr ',=' '__').log; \
     timeout $(SIZE_RUN_SECONDS) $(1)/obj/bench $$(echo +$$run | sed 's/,/ +/g') +initiators=$(2) \
         +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
@@ -75,15 +77,16 @@ endef
 
 $(SIZES_BUILD)/%/runs.txt: FORCE
 	$(call size_build,$(SIZES_BUILD)/$*,$*,)
-	$(call size_runs,$(SIZES_BUILD)/$*,$*)
+	$(call size_runs,$(SIZES_BUILD)/$*,$*,$(SIZE_RUNS))
 	@! grep -q '^FAIL' $@
 
 ci-sizes: $(foreach size,$(SIZES),$(SIZES_BUILD)/$(size)/runs.txt)
 
+
 # Each case must fail a run at 40 initiators with the text it expects
 $(SIZES_BUILD)/case_%/runs.txt: tests/cases/sizes/%.sed FORCE
 	$(call size_build,$(SIZES_BUILD)/case_$*,$(SIZE_CASE_INITIATORS),$<)
-	$(call size_runs,$(SIZES_BUILD)/case_$*,$(SIZE_CASE_INITIATORS))
+	$(call size_runs,$(SIZES_BUILD)/case_$*,$(SIZE_CASE_INITIATORS),$(SIZE_RUNS))
 	@expect="$$(sed -n 's/^# expect: //p' $<)"; test -n "$$expect" || { echo "$< expects nothing"; exit 1; }; \
 	grep -q '^FAIL' $@ || { echo "case $*: every run passed"; exit 1; }; \
 	grep -qF "$$expect" $(SIZES_BUILD)/case_$*/run_*.log || { echo "case $*: no run printed $$expect"; exit 1; }; \

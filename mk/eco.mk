@@ -37,6 +37,20 @@ $(ECO_FLOW)/synth.v: $(ECO_DESIGN_JSON) $(STAMPS)/eco_synth.sum
 	date -u "+%FT%TZ end eco synth" >> $(ECO_LOGS)/stage_times.txt
 eco-synth: $(ECO_FLOW)/synth.v
 
+# Landing checks of the patched copy: its bench, coverage and mutants by its own configuration, and the bench at the
+# other sizes with the ECO's own runs added
+.PHONY: ci-eco-function ci-eco-sizes
+ECO_SIZE_RUNS := test=entry_inject
+ci-eco-function: $(ECO_DESIGN_JSON)
+	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-eco-function
+
+$(SIZES_BUILD)/eco_%/runs.txt: $(ECO_DESIGN_JSON) FORCE
+	$(call size_build,$(SIZES_BUILD)/eco_$*,$*,,$(ECO_SOURCE)/)
+	$(call size_runs,$(SIZES_BUILD)/eco_$*,$*,$(SIZE_RUNS) $(ECO_SIZE_RUNS))
+	@! grep -q '^FAIL' $@
+
+ci-eco-sizes: $(foreach size,$(SIZES),$(SIZES_BUILD)/eco_$(size)/runs.txt)
+
 # Logic copied into the frozen design's final database
 .PHONY: eco-logic eco-place eco-route eco-final eco-gds
 ECO_START := $(BUILD)/final.odb
@@ -64,7 +78,7 @@ INPUTS_eco_place := flow/eco_place.tcl flow/extraction.tcl $(TCL_COMMON) $(SDC)
 $(ECO_FLOW)/eco_3_place.odb: $(ECO_FLOW)/eco_2_connect.odb $(GRADE) $(BUILD)/final.spef $(STAMPS)/eco_place.sum
 	date -u "+%FT%TZ begin eco place" >> $(ECO_LOGS)/stage_times.txt
 	BUILD_DIR=$(ECO_FLOW) ECO_START_SPEF=$(BUILD)/final.spef $(OPENROAD_RUN) -log $(ECO_LOGS)/3_place.log \
-	    flow/eco_place.tcl > /dev/null
+	    flow/eco_place.tcl > $(ECO_LOGS)/3_place.out 2>&1 || { grep -E "^(eco|Error)" $(ECO_LOGS)/3_place.out | tail -5; exit 1; }
 	date -u "+%FT%TZ end eco place" >> $(ECO_LOGS)/stage_times.txt
 eco-place: $(ECO_FLOW)/eco_3_place.odb
 
@@ -74,9 +88,50 @@ INPUTS_eco_route := flow/eco_route.tcl flow/eco_close.tcl flow/trunk.tcl flow/ex
     flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(ECO_FLOW)/13_eco.odb: $(ECO_FLOW)/eco_3_place.odb $(GRADE) $(STAMPS)/eco_route.sum
 	date -u "+%FT%TZ begin eco route" >> $(ECO_LOGS)/stage_times.txt
-	rm -f $@
+	rm -f $@ $(ECO_FLOW)/13_eco_round*.odb $(ECO_REPORTS)/eco_conflicts.txt
 	@mkdir -p $(ECO_FLOW)/grade
 	cp $(GRADE) $(ECO_FLOW)/grade/
-	BUILD_DIR=$(ECO_FLOW) $(OPENROAD_RUN) -log $(ECO_LOGS)/4_route.log flow/eco_route.tcl > /dev/null
+	for round in 0 1 2 3; do \
+	    ECO_ROUND=$$round BUILD_DIR=$(ECO_FLOW) $(OPENROAD_RUN) -log $(ECO_LOGS)/4_route_$$round.log flow/eco_route.tcl \
+	        > $(ECO_LOGS)/4_route_$$round.out 2>&1 || { grep -E "^(eco|Error)" $(ECO_LOGS)/4_route_$$round.out | tail -5; \
+	        exit 1; }; \
+	    test -f $@ && break; \
+	    test -f $(ECO_FLOW)/13_eco_round$$round.odb || { echo "eco route: round $$round left no database" >&2; exit 1; }; \
+	done; \
+	test -f $@ || { echo "eco route: no routed database after four rounds" >&2; exit 1; }
 	date -u "+%FT%TZ end eco route" >> $(ECO_LOGS)/stage_times.txt
 eco-route: $(ECO_FLOW)/13_eco.odb
+
+# Final views, GDS and hand-off views of the ECO, by the frozen flow's own rules on the ECO's folder
+# A make of its own runs those rules with BUILD set to the ECO's folder. It is told that the database it starts
+# from is made (-o), since its own rule for that file would build the flow again there, and the target is removed
+# first so that the inner make rebuilds it.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW)
+ECO_FINAL := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.pg.v \
+    $(ECO_FLOW)/final.spef $(ECO_FLOW)/final_slow.spef $(ECO_FLOW)/final_fast.spef
+$(ECO_FINAL) &: $(ECO_FLOW)/13_eco.odb
+	rm -f $(ECO_FINAL)
+	$(ECO_MAKE) -o $(ECO_FLOW)/13_eco.odb final
+eco-final: $(ECO_FINAL)
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def
+	rm -f $@
+	$(ECO_MAKE) $(foreach file,$(ECO_FINAL) $(ECO_FLOW)/13_eco.odb,-o $(file)) gds
+eco-gds: $(ECO_FLOW)/final.gds
+
+.PHONY: eco-handoff eco-checks
+$(ECO_FLOW)/handoff/stamp: $(ECO_FINAL) $(ECO_FLOW)/final.gds
+	rm -f $@
+	$(ECO_MAKE) $(foreach file,$(ECO_FINAL) $(ECO_FLOW)/final.gds $(ECO_FLOW)/13_eco.odb,-o $(file)) handoff
+eco-handoff: $(ECO_FLOW)/handoff/stamp
+
+# Own checks on the ECO's final database and hand-off views
+ECO_CHECKS := check-trunk check-clock check-scan check-reset handoff-checks
+eco-checks: $(ECO_FLOW)/handoff/stamp
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+	    echo "== eco $$check"; \
+	    $(ECO_MAKE) $(foreach file,$(ECO_FINAL) $(ECO_FLOW)/final.gds $(ECO_FLOW)/13_eco.odb $(ECO_FLOW)/handoff/stamp,-o $(file)) \
+	        $$check || { echo "== eco $$check missed"; status=1; }; \
+	done; \
+	exit $$status

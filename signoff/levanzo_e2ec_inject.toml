@@ -52,3 +52,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; scan_out is tied low in the RTL until then"
+
+# The ECO starts from release 1.1's final database
+# Fillers are taken out before the new cells are placed and put back after routing, and the new registers join
+# leaves of the clock tree; nothing else of the start may change in these respects.
+[frozen]
+start = "build/flow/levanzo_e2ec/final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "entry_inject_high_reg", "entry_inject_request*_reg", "g_bank*.u_seq_bank.write_fault_*_reg"]
+reason = "FILLER_*: fillers leave the free sites for the new cells and are placed again after routing (interface of release 1.2, plan: Release 1.2, The ECO); the registers: the ECO's new scan flops, which the clock tree's leaf nets gain as sinks"
+
+# The ECO's own targets, from the estimate in the specification (Release 1.2, Estimate)
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 650
