@@ -319,7 +319,8 @@ The rest of the entry is written as usual. Writing zero to a bank bit cancels a 
 read returns the bank bits still set and bit 13 as last written.
 
 Every header that reaches a bank writes its entry, whatever its classes, so the fault goes to whichever stream of the
-bank sends the next header. Initiator ``i`` is held in bank ``i mod NUM_BANKS`` (Levanzo-E2EC specification, Sequence
+bank sends the next header. A header that reaches no bank (uncorrectable, or with an initiator at or above
+``NUM_INITIATORS``) takes no fault. Initiator ``i`` is held in bank ``i mod NUM_BANKS`` (Levanzo-E2EC specification, Sequence
 tracker). The sweeper's write-backs neither take the fault nor clear the bit. The bank takes the bank bit and bit 13
 together, at the update of the header's entry, one cycle before that entry is written. The bank bit clears in the
 cycle after the faulty write, and the bank's next header update comes two cycles after the previous one at the

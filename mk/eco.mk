@@ -40,7 +40,7 @@ eco-synth: $(ECO_FLOW)/synth.v
 # Landing checks of the patched copy: its bench, coverage and mutants by its own configuration, and the bench at the
 # other sizes with the ECO's own runs added
 .PHONY: ci-eco-function ci-eco-sizes
-ECO_SIZE_RUNS := test=entry_inject
+ECO_SIZE_RUNS := test=inject test=resets
 ci-eco-function: $(ECO_DESIGN_JSON)
 	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-eco-function
 
