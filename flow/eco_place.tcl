@@ -81,8 +81,106 @@ estimate_parasitics -placement
 read_corner_spefs $::env(ECO_START_SPEF)
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 30 -cap_margin 25
-repair_timing -hold -hold_margin 0.2
 detailed_placement
+
+# Hold at the macros' inputs
+# A new register that reaches an SRAM input through its repair gate misses the SRAM's hold. Repair's own hold pass
+# would delay the whole net into the pin, the parity tree's path too, and works on every endpoint under its margin
+# (9,485 of them at 0.2 ns in trial i2, nearly all on held nets); so delay cells go in front of the gate's input from
+# the new register alone, one at a time, until the pin has the margin at both corners.
+set hold_margin 0.2
+set delays 0
+set macro_pins {}
+dict for {endpoint repair} [dict get $logic endpoints_changed] {
+    set cut [string last "/" $endpoint]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $endpoint 0 [expr {$cut - 1}]]]]
+    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macro_pins [list $inst [$inst findITerm [string range $endpoint [expr {$cut + 1}] end]]]
+    }
+}
+set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd3_1}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+set new_clock_pins {}
+dict for {name inst} $new_cells {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend new_clock_pins [sta::find_pin "$name/CLK"]
+    }
+}
+proc new_register_hold {pin} {
+    set paths [find_timing_paths -path_delay min -from $::new_clock_pins -to [sta::find_pin $pin]]
+    if {![llength $paths]} {
+        error "eco: no hold path from a new register to $pin"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set microns [$block getDbUnitsPerMicron]
+# Each pass judges every pin on fresh estimates and adds at most one cell to each, then legalizes, since a cell that
+# legalization moves changes the delay that it adds.
+for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    read_corner_spefs $::env(ECO_START_SPEF)
+    set short 0
+    foreach entry $macro_pins {
+        lassign $entry macro iterm
+        # The worst hold path into the pin from a new register; the parity tree's own paths are not the ECO's
+        set slack [new_register_hold [pin_name $iterm]]
+        if {$slack >= $hold_margin} {
+            continue
+        }
+        incr short
+        # The repair gate: the first cell back from the pin that is not a buffer
+        set gate [[driver_of [$iterm getNet]] getInst]
+        while {[[$gate getMaster] getName] in $buffers} {
+            set gate [[driver_of [[$gate findITerm A] getNet]] getInst]
+        }
+        set target "NULL"
+        foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set source [[driver_of [$input getNet]] getInst]
+            while {[[$source getMaster] getName] in $buffers} {
+                set source [[driver_of [[$source findITerm A] getNet]] getInst]
+            }
+            if {[dict exists $new_cells [$source getName]] && [$source findITerm SCD] ne "NULL"} {
+                set target $input
+            }
+        }
+        if {$target eq "NULL"} {
+            error "eco: [pin_name $iterm] has hold slack [format %.3f $slack] ns and no new register behind its gate"
+        }
+        set box [$gate getBBox]
+        set name eco_hold_$delays
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [sta::find_net [[$target getNet] getName]] \
+            -load_pins [list [sta::find_pin [pin_name $target]]] \
+            -location [list [expr {double([$box xMin]) / $microns}] [expr {double([$box yMin]) / $microns}]] \
+            -buffer_name $name -net_name ${name}_net
+        incr delays
+    }
+    puts "eco: hold pass $pass, $short macro inputs under [format %.2f $hold_margin] ns"
+    detailed_placement
+    if {!$short} {
+        break
+    }
+}
+estimate_parasitics -placement
+read_corner_spefs $::env(ECO_START_SPEF)
+foreach entry $macro_pins {
+    lassign $entry macro iterm
+    puts [format "eco: %s hold slack %.3f ns from the new registers, %.3f ns in all" [pin_name $iterm] \
+        [new_register_hold [pin_name $iterm]] [get_property [sta::find_pin [pin_name $iterm]] slack_min]]
+}
+puts "eco: $delays delay cells for hold at the macros' inputs"
 check_placement
 
 # Restore statuses and marks

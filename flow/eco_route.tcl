@@ -4,10 +4,11 @@
 # held special wire (flow/trunk.tcl), the clock trunk with its own spacing.
 #
 # A held net cannot give way, and the router leaves shorts where a new cell's pin can only be reached through one
-# (trial t2: 611 violations after two passes, such as eco_repair_79_Y against net18003 on Metal2 at a pin of the
+# (trial i1: 611 violations after two passes, such as eco_repair_79_Y against net18003 on Metal2 at a pin of the
 # register file). So a round that ends with violations against held nets saves its database, and the next round,
 # a session of its own, routes those nets too, from their wire, with the rest still held. The stage's recipe runs up
-# to four rounds (ECO_ROUND 0 to 3); the last one routes to the end whatever it meets.
+# to five rounds (ECO_ROUND 0 to 4), each of a few passes, since a pass goes over the whole die even for one
+# violation (about 3 minutes); what the last one leaves is left to sign-off.
 source flow/load.tcl
 source flow/figures.tcl
 source flow/paths.tcl
@@ -16,7 +17,7 @@ source flow/repair.tcl
 source flow/eco_close.tcl
 source flow/trunk.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
-set last_round 3
+set last_round 4
 open_stage [expr {$round == 0 ? "eco_3_place.odb" : "13_eco_round[expr {$round - 1}].odb"}]
 apply_lef_cut_resistance
 scale_estimates_to_corners
@@ -170,14 +171,15 @@ proc trunk_widening {} {
 hold_nets $held
 set markers $build/reports/eco_drc.rpt
 file delete -force $markers
-detailed_route -output_drc $markers -droute_end_iter [expr {$round < $last_round ? 10 : 64}] -verbose 1
+detailed_route -output_drc $markers -droute_end_iter [expr {$round == 0 ? 6 : 8}] -verbose 1
 
 # Held nets that the route met
 set conflicts {}
 if {[file exists $markers]} {
     set report [open $markers]
     foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $report]] {
-        foreach source $sources {
+        # Taken apart by spaces, not as a Tcl list, which would drop the escapes of the names
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {[regexp {^net:(.*)$} $source -> name] && ![dict exists $routed $name]
                     && ![dict exists $trunk_names $name]} {
                 dict set conflicts $name 1

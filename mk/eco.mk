@@ -91,14 +91,14 @@ $(ECO_FLOW)/13_eco.odb: $(ECO_FLOW)/eco_3_place.odb $(GRADE) $(STAMPS)/eco_route
 	rm -f $@ $(ECO_FLOW)/13_eco_round*.odb $(ECO_REPORTS)/eco_conflicts.txt
 	@mkdir -p $(ECO_FLOW)/grade
 	cp $(GRADE) $(ECO_FLOW)/grade/
-	for round in 0 1 2 3; do \
+	for round in 0 1 2 3 4; do \
 	    ECO_ROUND=$$round BUILD_DIR=$(ECO_FLOW) $(OPENROAD_RUN) -log $(ECO_LOGS)/4_route_$$round.log flow/eco_route.tcl \
 	        > $(ECO_LOGS)/4_route_$$round.out 2>&1 || { grep -E "^(eco|Error)" $(ECO_LOGS)/4_route_$$round.out | tail -5; \
 	        exit 1; }; \
 	    test -f $@ && break; \
 	    test -f $(ECO_FLOW)/13_eco_round$$round.odb || { echo "eco route: round $$round left no database" >&2; exit 1; }; \
 	done; \
-	test -f $@ || { echo "eco route: no routed database after four rounds" >&2; exit 1; }
+	test -f $@ || { echo "eco route: no routed database after five rounds" >&2; exit 1; }
 	date -u "+%FT%TZ end eco route" >> $(ECO_LOGS)/stage_times.txt
 eco-route: $(ECO_FLOW)/13_eco.odb
 
