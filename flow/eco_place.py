@@ -74,7 +74,13 @@ links = {}
 for inst in new_cells:
     old_points = []
     linked = []
+    # A new register goes beside the logic of its data input, so that the long wires start at its output: a
+    # register drawn toward its far loads put the long wire behind its input logic (trial i1: -0.87 ns at
+    # entry_inject_high_reg/D, 2.6 ns of gates and then six repeaters).
+    register = inst.findITerm("SCD") is not None
     for iterm in inst.getITerms():
+        if register and iterm.getMTerm().getName() != "D":
+            continue
         net = iterm.getNet()
         if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or len(net.getITerms()) > FANOUT:
             continue
