@@ -66,8 +66,8 @@ def placed(inst):
 
 
 # First places: the middle of the pins of existing cells on each new cell's nets, and for a cell that touches
-# only new cells, the middle of those already placed, in rounds. Nets of many pins (the reset tree's root, say)
-# tell nothing of a place, and their nearest branch is taken below.
+# only new cells, the middle of those already placed. Of a net of many pins only the driver counts, and an input on
+# a buffer tree takes its nearest branch below.
 FANOUT = 16
 anchors = {}
 links = {}
@@ -82,7 +82,14 @@ for inst in new_cells:
         if register and iterm.getMTerm().getName() != "D":
             continue
         net = iterm.getNet()
-        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or len(net.getITerms()) > FANOUT:
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if len(net.getITerms()) > FANOUT:
+            # Only the driver of a net of many pins tells where the signal comes from
+            source = driver(net)
+            if source is not None and source.getInst().getName() not in new_names and iterm.isInputSignal():
+                box = source.getBBox()
+                old_points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
             continue
         for other in net.getITerms():
             cell = other.getInst()

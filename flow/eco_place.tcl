@@ -83,6 +83,20 @@ set_dont_use sg13g2_buf_1
 repair_design -slew_margin 30 -cap_margin 25
 detailed_placement
 
+# Setup of the new paths
+# Every existing cell is left alone now, and only the new cells are resized and the new nets buffered. Pin swaps,
+# cloning and buffer removal would rewire or remove existing cells.
+foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+if {[catch {repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap} failure]} {
+    puts "eco: setup repair stopped ($failure)"
+}
+detailed_placement
+
 # Hold at the macros' inputs
 # A new register that reaches an SRAM input through its repair gate misses the SRAM's hold. Repair's own hold pass
 # would delay the whole net into the pin, the parity tree's path too, and works on every endpoint under its margin

@@ -28,9 +28,12 @@ $(ECO_DESIGN_JSON): $(STAMPS)/eco_source.sum
 eco-source: $(ECO_DESIGN_JSON)
 
 # Synthesis of the copy
-INPUTS_eco_synth := flow/synth.tcl flow/abc_area.script $(KIT_FILES) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) \
-    $(ABC_LOAD_PF)
-$(ECO_FLOW)/synth.v: $(ECO_DESIGN_JSON) $(STAMPS)/eco_synth.sum
+# It reruns when the patched RTL changes, not when only the patched bench does. The stamp is taken after the copy is
+# made, and reads the copy's own list of files.
+INPUTS_eco_synth = flow/synth.tcl flow/abc_area.script $(KIT_FILES) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) \
+    $(ABC_LOAD_PF) $(eco_files)
+$(STAMPS)/eco_synth.sum: $(ECO_DESIGN_JSON)
+$(ECO_FLOW)/synth.v: $(STAMPS)/eco_synth.sum | $(ECO_DESIGN_JSON)
 	@mkdir -p $(ECO_LOGS)
 	date -u "+%FT%TZ begin eco synth" >> $(ECO_LOGS)/stage_times.txt
 	RTL_FILES="$(eco_files)" SYNTH_DIR=$(ECO_FLOW) TMPDIR=/tmp $(YOSYS) -q -l $(ECO_LOGS)/1_synth.log -c flow/synth.tcl
