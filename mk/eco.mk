@@ -138,3 +138,8 @@ eco-checks: $(ECO_FLOW)/handoff/stamp
 	        $$check || { echo "== eco $$check missed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Layout picture of the ECO's final database
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)
+	$(ECO_MAKE) $(foreach file,$(ECO_FINAL) $(ECO_FLOW)/13_eco.odb,-o $(file)) final-picture

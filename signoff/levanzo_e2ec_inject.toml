@@ -54,13 +54,13 @@ stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; scan_out is tied low in the RTL until then"
 
 # The ECO starts from release 1.1's final database
-# Fillers are taken out before the new cells are placed and put back after routing, and the new registers join
-# leaves of the clock tree; nothing else of the start may change in these respects.
+# Fillers are taken out before the new cells are placed and put back after routing; the check leaves them out of
+# its placement comparison itself.
 [frozen]
 start = "build/flow/levanzo_e2ec/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "entry_inject_high_reg", "entry_inject_request*_reg", "g_bank*.u_seq_bank.write_fault_*_reg"]
-reason = "FILLER_*: fillers leave the free sites for the new cells and are placed again after routing (interface of release 1.2, plan: Release 1.2, The ECO); the registers: the ECO's new scan flops, which the clock tree's leaf nets gain as sinks"
+except = ["entry_inject_high_reg", "entry_inject_request*_reg", "g_bank*.u_seq_bank.write_fault_*_reg"]
+reason = "the ECO's new registers (Levanzo-E2EC specification, Release 1.2: entry parity injection) are new sinks of the clock tree's leaf nets, each on the leaf of the nearest register of clk that no clock gate drives; no buffer, gate or trunk net of the tree changes"
 
 # The ECO's own targets, from the estimate in the specification (Release 1.2, Estimate)
 [[goal]]

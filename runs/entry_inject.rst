@@ -1,0 +1,104 @@
+Entry parity injection, the ECO's trials
+=======================================
+
+Release 1.2 adds ``ENTRY_INJECT`` as a functional ECO on release 1.1's final database (Levanzo-E2EC specification,
+Release 1.2: entry parity injection). These trials ran the ECO's steps on the final database of release run r16, in
+scratch build folders with r16's flow folder copied in, before the flow's ECO stages were settled. Each trial is named
+i1 to i4, and each figure below names its trial. None of them is a release run.
+
+Logic
+-----
+
+The first form of ``flow/eco_logic.py`` copied the whole new cone of every endpoint that differs, down to nets that
+the database already had. On r16's database it found the 26 endpoints that the patch changes (the 16 parity pins of
+the SRAMs, ``u_reg_port.answer_error`` and the answer register's bits 0 to 7 and 13) and 25 new registers, and it added
+1,183 cells and removed 543, since synthesis of the patched copy had folded the new terms deep into the read
+multiplexer and the parity trees. With one-gate repairs tried first (XOR with the difference, OR or AND where the new
+function only adds or removes ones, and an OR with the AND of two or three signals found by a greedy search), the
+same step added 115 cells and removed none, with 141 nets to route (trial i1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - repair
+     - cells
+   * - 16 SRAM parity pins
+     - XOR with the bank's fault flop
+     - 1 each
+   * - ``answer_error``
+     - XOR with the new netlist's decode of 0x00C
+     - 1
+   * - answer bits 0 to 7 and 13
+     - OR with the AND of the request bit, the decode and the read (``nand3b`` and ``nand2b``)
+     - 2 each (4 for bit 5)
+   * - 25 registers
+     - their data inputs copied
+     - 25 flops and about 50 gates
+
+Simulation alone did not choose safely. The first copy failed its Z3 proof on ``answer_read_data[0]``, because a
+net of the patched netlist had been taken for an existing net of the same values over 16,384 patterns, and the
+candidates for the OR forms matched by chance where the address of the new register came up in about one pattern in
+a thousand. Since then every reused net and every repaired endpoint is proved by Z3 before it is kept (trial i1: 79
+nets proved equal, none found different), and in a quarter of 32,768 patterns every bus holds a number from 0 to 31.
+
+Placement and hold
+------------------
+
+The new cells first settled at the middle of all their neighbours, and every new register landed in one place near
+``g_port[1]``: the reset tree's root, a net of thousands of pins, pulled them there. Nets of more than 16 pins now
+count only by their driver. The fault flops then stand at their banks, and with the registers placed beside the logic
+of their data inputs the request bits stand by the register file.
+
+At the SRAMs' parity pins the new path from a fault flop through its XOR missed hold by 0.68 ns at the slow corner and
+0.29 ns at the fast one by placement estimates (trial i1). Repair's own hold pass at a margin of 0.2 ns found 9,485
+endpoints under the margin, nearly all on held nets, and left the parity pins short (trial i2). Delay cells now go in
+front of the XOR's input from the fault flop alone, pass by pass, until the worst path from a new register to each
+pin has 0.2 ns; in trial i2 that took 31 cells and four passes.
+
+Route
+-----
+
+With every other net held as special wire, the router left 611 violations after two passes in trial i1, shorts and
+spacing against held nets at new cells' pins (such as ``eco_repair_79_Y`` against ``net18003`` on Metal2 at a pin in
+the register file). The route therefore goes in rounds, each a session of its own, and each routes the held nets that
+the last one met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round (trial i1)
+     - nets routed
+     - violations at its end
+     - held nets met
+   * - 0
+     - 404
+     - 344
+     - 163
+   * - 1
+     - 567
+     - 36
+     - 32
+   * - 2
+     - 599
+     - 6
+     - 5
+   * - 3
+     - 604
+     - 1
+     - 1
+   * - 4
+     - 605
+     - 0, after antenna repair too
+     -
+
+A detailed route pass goes over the whole die even for one violation, about 3 minutes in round 3, so each round stops
+after a few passes. The routed database had no open net, and sign-off's ``frozen`` check on its final database found
+260 cells added, none removed, resized or moved, 587 nets rerouted, and the clock tree changed only by the 25 new
+registers' leaf connections.
+
+Its extracted timing missed setup at the new registers: ``entry_inject_high_reg/D`` by 0.87 ns, behind 2.6 ns of
+gates and then six repeaters to a register placed toward its loads, and ``answer_read_data[5]`` by 0.50 ns; 7 pins
+were over a limit. Since then the new registers sit beside their input logic, and setup repair on the new cells
+(resizing and buffering, every existing cell untouched) runs before routing: in trial i3 it took ``answer_read_data[5]``
+from -0.406 ns to no worse than the design's own +0.007 ns by estimate.

@@ -50,6 +50,36 @@ coverage and mutation checks. Open items would stand in `signoff/pending`, which
 | routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck (862 rules) found no violation (density not checked) | r16, 89e2119 |
 | clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: all 221,255.6 um on Metal4 (116,103.1 um) and Metal5 (105,152.4 um), no other wire on those layers closer than 0.42 um to it (137,537 shapes measured); `make check-trunk` passes. Release 1.0 (r14) had 886.7 um on Metal2 and 2,560.3 um on Metal3 | r16, 89e2119 |
 
+## Release 1.2, entry parity injection (in progress, not released)
+
+Release 1.2 adds the register `ENTRY_INJECT` at 0x00C (interface, Entry parity injection), so that a start-up test can
+make one sequence entry of a chosen bank store a wrong parity bit and then see the port's or the sweeper's
+ENTRY_PARITY check report it. It is a functional ECO on release 1.1's final database. The frozen RTL and flow stay as
+they are and `make` still builds release 1.1; `eco/entry_inject.patch` changes a copy of the RTL, the reference model
+and the testbench, and the ECO stages (`flow/eco_logic.py`, `flow/eco_place.py`, `flow/eco_place.tcl`,
+`flow/eco_route.tcl`) copy the changed logic into release 1.1's final database:
+
+| step | what it does |
+|---|---|
+| `make eco-source`, `make eco-synth` | the patched copy under `build/eco/src`, synthesized by the frozen script |
+| `make eco-logic` | both netlists simulated on shared values; each endpoint that differs repaired by one gate where an existing or cheap signal fits, else by a copy of its cone; every repair and every reused net proved by Z3; new registers as scan flops; dead logic removed |
+| `make eco-place` | fillers out; new cells placed beside their existing neighbours with every other cell fixed, clock and scan joined at the nearest register of `clk`, repair of the new nets only, delay cells for the SRAMs' hold |
+| `make eco-route` | the changed nets routed from an incremental global route with every other net held, the trunk at its own spacing, in up to five rounds that take in the held nets a round met; fillers back; extraction |
+| `make eco-final`, `make eco-gds`, `make eco-handoff`, `make eco-checks` | the frozen flow's final, GDS and hand-off rules and the own checks, run on `build/eco` |
+
+Its sign-off configuration is `signoff/levanzo_e2ec_inject.toml`: the same locked limits, the patched copy as its
+design, a [frozen] table against release 1.1's final database (pins, pin order, outline, placement, and the clock tree
+but for the new registers' leaf connections) and goals of at most 300 cells added and 650 nets rerouted, set from the
+estimate in the specification (Release 1.2, Estimate). `make signoff` now builds both releases and runs both
+configurations side by side.
+
+Status at this commit: the patched copy passes sign-off's design, bench, coverage and mutation checks (CI runs them)
+and its bench at 24 and 40 initiators; the ECO's trials on r16's final database are in runs/entry_inject.rst. On
+trial i1's final database sign-off's `frozen` (260 cells added, none removed, moved or resized, 587 nets rerouted),
+`equiv`, `structure` and `crossings` checks passed, but its extracted timing missed setup at the new registers
+(-0.87 ns), which the placement and repair changes since then address. No release run of release 1.2 has been made,
+and release 1.1 stays the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 is commit 89e2119, and its release run is r16 (runs/full_pass.rst, section "Run r16: release 1.1",
@@ -194,7 +224,10 @@ It calls `make ci`, which runs
   design to the floorplan and scan targets and is shown to fail on each case in `tests/cases/floorplan/`,
 - `signoff run --early` on the stitched database,
 - `make ci-sizes`: the bench at 24 and 40 initiators, built from a copy of the RTL with the top's default changed
-  (runs/sizes.rst).
+  (runs/sizes.rst),
+- `make ci-eco-function` and `make ci-eco-sizes`: the same function checks by `signoff/levanzo_e2ec_inject.toml` on
+  the copy that `eco/entry_inject.patch` makes, and its bench at 24 and 40 initiators with the runs `inject` and
+  `resets` added.
 
 Other targets:
 
@@ -205,7 +238,7 @@ Other targets:
 | `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net but the trunk from its guides, with the trunk held (passes the database on unchanged when nothing misses); a trunk net that the repair touches is routed again by the trunk stage's rules |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
-| `make signoff` | every stage from a clean checkout to the hand-off views, then `signoff run signoff/levanzo_e2ec.toml` with the project's own checks below running beside it; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads in release run r14 (49 minutes of it in the command), 2 hours 30 minutes in r15, with the trunk stage (55.5 minutes in the command), and 4 hours 33 minutes in r16 on a slower machine (115 minutes in the command). `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views of release 1.1 and of the ECO of release 1.2, then `signoff run` on `signoff/levanzo_e2ec.toml` and `signoff/levanzo_e2ec_inject.toml` side by side, with the project's own checks below running beside them on both final databases; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads in release run r14 (49 minutes of it in the command), 2 hours 30 minutes in r15, with the trunk stage (55.5 minutes in the command), and 4 hours 33 minutes in r16 on a slower machine (115 minutes in the command). `make -n signoff` starts nothing |
 | `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule, and every other wire on those layers at least twice the layer's minimum spacing from it, measured from the routed shapes (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
