@@ -93,9 +93,11 @@ the last one met:
      -
 
 A detailed route pass goes over the whole die even for one violation, about 3 minutes in round 3, so each round stops
-after a few passes. The routed database had no open net, and sign-off's ``frozen`` check on its final database found
-260 cells added, none removed, resized or moved, 587 nets rerouted, and the clock tree changed only by the 25 new
-registers' leaf connections.
+after a few passes. The routed database had no open net. On its final database (``flow/final.tcl`` run on trial i1's folder) the
+sign-off command's ``frozen`` check passed with 260 cells added, none removed, resized or moved, 587 nets rerouted, and
+the clock tree changed only by the 25 new registers' leaf connections; ``equiv`` (against the patched copy's
+synthesis), ``rtl`` (18 of 36,095 compare points on random cycles, as for release 1.1), ``structure`` and
+``crossings`` passed too (``signoff run signoff/levanzo_e2ec_inject.toml --only frozen,equiv,rtl,structure,crossings``).
 
 Its extracted timing missed setup at the new registers: ``entry_inject_high_reg/D`` by 0.87 ns, behind 2.6 ns of
 gates and then six repeaters to a register placed toward its loads, and ``answer_read_data[5]`` by 0.50 ns; 7 pins

@@ -76,7 +76,7 @@ configurations side by side.
 Status at this commit: the patched copy passes sign-off's design, bench, coverage and mutation checks (CI runs them)
 and its bench at 24 and 40 initiators; the ECO's trials on r16's final database are in runs/entry_inject.rst. On
 trial i1's final database sign-off's `frozen` (260 cells added, none removed, moved or resized, 587 nets rerouted),
-`equiv`, `structure` and `crossings` checks passed, but its extracted timing missed setup at the new registers
+`equiv`, `rtl`, `structure` and `crossings` checks passed, but its extracted timing missed setup at the new registers
 (-0.87 ns), which the placement and repair changes since then address. No release run of release 1.2 has been made,
 and release 1.1 stays the signed-off release.
 
