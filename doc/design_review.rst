@@ -7,8 +7,9 @@ as first written, and the specification was changed as the fix column says. The 
 found no fault in the specified rules. It added M1 and M2, which fail on a variant of the design that drops one of its
 rules, so that each rule has a case that shows why it is there. The plan of release 1.2, entry parity injection as a functional ECO, was
 reviewed the same way before its design work (R13 to R17). The last column names the testbench run, model or flow run
-that covers the case. Every testbench run named there passed in the sign-off command's bench check of the release
-run r14, at 32 initiators.
+that covers the case. Every testbench run named for R1 to M2 passed in the sign-off command's bench check of the
+release run r14, at 32 initiators, and the run ``inject`` in the bench check of the ECO's patched copy
+(``signoff/levanzo_e2ec_inject.toml``), which CI runs.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +158,8 @@ run r14, at 32 initiators.
        is a specified outcome (fault lost, no ENTRY_PARITY) and is not changed, since the bypass is in the bank's
        critical cycle. The start-up tests send one packet, wait for the bit to read 0 and 16 cycles more, then send a
        second packet on that stream (port check) or nothing (sweeper check).
-     - ECO bench runs: both procedures on every bank and both parity bits, the back-to-back case, other streams' headers
-       every two cycles with exactly one faulty write
+     - run ``inject`` of the ECO's bench: both procedures on every bank and both parity bits, 16 back-to-back attempts,
+       96 streams' headers every two cycles on one bank with exactly one faulty entry
    * - R14
      - high
      - An ECO that copies only the fan-in of registers never copies the inverting gate, which drives the SRAMs' parity

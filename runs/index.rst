@@ -451,3 +451,13 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no router marker; sign-off's routing, DRC (862 rules) and LVS clean; no pin over a limit
      - 77,962 cells, 65.99% final
      - full_pass.rst
+   * - i1
+     - 7246896 to b79595f (ECO trial), on r16's ``final.odb``, in a scratch folder
+     - ECO logic, place, five route rounds, ``flow/final.tcl``; sign-off ``--only frozen,equiv,rtl,structure,crossings``
+     - -0.871 extracted (``entry_inject_high_reg/D``)
+     - -2.74
+     - +0.050 (fast), +0.130 (slow)
+     - 0
+     - no router marker after five rounds; 7 pins over a limit; sign-off's frozen (260 cells added, 587 nets rerouted), equiv, rtl, structure and crossings pass
+     - 78,225 cells, 66.18%
+     - entry_inject.rst
