@@ -2,6 +2,10 @@
 # The frozen RTL, model, bench and flow stay as they are, so that make still rebuilds release 1.1. The patch in eco/
 # changes a copy of them, and the copy is synthesized by the same script.
 
+# The ECO's final, GDS and hand-off views are made by a make of their own with BUILD set to the ECO's folder
+# (ECO_MAKE below), in which the frozen rules alone apply: there this file's rules would name the same files.
+ifeq ($(ECO_INNER),)
+
 ECO_PATCH := eco/entry_inject.patch
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
@@ -109,7 +113,7 @@ eco-route: $(ECO_FLOW)/13_eco.odb
 # A make of its own runs those rules with BUILD set to the ECO's folder. It is told that the database it starts
 # from is made (-o), since its own rule for that file would build the flow again there, and the target is removed
 # first so that the inner make rebuilds it.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) ECO_INNER=1
 ECO_FINAL := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.pg.v \
     $(ECO_FLOW)/final.spef $(ECO_FLOW)/final_slow.spef $(ECO_FLOW)/final_fast.spef
 $(ECO_FINAL) &: $(ECO_FLOW)/13_eco.odb
@@ -143,3 +147,5 @@ eco-checks: $(ECO_FLOW)/handoff/stamp
 .PHONY: eco-picture
 eco-picture: $(ECO_FINAL)
 	$(ECO_MAKE) $(foreach file,$(ECO_FINAL) $(ECO_FLOW)/13_eco.odb,-o $(file)) final-picture
+
+endif
