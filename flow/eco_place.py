@@ -216,6 +216,7 @@ def clock_port(net):
     return None
 
 
+CLOCK_FANOUT = 8
 registers = []
 for name, clock in record["clocks"].items():
     registers.append((find_inst(name), clock))
@@ -240,12 +241,17 @@ for inst, clock in registers:
     # or that ends its chain, is passed over, so no chain ends on a new register.
     chosen = None
     following = None
-    for _, flop in candidates[:200]:
+    for _, flop in candidates[:400]:
         net = flop.findITerm("CLK").getNet()
         key = net.getName()
         if key not in port_of:
             port_of[key] = clock_port(net)
         if port_of[key] != clock["clock"]:
+            continue
+        # A leaf already at the constraints' fanout limit (set_max_fanout 8) takes no more registers: trial i3 left
+        # six leaf buffers of clk at ten loads.
+        if sum(1 for iterm in net.getITerms() if iterm.isInputSignal()
+               and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL") >= CLOCK_FANOUT:
             continue
         following = next((i for i in flop.findITerm("Q").getNet().getITerms() if i.getMTerm().getName() == "SCD"),
                          None)
