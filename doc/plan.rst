@@ -762,16 +762,16 @@ decoders see their values), and compared at every register input, macro input an
 differs is repaired on the final database with the fewest cells: one gate with a signal that the new or old netlist
 already has (XOR with the difference, OR where the new function only adds ones, AND where it only removes them, or an
 OR with the AND of two or three signals), or else a copy of the new cone down to nets that the database already has.
-An existing net stands in for a new one only if it is at most one logic level deeper, so that new paths do not run
-through the register file's own decode. Every repaired endpoint, and every existing net that stands in for a new one,
+Every repaired endpoint, and every existing net that stands in for a new one,
 is proved equal to the patched netlist by Z3 before it is kept. New registers are scan flops, and logic that reaches
 no endpoint any more is removed.
 
-The fillers come out. Each new cell is placed at the middle of its pins on existing cells and of its new neighbours
-(of a net of many pins only the driver counts), and a new register beside the logic of its data input, so that its
-long wires start at its output. The new cells are then made legal with every other cell fixed. Inputs on buffer trees
+The fillers come out. Each new cell is placed at the middle of its pins on existing cells (of a net of many pins only
+the driver counts), a cell with no such pin at the middle of its new neighbours, and a new register beside the logic
+of its data input, so that its long wires start at its output. The new cells are then made legal with every other cell fixed. Inputs on buffer trees
 take the nearest net of their tree. Each new register takes the clock net of the nearest register of ``clk`` that no
-clock gate drives, and is spliced into that register's scan chain after it. Repair buffers the new nets and resizes
+clock gate drives and whose leaf is below the fanout limit of 8, and is spliced into that register's scan chain after
+it. Repair buffers the new nets and resizes
 only new cells, to 0.3 ns of setup margin by estimate. For hold at the SRAMs' parity pins, delay cells go in front of
 the XOR's input from the fault flop, until the worst path from a new register has 0.2 ns, since the parity tree's own
 paths already meet hold.

@@ -303,7 +303,6 @@ class Netlist:
         self.loads = {}
         self.cells = {}
         self.value = {}
-        self.depth = {}
 
     def simulate(self):
         order = []
@@ -321,22 +320,15 @@ class Netlist:
             kind, detail = self.driver.get(net, ("open", None))
             if kind != "cell":
                 self.value[net] = self._source(kind, detail)
-                self.depth[net] = 0
                 continue
             inst, pin = detail
             master, connections = self.cells[inst]
             if expanded:
                 pins = {name: self.value.get(connections.get(name), 0) for name in cells[master].inputs}
-                # Logic levels from the sources; buffers and delay cells add none
-                level = max((self.depth.get(connections.get(name), 0) for name in cells[master].inputs), default=0)
-                if not (len(cells[master].inputs) == 1 and
-                        list(cells[master].outputs.values())[0].strip("() ") == cells[master].inputs[0]):
-                    level += 1
                 for output, function in cells[master].outputs.items():
                     out_net = connections.get(output)
                     if out_net is not None:
                         self.value[out_net] = eval(functions[(master, output)], {"MASK": MASK, "pins": pins})
-                        self.depth[out_net] = level
                 state.pop(net, None)
                 continue
             if state.get(net) == "open":
@@ -588,11 +580,7 @@ def realize(net):
     else:
         result = None
         value = new.value[net]
-        # An existing net deeper in logic than the new one would lengthen the new paths: the first trials reached the
-        # decode of 0x00C through 3.3 ns of the register file's own decode.
         for name in sorted(by_value.get(value, []), key=rank):
-            if old.depth.get(name, 0) > new.depth.get(net, 0) + 1:
-                continue
             if equal(net, block.findNet(name)):
                 result = block.findNet(name)
                 break
@@ -689,7 +677,7 @@ def cost(net, seen):
     if new_buffer_input(detail[0]) is not None:
         return cost(new_buffer_input(detail[0]), seen)
     value = new.value[net]
-    if any(old.depth.get(name, 0) <= new.depth.get(net, 0) + 1 for name in by_value.get(value, [])):
+    if value in by_value:
         return 0
     seen.add(net)
     master, connections = new.cells[detail[0]]

@@ -101,24 +101,24 @@ for inst in new_cells:
                 box = other.getBBox()
                 old_points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
     links[inst.getName()] = linked
-    anchors[inst.getName()] = old_points
+    if old_points:
+        anchors[inst.getName()] = (sum(p[0] for p in old_points) / len(old_points),
+                                   sum(p[1] for p in old_points) / len(old_points))
 
-# Each cell settles at the middle of its pins on existing cells and of its new neighbours, which move too, so that a
-# repair gate with one existing input far off still stands near the gate it drives (trial i1: answer_read_data[5]
-# reached through three gates placed apart and eight repeaters, -0.50 ns routed).
-if not any(anchors.values()):
+# Cells without such pins settle at the middle of their new neighbours, with the anchored cells held
+where = dict(anchors)
+if not anchors:
     raise SystemExit("eco place: no new cell touches an existing one")
-every = [point for points in anchors.values() for point in points]
-middle = (sum(p[0] for p in every) / len(every), sum(p[1] for p in every) / len(every))
-where = {inst.getName(): middle for inst in new_cells}
-for _ in range(100):
-    settled = {}
-    for name in where:
-        points = anchors[name] + [where[other] for other in links[name]]
-        if not points:
-            settled[name] = where[name]
+middle = (sum(p[0] for p in anchors.values()) / len(anchors), sum(p[1] for p in anchors.values()) / len(anchors))
+for inst in new_cells:
+    where.setdefault(inst.getName(), middle)
+for _ in range(50):
+    settled = dict(where)
+    for name, linked in links.items():
+        if name in anchors or not linked:
             continue
-        settled[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        settled[name] = (sum(where[other][0] for other in linked) / len(linked),
+                         sum(where[other][1] for other in linked) / len(linked))
     where = settled
 missing = [inst.getName() for inst in new_cells if inst.getName() not in where]
 if missing:

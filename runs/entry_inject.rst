@@ -104,3 +104,73 @@ gates and then six repeaters to a register placed toward its loads, and ``answer
 were over a limit. Since then the new registers sit beside their input logic, and setup repair on the new cells
 (resizing and buffering, every existing cell untouched) runs before routing: in trial i3 it took ``answer_read_data[5]``
 from -0.406 ns to no worse than the design's own +0.007 ns by estimate.
+
+Trial i3: the ECO stages by make
+--------------------------------
+
+Trial i3 ran ``make eco-route eco-final eco-gds eco-handoff THREADS=8`` in a scratch clone at 156b764
+(new registers beside their input logic, setup repair of the new cells; the placement and depth changes of 5feb99a not
+yet in), with r16's flow folder as its start, and then the frozen final, GDS and hand-off rules by make
+(533c35b, after the inner make had first called itself). Stage minutes: synthesis of the patched copy 3.1, logic
+1.0, connection 0.3, placement and repair 10.7, route 47.9 (five rounds), final views 3.0.
+
+The logic step added 116 cells and removed none, with 142 nets to route and 21 existing nets proved to stand in for
+new ones. Repair of the new nets added 92 buffers and resized 42 new cells, setup repair 3 buffers and 12 resizes, and
+34 delay cells brought every path from a new register to a parity pin to 0.2 ns of hold: 245 cells added in all.
+Setup repair stopped at the design's own worst path (``g_port[1].u_port.route_result_mismatch``, +0.007 ns), which
+no change to the new cells can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round (trial i3)
+     - nets routed
+     - violations at its end
+     - held nets met
+   * - 0
+     - 353
+     - 317
+     - 148
+   * - 1
+     - 501
+     - 25
+     - 25
+   * - 2
+     - 526
+     - 4
+     - 3
+   * - 3
+     - 529
+     - 3
+     - 3
+   * - 4
+     - 532
+     - 0
+     -
+
+Extracted, at the end of the route stage::
+
+    setup_wns_ns       0.023
+    setup_tns_ns       0.00
+    hold_slow_ns       0.133
+    hold_fast_ns       0.050
+    nets_rerouted      532
+    cells_added        245
+    router_violations  0
+    partly_annotated_nets 0
+    pins_over_limits   6
+
+The worst setup paths were ``route_result_mismatch`` (+0.02 ns) and ``answer_read_data[3]`` (+0.03 ns). The six pins
+over a limit were six leaf buffers of ``clk`` (``clkbuf_leaf_387_clk_regs`` and five more), each at ten loads against
+the constraints' fanout limit of 8, since new registers had joined leaves that already drove eight or nine. From
+the commit after 533c35b a new register joins only a leaf below that limit.
+
+Trial i4: placement by neighbours, taken back
+---------------------------------------------
+
+Trial i4 (5feb99a, on the logic of i3's patched copy) placed every new cell at the middle of its existing pins and its
+new neighbours together, and let an existing net stand in for a new one only if at most one logic level deeper. By
+estimate after repair every new path had +0.13 ns or more, but routed it was worse than i3 in every respect: 215 held
+nets met in round 0 against 148, 642 nets rerouted, 2 router violations left after five rounds, 27 pins over a limit,
+and setup -0.391 ns at ``u_reg_port.answer_error`` and -0.08 ns at ``answer_read_data[1]``. Both changes were taken
+back, and the flow places and repairs as in i3.

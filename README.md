@@ -77,9 +77,11 @@ Status at this commit: the patched copy passes sign-off's design, bench, coverag
 and its bench at 24 and 40 initiators; the ECO's trials on r16's final database are in runs/entry_inject.rst. On
 trial i1's final database sign-off's `frozen` (260 cells added, none removed, moved or resized, 587 nets rerouted),
 `equiv`, `rtl`, `structure` and `crossings` checks passed, but its extracted timing missed setup at the new registers
-(-0.87 ns). The placement and repair changes since then (new registers beside their input logic, setup repair of the
-new cells, no reuse of deeper existing nets) left every new path at +0.13 ns or more by estimate in trial i4, before
-routing. No release run of release 1.2 has been made,
+(-0.87 ns). With new registers beside their input logic and setup repair of the new cells, trial i3 ran the ECO stages
+and the hand-off views by make: its routed database met setup (+0.023 ns) and hold, the trunk and clock checks, the
+scan shift through all 24 chains (11,444 flops) and the reset check passed, and `signoff run --release` on it gave the
+results in runs/entry_inject.rst, with six clock leaf buffers over the fanout limit, which the flow now avoids. A
+further placement change (trial i4) routed worse and was taken back. No release run of release 1.2 has been made,
 and release 1.1 stays the signed-off release.
 
 ## Release 1.1
