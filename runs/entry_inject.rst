@@ -163,7 +163,26 @@ Extracted, at the end of the route stage::
 The worst setup paths were ``route_result_mismatch`` (+0.02 ns) and ``answer_read_data[3]`` (+0.03 ns). The six pins
 over a limit were six leaf buffers of ``clk`` (``clkbuf_leaf_387_clk_regs`` and five more), each at ten loads against
 the constraints' fanout limit of 8, since new registers had joined leaves that already drove eight or nine. From
-the commit after 533c35b a new register joins only a leaf below that limit.
+d59c607 a new register joins only a leaf below that limit; no trial has run with that change yet.
+
+On i3's database, ``make eco-checks`` passed every own check: ``check-trunk`` (all 221,255.6 um of trunk wire on
+Metal4 and Metal5 as in r16, 140,790 shapes of other nets measured, none closer than 0.42 um), ``check-clock`` (skew
+0.496 ns, insertion 2.547 ns over 11,372 registers), ``check-scan`` (24 chains, 11,444 flops, 566 shift cycles, none
+failed), ``check-reset`` and the hand-off checks of the views that ``make eco-handoff`` built (abstract, pin order,
+both SDC files, the slow and fast timing models against the database). The bad-input cases of those checks were not
+run again on it.
+
+``signoff run signoff/levanzo_e2ec_inject.toml --release -j 8`` on the same folder (runs/i3_eco_release.txt, 28
+minutes) gave::
+
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 29 passed; failed: electrical, record; not applicable: rebuilt, levels, faults
+
+Every other check passed, ``equiv`` against the patched copy, ``rtl``, ``frozen``, ``slack``, ``routing``, ``drc``
+(the kit's main deck) and ``lvs`` among them, and the goals (245 cells added, 522 nets rerouted by the command's
+count). ``electrical`` failed on the six clock leaves above, and ``record`` because runs/signoff.csv has no row of the
+ECO's configuration yet, which a run with ``--record`` writes. Its figures: setup +0.0229 ns in ``func`` at the slow
+corner (release 1.1: +0.0066 ns), hold +0.050 ns at the fast corner and +0.133 ns at the slow one, ``shift`` setup
++6.41 ns, IR drop 0.17% (2.07 mV), 99.16 mW. The picture of i3's final database is runs/eco_i3.png.
 
 Trial i4: placement by neighbours, taken back
 ---------------------------------------------

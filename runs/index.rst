@@ -461,3 +461,23 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no router marker after five rounds; 7 pins over a limit; sign-off's frozen (260 cells added, 587 nets rerouted), equiv, rtl, structure and crossings pass
      - 78,225 cells, 66.18%
      - entry_inject.rst
+   * - i3
+     - 156b764 (ECO stages by make, views by 533c35b), on r16's flow folder
+     - ECO route, final, GDS, hand-off; own checks on its database; ``signoff run signoff/levanzo_e2ec_inject.toml --release``
+     - +0.023 extracted (sign-off: slack passes in both modes at every corner)
+     - 0.00
+     - +0.050 (fast), +0.133 (slow)
+     - 0
+     - no router marker; sign-off's routing and LVS pass; electrical: 6 clock leaf buffers at 10 loads (limit 8)
+     - 245 cells added, 532 nets rerouted
+     - entry_inject.rst
+   * - i4
+     - 5feb99a (ECO placement by neighbours, depth rule; taken back in 2efef98)
+     - ECO logic, place, five route rounds
+     - -0.391 extracted (``u_reg_port.answer_error``)
+     - -0.47
+     - +0.050 (fast), +0.130 (slow)
+     - 0
+     - 2 router violations left; 27 pins over a limit
+     - 239 cells added, 642 nets routed
+     - entry_inject.rst

@@ -20,7 +20,8 @@ corner on extracted parasitics (thinnest item: `func` setup at the slow corner, 
 and 2.544 ns of insertion. `signoff/pending` is empty. Release 1.0 (c348552, r14) met every target but the clock
 trunk; release 1.1's first run r15 (f5fac8f) failed sign-off's routing, DRC and LVS checks at the trunk's
 router patches, which e447c37 holds, and its electrical check on one scan net. The release sections below give the three runs. Hand-off views for chip
-integration are those of release 1.1, built by r16.
+integration are those of release 1.1, built by r16. Release 1.2, which adds the register `ENTRY_INJECT` as a
+functional ECO on release 1.1's final database, is in progress (section below).
 
 The routed database alone misses setup (-0.235 ns in r14, -0.312 ns in r15, -0.202 ns in r16). The ECO repairs it on
 the extracted parasitics and routes every net but the trunk again, to +0.150 ns (r14), +0.140 ns (r15) and +0.0066 ns
@@ -74,15 +75,23 @@ estimate in the specification (Release 1.2, Estimate). `make signoff` now builds
 configurations side by side.
 
 Status at this commit: the patched copy passes sign-off's design, bench, coverage and mutation checks (CI runs them)
-and its bench at 24 and 40 initiators; the ECO's trials on r16's final database are in runs/entry_inject.rst. On
-trial i1's final database sign-off's `frozen` (260 cells added, none removed, moved or resized, 587 nets rerouted),
-`equiv`, `rtl`, `structure` and `crossings` checks passed, but its extracted timing missed setup at the new registers
-(-0.87 ns). With new registers beside their input logic and setup repair of the new cells, trial i3 ran the ECO stages
-and the hand-off views by make: its routed database met setup (+0.023 ns) and hold, the trunk and clock checks, the
-scan shift through all 24 chains (11,444 flops) and the reset check passed, and `signoff run --release` on it gave the
-results in runs/entry_inject.rst, with six clock leaf buffers over the fanout limit, which the flow now avoids. A
-further placement change (trial i4) routed worse and was taken back. No release run of release 1.2 has been made,
-and release 1.1 stays the signed-off release.
+and its bench at 24 and 40 initiators. No release run of release 1.2 has been made, and release 1.1 stays the
+signed-off release. The ECO's trials on r16's final database are in runs/entry_inject.rst. The last, trial i3, ran the
+ECO stages and the hand-off views by make (156b764, views by 533c35b):
+
+| item | trial i3 |
+|---|---|
+| cells added, removed, moved, resized | 245, 0, 0, 0 (goal: at most 300) |
+| nets rerouted | 522 by the command's count (goal: at most 650) |
+| setup, `func`, slow corner | +0.0229 ns (release 1.1: +0.0066 ns) |
+| hold, fast and slow corners | +0.050 ns, +0.133 ns |
+| own checks on its database | all pass: trunk unchanged on Metal4 and Metal5, skew 0.496 ns, insertion 2.547 ns, scan shift through 24 chains of 11,444 flops, reset, hand-off views |
+| `signoff run signoff/levanzo_e2ec_inject.toml --release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 29 passed; failed: electrical, record` (runs/i3_eco_release.txt) |
+
+The electrical miss was six clock leaf buffers at ten loads against the fanout limit of 8, where new registers had
+joined full leaves; from d59c607 a new register joins only a leaf below the limit, which no trial has run yet. The
+record check needs the ECO configuration's row in runs/signoff.csv, which the release run's `--record` writes. A
+later placement change (trial i4) routed worse and was taken back.
 
 ## Release 1.1
 
@@ -280,6 +289,22 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   the rule after the trunk route, nor of r16's. The ECO's route of a trunk net that its repair touches (by the trunk stage's rules,
   in a session of its own) has never run, since no ECO touched one, and neither has the rerouting round's stop on an
   open trunk net.
+- Release 1.2 (the ECO) has had no release run, and its last trial (i3) failed sign-off's electrical check on six
+  clock leaves at ten loads. The fix of d59c607 (a new register joins only a leaf below the fanout limit) has not run.
+  `make signoff` now builds the ECO and runs both configurations, which from an empty build folder is expected to
+  take well over the 4 hours 33 minutes of r16 on this machine (the ECO stages and views took 75 minutes in trial i3,
+  and the ECO's sign-off command runs beside release 1.1's); this has not been measured.
+- The ECO's route holds every other net as special wire and routes in rounds; each round holds 75,000 nets again
+  (about 8 minutes), and trial i3 needed five rounds (48 minutes). A held net that a new pin can only be reached through
+  is routed in the next round, so the nets rerouted depend on where the new cells land (522 in i3, 642 routed in i4).
+- The ECO's own comparison finds changed endpoints by simulation (32,768 patterns, a quarter with small numbers on every
+  bus); only the repaired endpoints and reused nets are proved by Z3. An endpoint that changes only for rarer inputs
+  would be left unrepaired, which sign-off's `equiv` check then fails; it passed on trials i1 and i3.
+- The ECO's bench cannot see bit 13 at the ports (both parity bits give ENTRY_PARITY), so a bank that ignored it would
+  pass; only its read-back is checked. The write of `ENTRY_INJECT` in the cycle of a self-clear is not tested, since its
+  order is free at the ports. The bypass attempts accept either outcome each and require at least 12 of 16 to lose the
+  fault, a bound taken from the slot map. The busy-bank case runs on one bank, and the core reset mid-injection at one
+  point.
 - The trunk check measures the spacing of other wire to the trunk on Metal4 and Metal5 only, from wire and patches;
   pins on those layers (the SRAMs' Metal4 pins) are not measured.
 - A session reads its script as it runs: trial k9 stopped on a line of a script edited during the run. The release
