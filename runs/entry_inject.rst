@@ -163,7 +163,8 @@ Extracted, at the end of the route stage::
 The worst setup paths were ``route_result_mismatch`` (+0.02 ns) and ``answer_read_data[3]`` (+0.03 ns). The six pins
 over a limit were six leaf buffers of ``clk`` (``clkbuf_leaf_387_clk_regs`` and five more), each at ten loads against
 the constraints' fanout limit of 8, since new registers had joined leaves that already drove eight or nine. From
-d59c607 a new register joins only a leaf below that limit; no trial has run with that change yet.
+d59c607 a new register joins only a leaf below that limit. Its connection step, run on i3's logic database, put
+every one of the 25 new registers on a leaf of at most 8 loads; placement, route and sign-off have not run with it.
 
 On i3's database, ``make eco-checks`` passed every own check: ``check-trunk`` (all 221,255.6 um of trunk wire on
 Metal4 and Metal5 as in r16, 140,790 shapes of other nets measured, none closer than 0.42 um), ``check-clock`` (skew

@@ -89,7 +89,8 @@ ECO stages and the hand-off views by make (156b764, views by 533c35b):
 | `signoff run signoff/levanzo_e2ec_inject.toml --release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 29 passed; failed: electrical, record` (runs/i3_eco_release.txt) |
 
 The electrical miss was six clock leaf buffers at ten loads against the fanout limit of 8, where new registers had
-joined full leaves; from d59c607 a new register joins only a leaf below the limit, which no trial has run yet. The
+joined full leaves; from d59c607 a new register joins only a leaf below the limit, and its connection step, run on i3's logic
+database, left every leaf at 8 loads or fewer; placement, route and sign-off have not run with it. The
 record check needs the ECO configuration's row in runs/signoff.csv, which the release run's `--record` writes. A
 later placement change (trial i4) routed worse and was taken back.
 
@@ -290,7 +291,8 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   in a session of its own) has never run, since no ECO touched one, and neither has the rerouting round's stop on an
   open trunk net.
 - Release 1.2 (the ECO) has had no release run, and its last trial (i3) failed sign-off's electrical check on six
-  clock leaves at ten loads. The fix of d59c607 (a new register joins only a leaf below the fanout limit) has not run.
+  clock leaves at ten loads. The fix of d59c607 (a new register joins only a leaf below the fanout limit) has run only as far as the
+  connection step.
   `make signoff` now builds the ECO and runs both configurations, which from an empty build folder is expected to
   take well over the 4 hours 33 minutes of r16 on this machine (the ECO stages and views took 75 minutes in trial i3,
   and the ECO's sign-off command runs beside release 1.1's); this has not been measured.
