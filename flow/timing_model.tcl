@@ -6,6 +6,8 @@ set work $::env(MODEL_WORK)
 # hold misses at the chip's level.
 open_stage final.odb [list $corner]
 set ::clock_tree_built 1
+# The grade set-up ages clock cells by the corner's role, as sign-off passes it (flow/grade.py).
+set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
 
 # Constraints without the driving cell
 # The clock port's driving cell would be counted into every arc, and the chip's own drivers stand at the ports.

@@ -66,6 +66,8 @@ if {$side eq "flat"} {
     source flow/load.tcl
     open_stage final.odb [list $corner]
     set ::clock_tree_built 1
+    # The grade set-up ages clock cells by the corner's role, as for the model (flow/timing_model.tcl).
+    set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
     read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
     set spef $::env(CHECK_SPEF)
