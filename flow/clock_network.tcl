@@ -36,3 +36,26 @@ proc clock_network {port} {
     }
     return $found
 }
+
+# The ports that the constraints as read make clock sources (clk and reg_clk)
+proc clock_ports {} {
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend ports [get_full_name $source]
+        }
+    }
+    if {![llength $ports]} {
+        error "clock_ports: the constraints as read define no clock on a port"
+    }
+    return [lsort -unique $ports]
+}
+
+# Nets of every clock's network, port by port
+proc clock_networks {} {
+    set found {}
+    foreach port [clock_ports] {
+        lappend found {*}[clock_network $port]
+    }
+    return $found
+}

@@ -22,7 +22,7 @@ report_cts
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set split 0
-foreach entry [clock_network clk] {
+foreach entry [clock_networks] {
     lassign $entry net tree sinks
     if {![llength $tree] || ![llength $sinks]} {
         continue

@@ -14,8 +14,8 @@ apply_lef_cut_resistance
 scale_estimates_to_corners
 
 # Clock trunk rule
-# Every net of the clk network that drives a buffer or a clock gate lies between the root and the last buffer
-# level. The tree stage left no register on those nets, so the router, which keeps clock nets that drive no
+# Every net of a clock network (clk and reg_clk) that drives a buffer or a clock gate lies between the root and the
+# last buffer level. The tree stage left no register on those nets, so the router, which keeps clock nets that drive no
 # register on the clock layers, routes exactly them on the trunk layers.
 source $build/grade/clock_ndr.tcl
 set trunk_range "[lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]"
@@ -23,7 +23,7 @@ set_routing_layers -signal $signal_layers -clock $trunk_range
 
 set block [ord::get_db_block]
 set trunk_names {}
-foreach entry [clock_network clk] {
+foreach entry [clock_networks] {
     lassign $entry net tree sinks
     if {[llength $tree]} {
         assign_ndr -ndr clock_trunk -net [$net getName]

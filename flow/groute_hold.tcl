@@ -204,7 +204,7 @@ estimate_parasitics -global_routing
 # The router may take the trunk rule off a clock net to relieve congestion (GRT-0273), so those are counted.
 set trunk_nets 0
 set dropped 0
-foreach entry [clock_network clk] {
+foreach entry [clock_networks] {
     lassign $entry net tree sinks
     if {[llength $tree]} {
         incr trunk_nets

@@ -23,8 +23,8 @@
 set trunk_rule_name clock_trunk
 set trunk_layer_names {Metal4 Metal5}
 
-# Nets under the trunk rule. Global routing gives the rule to exactly the nets of clk that drive a buffer or a clock
-# gate (flow/global_route.tcl), from the root to the last buffer level.
+# Nets under the trunk rule. Global routing gives the rule to exactly the nets of each clock (clk and reg_clk) that
+# drive a buffer or a clock gate (flow/global_route.tcl), from the root to the last buffer level.
 proc trunk_rule_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {

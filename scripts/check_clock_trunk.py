@@ -1,15 +1,16 @@
-"""Clock trunk of clk, from the root to the last buffer level: wire only on Metal4 and Metal5, under the trunk rule,
-and every other wire on those layers at least twice the layer's minimum spacing from it."""
+"""Clock trunks of every clock port that design.json names (clk and reg_clk), from the root to the last buffer level:
+wire only on Metal4 and Metal5, under the trunk rule, and every other wire on those layers at least twice the layer's
+minimum spacing from it."""
 import argparse
 import math
 import importlib.util
+import json
 import pathlib
 import re
 import sys
 
 import odb
 
-CLOCK_PORT = "clk"
 TRUNK_LAYERS = ("Metal4", "Metal5")
 TRUNK_RULE = "clock_trunk"
 SCALE = 2.0
@@ -17,7 +18,11 @@ SCALE = 2.0
 parser = argparse.ArgumentParser()
 parser.add_argument("database", type=pathlib.Path)
 parser.add_argument("--case", type=pathlib.Path, help="a bad input: damages the design in memory and must fail")
+parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"))
 args = parser.parse_args()
+CLOCK_PORTS = [clock["port"] for clock in json.loads(args.design.read_text())["clocks"]]
+if not CLOCK_PORTS:
+    sys.exit(f"FAIL: {args.design} names no clock")
 
 db = odb.dbDatabase.create()
 odb.read_db(db, str(args.database))
@@ -48,42 +53,48 @@ def output_net(inst):
     return out.getNet() if out is not None else None
 
 
-# Clock network of clk
+# Clock network of each clock port
 # Buffers, inverters and clock gates pass the clock on. A net that drives any of them lies above the last buffer
 # level and is trunk, and a net that drives only registers, SRAMs or other sinks is a leaf net. Antenna diodes
 # are neither.
-port = block.findBTerm(CLOCK_PORT)
-if port is None or port.getNet() is None:
-    sys.exit(f"FAIL: no net on port {CLOCK_PORT}")
 trunk, leaves = [], []
-mixed = 0
+port_of = {}
 seen = set()
-pending = [port.getNet()]
-while pending:
-    net = pending.pop()
-    if net.getName() in seen:
+for clock_port in CLOCK_PORTS:
+    port = block.findBTerm(clock_port)
+    if port is None or port.getNet() is None:
+        failures.append(f"{clock_port}: no net on the port")
         continue
-    seen.add(net.getName())
-    sinks = passed = 0
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
+    port_trunk = 0
+    mixed = 0
+    pending = [port.getNet()]
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
             continue
-        inst = iterm.getInst()
-        master = inst.getMaster()
-        if master.getType() == "CORE_ANTENNACELL":
-            continue
-        passes = is_tree_cell(master) or (inst.findITerm("GCLK") is not None and iterm.getMTerm().getName() == "CLK")
-        if passes and output_net(inst) is not None:
-            pending.append(output_net(inst))
-            passed += 1
-        else:
-            sinks += 1
-    (trunk if passed else leaves).append(net)
-    mixed += sinks > 0 and passed > 0
-if not trunk:
-    failures.append(f"{CLOCK_PORT} has no trunk: no clock tree is built")
-if mixed:
-    failures.append(f"{mixed} trunk nets also clock registers or SRAMs directly")
+        seen.add(net.getName())
+        sinks = passed = 0
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.getType() == "CORE_ANTENNACELL":
+                continue
+            passes = is_tree_cell(master) or (inst.findITerm("GCLK") is not None and iterm.getMTerm().getName() == "CLK")
+            if passes and output_net(inst) is not None:
+                pending.append(output_net(inst))
+                passed += 1
+            else:
+                sinks += 1
+        port_of[net.getName()] = clock_port
+        (trunk if passed else leaves).append(net)
+        port_trunk += passed > 0
+        mixed += sinks > 0 and passed > 0
+    if not port_trunk:
+        failures.append(f"{clock_port}: no trunk, no clock tree is built")
+    if mixed:
+        failures.append(f"{clock_port}: {mixed} trunk nets also clock registers or SRAMs directly")
 
 # Trunk rule
 widths = {}
@@ -117,9 +128,14 @@ off_layer = set()
 guided = 0
 
 
+port_length = {}
+
+
 def tally(net, layer, long_side, short_side):
     run = um(long_side - short_side)
     length[layer] = length.get(layer, 0.0) + run
+    lengths = port_length.setdefault(port_of[net.getName()], {})
+    lengths[layer] = lengths.get(layer, 0.0) + run
     if layer not in TRUNK_LAYERS and long_side > access + short_side:
         off_layer.add(net.getName())
         return run
@@ -284,21 +300,36 @@ for (kind, layer), entry in sorted(close.items()):
 
 total = sum(length.values())
 on_trunk_layers = sum(length.get(name, 0.0) for name in TRUNK_LAYERS)
-if unrouted:
-    failures.append(f"{len(unrouted)} trunk nets have neither wire nor guides, for example {unrouted[:3]}")
-if off_rule:
-    failures.append(f"{len(off_rule)} trunk nets are not under {TRUNK_RULE}, for example {off_rule[:3]}")
+def by_port(names):
+    ports = {}
+    for name in names:
+        ports.setdefault(port_of[name], []).append(name)
+    return sorted(ports.items())
+
+
+for clock_port, names in by_port(unrouted):
+    failures.append(f"{clock_port}: {len(names)} trunk nets have neither wire nor guides, for example {names[:3]}")
+for clock_port, names in by_port(off_rule):
+    failures.append(f"{clock_port}: {len(names)} trunk nets are not under {TRUNK_RULE}, for example {names[:3]}")
 for layer, run in sorted(outside.items()):
     if run > 0:
         failures.append(f"{run:.1f} um of trunk wire on {layer}, in nets such as {sorted(off_layer)[:3]}")
 for layer, run in sorted(narrow.items()):
     failures.append(f"{run:.1f} um of trunk wire on {layer} narrower than {um(widths[layer]):.2f} um")
 
-routed = len(trunk) - guided - len(unrouted)
-source = f"{routed} judged by routed wire, {guided} by global route guides"
-print(f"clock trunk of {CLOCK_PORT}: {len(trunk)} trunk nets ({source}), {len(leaves)} leaf nets; trunk wire {total:.1f} um, "
-      f"{on_trunk_layers:.1f} um on {' and '.join(TRUNK_LAYERS)} "
-      f"({', '.join(f'{layer} {run:.1f}' for layer, run in sorted(length.items()))})")
+for clock_port in CLOCK_PORTS:
+    nets = [net for net in trunk if port_of[net.getName()] == clock_port]
+    lengths = port_length.get(clock_port, {})
+    guided_here = sum(1 for net in nets if net.getWire() is None and net.getName() not in unrouted)
+    unrouted_here = sum(1 for net in nets if net.getName() in unrouted)
+    routed = len(nets) - guided_here - unrouted_here
+    leaf_count = sum(1 for net in leaves if port_of[net.getName()] == clock_port)
+    print(f"clock trunk of {clock_port}: {len(nets)} trunk nets ({routed} judged by routed wire, {guided_here} by "
+          f"global route guides), {leaf_count} leaf nets; trunk wire {sum(lengths.values()):.1f} um, "
+          f"{sum(lengths.get(name, 0.0) for name in TRUNK_LAYERS):.1f} um on {' and '.join(TRUNK_LAYERS)} "
+          f"({', '.join(f'{layer} {run:.1f}' for layer, run in sorted(lengths.items()))})")
+print(f"clock trunks of {', '.join(CLOCK_PORTS)}: trunk wire {total:.1f} um, {on_trunk_layers:.1f} um on "
+      f"{' and '.join(TRUNK_LAYERS)}")
 print(f"spacing to trunk wire: {measured} shapes of other nets on {' and '.join(TRUNK_LAYERS)} measured against "
       f"{', '.join(f'{um(required[name]):.2f} um on {name}' for name in TRUNK_LAYERS)}; "
       f"{sum(entry['count'] for entry in close.values())} closer")
