@@ -174,7 +174,8 @@ Register port
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it samples
 ``reg_ack`` high. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, and ``reg_err`` and ``reg_rdata`` are valid in that
 cycle. Both are low in every other cycle. In the next cycle the master either lowers ``reg_req`` or presents its next request. At 20 ns and 7.5 ns a request
-takes 7 to 9 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A write to a read-only register or an unmapped address has no effect and
+takes 7 to 9 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, counting the first cycle with ``reg_req`` high and the
+``reg_ack`` cycle. A write to a read-only register or an unmapped address has no effect and
 answers with ``reg_err``. A read of an unmapped address returns zero with ``reg_err``.
 
 While ``reg_rst_n`` is low, and for ten ``reg_clk`` cycles after it rises, ``reg_ack`` stays low and requests wait. If an
@@ -234,7 +235,7 @@ reset by ``rst_n``.
      - LOG_MASK
      - RW
      - 0x07FF
-     - [13:0] one bit per class; a set bit lets the class make a log record
+     - [13:0] one bit per class; a set bit lets the class make a log record. Bit 13 (CREDIT) has no effect.
    * - 0x006
      - IRQ_ENABLE
      - RW
@@ -283,7 +284,7 @@ reset by ``rst_n``.
      - second word of the oldest record
    * - 0x012
      - LOG_POP
-     - WO
+     - WO, reads as zero without ``reg_err``
      -
      - any write removes the oldest record, if there is one
    * - 0x040 + 16s + c
@@ -376,7 +377,7 @@ Log record
      - field
    * - 0
      - 31
-     - valid (zero when the log is empty)
+     - valid. When the log is empty, ``LOG_HEAD0`` and ``LOG_HEAD1`` both read as zero.
    * - 0
      - 30:29
      - source: 0 port 0, 1 port 1, 2 sweeper
@@ -397,12 +398,14 @@ Log record
      - sequence number of the header, or the first missing number for LOSS_AGED
    * - 1
      - 23:16
-     - count of lost packets (LOSS_AHEAD, LOSS_AGED), else zero
+     - count of lost packets when the event has class LOSS_AHEAD or LOSS_AGED, whatever class the record names, else
+       zero
    * - 1
      - 13:0
      - every class of the event
 
-Stray flits give records with zero initiator, transaction ID and sequence number. A sweeper record gives the initiator and
+Stray flits give records with zero initiator, transaction ID and sequence number. A record of an uncorrectable header
+gives its fields as received. A sweeper record gives the initiator and
 transaction ID of its entry. The log holds 16 records. A record that finds it full is dropped and counted in
 ``LOG_DROPPED``.
 
@@ -425,8 +428,8 @@ Requests that meet
      - the lookup sees the old value. From the ports the order is free, since the crossing hides the exact cycle.
    * - counter read in the cycle of an increment
      - the read returns the value before the increment, and the increment is kept
-   * - counter clear in the cycle of an increment
-     - the counter becomes one
+   * - counter or LOG_DROPPED clear in the cycle of an increment
+     - the counter becomes one, and LOG_DROPPED becomes the number of records dropped in that cycle
    * - IRQ_STATUS or FATAL_STATUS write of one in the cycle of a new event of that class
      - the bit stays set
    * - log read while a new record arrives

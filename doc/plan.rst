@@ -309,10 +309,10 @@ cycle ``k`` holds its value in cycle ``k+1``.
    * - 0
      - header on the pins, loaded into the input register
    * - 1
-     - syndrome and correction, initiator range, freshness, framing, CRC data term; header into the header queue and
-       into the buffer
+     - syndrome and correction, initiator range, framing, CRC data term; header into the header queue and into the
+       buffer
    * - 2
-     - scheduler grants the oldest header of each port a free read slot; route table read and compare
+     - scheduler grants the oldest header of each port a free read slot; route table read and compare; freshness
    * - 3
      - grant register drives the bank's SRAM inputs; the SRAM takes the read at the end of the cycle
    * - 4
@@ -382,7 +382,8 @@ The decoder corrects the header (see SEC-DED code) and checks:
 
 An uncorrectable header or an initiator out of range has no stream to check. Its header still takes its place in the
 port's header queue, as a no-access request. The scheduler grants it without a slot, and its result returns through a
-delay line of the same length as a bank's pipeline, so it leaves the verdict queue in order and touches no entry.
+delay line of the same length as a bank's pipeline, so it leaves the verdict queue in order and touches no entry. An
+uncorrectable header also gets no INITIATOR or STALE class, because the decoder checks no field that it cannot trust.
 
 Sequence tracker
 ----------------
@@ -608,7 +609,8 @@ PASS_RESYNC, PASS_CORRECTED or PASS, in that order.
 
 The classes of a packet are known when its tail leaves. That cycle the port sends one event with all of them to the
 error log, which counts each class, sets the interrupt status and writes one record if any class is enabled in
-``LOG_MASK``. The record names the first enabled class. The sweeper sends its own events.
+``LOG_MASK``. The record names the first enabled class. The event of a stray flit is sent in the cycle in which the flit
+leaves the buffer. The sweeper sends its own events.
 
 Register port and crossing
 --------------------------
