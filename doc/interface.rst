@@ -346,7 +346,9 @@ A header reads the bank's write register in place of the SRAM word when the bank
 (Levanzo-E2EC specification, Banks and slots). A header of the same stream that follows the faulty header before any
 other header or sweeper visit of that bank has updated it therefore sees the correct entry. It gets no ENTRY_PARITY and
 writes the entry again with correct parity, so the fault is lost while the bank bit already reads zero. The sweeper
-visits a row of every bank every 16 cycles, so this happens only to a header that follows within 16 cycles.
+visits a row of every bank every 16 cycles, so this happens only to a header that follows within 16 cycles. A sweeper
+visit of the faulty row finds the fault whether it reads the SRAM word or comes while the faulty write is still the
+bank's last update.
 
 Start-up test of the port's check, for one bank ``b``:
 

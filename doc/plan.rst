@@ -736,6 +736,16 @@ the write cycle of that header's entry, and each drives an XOR on its parity bit
 register file, so the request is clear in the register from the cycle after the faulty write, and the bank's next
 header update, two cycles after the last one at the earliest, already sees it clear.
 
+A third flop, ``write_faulty``, marks that the write register's entry took the fault, from that update to the bank's
+next one. A sweeper visit of the same row in between would take the entry through the bypass, which never checks
+parity, and would write it back with good parity, so the fault would be lost. For that visit (``sweep_of_fault``,
+formed in the access cycle from ``access_sweep``, ``write_faulty`` and the row compare) the bank's copy of the bypass
+choice for the whole entry stays clear, so the update checks the SRAM word. If the sweeper read the word before the
+faulty write reached it, which is when its access cycle is the write cycle (``sweep_before_fault``, from the fault
+flops), the word's parity low is inverted as it is registered. Either way the update sees a parity error. A sweep
+with a parity error rewrites the entry as zero and reports only the row, so the word's other fields never matter. Both changes sit at register inputs ahead of the update logic, and a header that
+follows through the bypass is unchanged.
+
 Timing
 ~~~~~~
 
@@ -795,8 +805,8 @@ The count below is derived from the patch and the floorplan alone, not taken fro
      - count
      - reason
    * - registers
-     - 25
-     - 8 request bits and bit 13 in the register file, 2 fault flops in each of the 8 banks
+     - 33
+     - 8 request bits and bit 13 in the register file, 2 fault flops and ``write_faulty`` in each of the 8 banks
    * - parity inversion
      - 16
      - one XOR on each parity pin
@@ -806,6 +816,10 @@ The count below is derived from the patch and the floorplan alone, not taken fro
    * - fault flop inputs
      - 20
      - one gate for each fault flop and a few shared inverters
+   * - sweeper visit of a faulty write
+     - 40
+     - in each bank, ``write_faulty``'s next state (2), ``sweep_of_fault`` and ``sweep_before_fault`` (2), the
+       entry's bypass choice (1) and the parity low inversion (1)
    * - read data and error
      - 20
      - 2 gates for each of the 9 readable bits, 1 for the error, 1 for the decode
@@ -816,13 +830,13 @@ The count below is derived from the patch and the floorplan alone, not taken fro
      - 32
      - up to 2 on each parity pin's new net
    * - total
-     - about 250
+     - about 300
      -
 
 Every net on a pin of a new cell is routed again, about 2 nets for each new cell, and so is every existing net whose
 pins change: the clock and scan nets of the registers where new flops join, the nets that moved endpoints leave, and
-the inputs that the new logic taps. That gives about 550 nets. The ECO's own targets are set with room over these
-figures: at most 300 cells added and 650 nets rerouted.
+the inputs that the new logic taps. That gives about 650 nets. The ECO's own targets are set with room over these
+figures: at most 360 cells added and 760 nets rerouted.
 
 Model checking
 --------------
