@@ -690,9 +690,10 @@ floorplan): the core is 2,086.56 x 1,391.04 um, and the die 2,105.76 x 1,406.16 
 west and east sides and 7.56 um (two rows) on the north and south. The floorplan check holds every later database to
 these figures.
 
-``clk`` enters at the middle of the north edge. Its trunk, from the root to the last buffer level, runs on Metal4 and
-Metal5 at twice the minimum width and spacing, and the leaves use the stock rule. The targets are 0.6 ns of skew and
-2.7 ns of insertion delay over the core registers. ``reg_clk`` clocks only the register front end at the west edge.
+``clk`` enters at the middle of the north edge, and ``reg_clk`` clocks only the register front end at the west edge.
+The trunk of each clock, from the root to the last buffer level, runs on Metal4 and Metal5 at twice the minimum width
+and spacing, and the leaves use the stock rule. The targets are 0.6 ns of skew and 2.7 ns of insertion delay over the
+core registers.
 
 The core grid is the Metal1 rails under TopMetal1 straps, and the block's supply pins are on TopMetal1. Over each SRAM,
 Metal5 stripes cross its supply pins on Metal4 and join the straps above. Signals use Metal1 to Metal5, and TopMetal2 stays empty. Static IR drop is at
@@ -702,8 +703,11 @@ Timing budget
 -------------
 
 The slow corner is 1.08 V and 125 C. Cell delays carry 5% OCV and a 6% late derate for aging, 11% late in all, and nets
-5%. The setup uncertainty is 225 ps on ``clk`` and 600 ps on ``reg_clk``. Hold is checked with fresh cells at both
-corners and 50 ps of uncertainty.
+5%. A late clock cell is the launch side of a setup check and the capture side of a hold check, so the clock cells
+age at the slow and typical corners and stay fresh at the fast corner, where hold binds. Setup at the slow corner
+thus sees every late cell aged, and hold at the fast corner sees fresh cells. Hold at the slow corner carries the
+aged capture clock, and setup at the fast corner a fresh launch clock, which leaves it more than 2 ns of slack. The setup uncertainty is 225 ps on ``clk`` and 600 ps on ``reg_clk``, and the hold
+uncertainty 50 ps.
 
 The tightest path is the SRAM read. The slow-corner clock-to-output of the SRAM is 5.1 to 5.4 ns, which becomes about
 6.0 ns with the late derate, and leaves about 1.2 ns of the 7.5 ns period for the wire to the read register at the pins.
