@@ -1,6 +1,40 @@
 # Closing steps of the ECO stage, shared by its first session (flow/eco.tcl) and its rerouting rounds
 # (flow/eco_reroute.tcl); electrical_violations is in flow/repair.tcl
 
+# Congested guides
+# The ECO's incremental global route may end with local congestion (-allow_congestion), which the detailed router
+# resolves. The incremental route inside repair_antennas then marks guides in that congestion, and the router stops
+# on them ([ERROR DRT-0352] Input route guides are congested, run r17's ECO stage after 102 diodes). Their flag is
+# taken off, so that the router treats them as it did in the first pass.
+proc clear_congested_guides {} {
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        set kept {}
+        set congested 0
+        foreach guide [$net getGuides] {
+            set congested [expr {$congested || [$guide isCongested]}]
+            lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+                [$guide isConnectedToTerm]]
+        }
+        if {!$congested} {
+            continue
+        }
+        $net clearGuides
+        foreach entry $kept {
+            lassign $entry layer via_layer box jumper to_term
+            set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+            if {$jumper} {
+                $guide setIsJumper 1
+            }
+            if {$to_term} {
+                $guide setIsConnectedToTerm 1
+            }
+        }
+        incr nets
+    }
+    puts "eco: congested flag taken off the guides of $nets nets"
+}
+
 # Antenna repair on the rerouted nets, as in the route stage: the tree's cells and every cell on a held trunk net are
 # held where they are, so that no trunk is routed again for a diode.
 proc eco_antennas {markers} {
@@ -19,6 +53,7 @@ proc eco_antennas {markers} {
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp -iterations 1
         global_connect
+        clear_congested_guides
         detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
     }
     foreach inst $tree_cells {

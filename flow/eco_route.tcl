@@ -213,6 +213,7 @@ foreach inst [$block getInsts] {
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect
+    clear_congested_guides
     detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 }
 set antenna_nets [check_antennas]
