@@ -1,5 +1,5 @@
 Entry parity injection, the ECO's trials
-=======================================
+========================================
 
 Release 1.2 adds ``ENTRY_INJECT`` as a functional ECO on release 1.1's final database (Levanzo-E2EC specification,
 Release 1.2: entry parity injection). These trials ran the ECO's steps on the final database of release run r16, in
@@ -178,7 +178,8 @@ minutes) gave::
 
     SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 29 passed; failed: electrical, record; not applicable: rebuilt, levels, faults
 
-Every other check passed, ``equiv`` against the patched copy, ``rtl``, ``frozen``, ``slack``, ``routing``, ``drc``
+Every other check passed, The release pass also fails ``drc`` on the same spot (M2.b, Metal2 space 0.21 um, at (908.64, 201.81) um), and its
+record check passes on the figures just written. ``equiv`` against the patched copy, ``rtl``, ``frozen``, ``slack``, ``routing``, ``drc``
 (the kit's main deck) and ``lvs`` among them, and the goals (245 cells added, 522 nets rerouted by the command's
 count). ``electrical`` failed on the six clock leaves above, and ``record`` because runs/signoff.csv has no row of the
 ECO's configuration yet, which a run with ``--record`` writes. Its figures: setup +0.0229 ns in ``func`` at the slow
@@ -194,3 +195,66 @@ estimate after repair every new path had +0.13 ns or more, but routed it was wor
 nets met in round 0 against 148, 642 nets rerouted, 2 router violations left after five rounds, 27 pins over a limit,
 and setup -0.391 ns at ``u_reg_port.answer_error`` and -0.08 ns at ``answer_read_data[1]``. Both changes were taken
 back, and the flow places and repairs as in i3.
+
+Run r17: the ECO with the sweeper's mend, on the aged-clock layout
+------------------------------------------------------------------
+
+In run r17 (runs/full_pass.rst) the ECO stages ran by make (``make eco-handoff THREADS=8``, c5ccf22) on r17's own
+final database, with the patch of 0e115c4: ENTRY_INJECT as before, and in each bank the flop ``write_faulty`` with
+``sweep_of_fault`` and ``sweep_before_fault``, so that a sweeper visit which takes the bypass from a faulty write
+reports the fault. The bench's new start-up case, the header read just before the sweeper's visit of its own row in
+every bank with both parity bits, failed on the patch without the mend (``bank 0, parity low: header of stream 24/2
+read 2 cycles before the sweeper's visit of row 194 ..., so the fault is lost``) and passes with it at 24, 32 and 40
+initiators. A first form of the mend inverted the SRAM word's parity low on every such visit, which cancelled a
+fault that had already reached the SRAM (bank 2, parity low, header read 4 cycles ahead); the bench caught it, and
+the mend inverts it only when the sweeper read the word before the faulty write. Stage minutes: synthesis 1.3, logic
+0.5, connection 0.2, placement and repair 5.6, route 32.2 (four rounds), final views and GDS 1.9.
+
+The logic step found 42 changed endpoints and 33 new registers and added 249 cells (i3: 116). The bypass choice of
+each bank was repaired by a copy of its whole cone, 10 cells, since no existing or new signal gave a one-gate form:
+the new function is the old row compare ANDed with the inverse of ``access_sweep`` and ``write_faulty``, and the
+repair forms have no AND with a NAND of two signals. The parity low of each bank's read register took 3 cells.
+Repair of the new nets then added 176 buffers (64 slew and 31 fanout misses by estimate, against 92 buffers in i3),
+and 33 delay cells brought the SRAM parity pins to 0.2 ns of hold: 460 cells added, against the estimate of about
+300 and the goal of at most 360. Round 0 met 289 held nets and the later rounds 34 and 3, so 1,078 nets were
+rerouted (goal: at most 760).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial i3 (on r16)
+     - r17
+   * - cells added, nets rerouted
+     - 245, 522
+     - 460, 1,078
+   * - setup, ``func``, slow corner (flow's figure)
+     - +0.023 ns
+     - -0.002 ns (``u_reg_port.answer_read_data[3]``, the read data of 0x00C)
+   * - hold, slow / fast (flow's figure)
+     - +0.133 / +0.050 ns
+     - +0.133 / +0.045 ns
+   * - router violations after the last round
+     - 0
+     - 2 (Metal2 spacing, nets ``_009927_`` and ``net34328``)
+   * - pins over a limit
+     - 6 by sign-off (clock leaves at ten loads)
+     - 2 by the flow's count
+
+Both passes of the sign-off command ran on the same build folder, ``--record`` with every check but ``drc`` and then
+``--release`` (``runs/r17_eco_signoff.txt``)::
+
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: routing, slack, electrical, goals; not applicable: rebuilt, levels, faults, record; not run: drc
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults
+
+The release pass also fails ``drc`` on the same spot (M2.b, Metal2 space 0.21 um, at (908.64, 201.81) um), and its
+record check passes on the figures just written. ``equiv`` against the patched copy, ``rtl``, ``frozen`` (pins, pin order, outline, placement, clock tree), the bench,
+coverage and mutants, LVS and IR drop pass. The misses: ``routing``, one Metal2 spacing between ``_009927_`` and
+``net34328`` at (908.64, 201.81) um, where the route's last round left two router violations; ``slack``, setup
+-0.0018 ns in ``func`` at the slow corner from ``access_address[1]`` to ``u_reg_port.answer_read_data[3]``, the read
+data of 0x00C, which the specification's Timing section named as the thinnest new path; ``electrical``, the two slew
+pins that r17's release 1.1 database already carries; and ``goals``, 460 cells added and 1,067 nets rerouted by the
+command's count. ``make eco-checks`` on its database: ``check-trunk`` passes (the trunk as in r17's release 1.1
+database, 165,621 other shapes measured, none closer than 0.42 um), ``check-scan`` passes (24 chains, 11,452 flops),
+and ``check-clock`` misses as on release 1.1's layout (skew 0.630 ns, insertion 2.786 ns over 11,380 registers).
+``check-reset`` and the hand-off checks of the views that ``make eco-handoff`` rebuilt pass (models within 0.9 ps). The picture of its final database is ``runs/eco_r17.png``.

@@ -481,3 +481,24 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - 2 router violations left; 27 pins over a limit
      - 239 cells added, 642 nets routed
      - entry_inject.rst
+   * - r17
+     - ded05ba to c5ccf22 (aged clock cells, reg_clk's trunk; ECO antenna rounds), from an empty build folder in a
+       clean clone; then ``signoff run --record`` without DRC and ``signoff run --release``
+     - sign-off: SIGNOFF FAIL (27 passed, electrical failed); release: SIGNOFF FAIL (29 passed, electrical failed)
+     - -0.146 at global route; -0.610 extracted before the ECO; +0.037 after it (sign-off +0.0372)
+     - 0.00 after the ECO
+     - +0.044 (fast), +0.132 (slow) after the ECO (sign-off +0.0735 fast, +0.1325 slow)
+     - 0
+     - no router marker; routing, DRC (main deck) and LVS clean; electrical: 2 pins at 1.012 and 1.007 ns of slew
+     - 78,865 cells, 66.53% final
+     - full_pass.rst
+   * - r17 ECO
+     - 0e115c4 patch (mend of the sweeper's visit), flow of c5ccf22, on r17's ``final.odb``
+     - ECO stages and views by make; sign-off: SIGNOFF FAIL (25 passed; routing, slack, electrical, goals failed); release: SIGNOFF FAIL (26 passed; routing, drc, slack, electrical, goals failed)
+     - -0.002 (flow's figure, ``u_reg_port.answer_read_data[3]``)
+     - -0.00
+     - +0.045 (fast), +0.133 (slow)
+     - 0
+     - 2 router violations after four rounds
+     - 460 cells added, 1,078 nets rerouted
+     - entry_inject.rst

@@ -12,25 +12,25 @@ on IHP SG13G2 at 133 MHz.
 The picture shows the final database of the release run r16 of release 1.1: cell density in grey without fillers, the
 eight SRAMs in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: release 1.1 (89e2119) is the signed-off release: SIGNOFF PASS in release run r16, from an empty build folder
-in a clean clone, and every target of the requirements met in its final database, the clock trunk included.** All
-221,255.6 um of clock trunk wire lies on Metal4 and Metal5 under the double-width, double-spacing rule, no other wire
-on those layers lies closer than 0.42 um to it, and `make check-trunk` passes. Timing is met in both modes at every
-corner on extracted parasitics (thinnest item: `func` setup at the slow corner, +0.0066 ns), with 0.494 ns of skew
-and 2.544 ns of insertion. `signoff/pending` is empty. Release 1.0 (c348552, r14) met every target but the clock
-trunk; release 1.1's first run r15 (f5fac8f) failed sign-off's routing, DRC and LVS checks at the trunk's
-router patches, which e447c37 holds, and its electrical check on one scan net. The release sections below give the three runs. Hand-off views for chip
-integration are those of release 1.1, built by r16. Release 1.2, which adds the register `ENTRY_INJECT` as a
-functional ECO on release 1.1's final database, is in progress (section below).
+**Status: release 1.1 (89e2119, release run r16) is the last signed-off release, but its grade set-up was short of
+the requirements in two ways, and the layout that mends them (run r17) is not signed off.** r16 timed setup with the
+late clock cells at 1.05, without the 6% aging derate, and left `reg_clk`'s trunk outside the trunk rule and the trunk
+check. From c31052a late clock cells carry the aging at the slow and typical corners (1.11), and stay fresh at the fast
+corner, where hold binds; from ded05ba both clocks' trunks are under the rule and `make check-trunk` measures both.
+Run r17 (flow of c5ccf22, runs/full_pass.rst) laid release 1.1's RTL out again with them. Its sign-off times both modes
+at every corner with the aged clock and passes every timing item (`func` setup +0.0372 ns at the slow corner, hold
++0.0735 ns at the fast one), routing, LVS and IR drop, but fails `electrical` on two pins of one net at 1.012 ns of slew
+against 1 ns, which the timing ECO's reroute left, and the own check `make check-clock` misses with the aged clock
+cells (skew 0.630 ns, insertion 2.785 ns). Release 1.2's ECO on r17's database is not signed off either: it fails routing and DRC (one Metal2 spacing), setup by
+0.0018 ns at the read data of 0x00C, the same two slew pins, and its own goals (460 cells added, 1,067 nets rerouted).
+`signoff/pending` lists every miss.
 
-The routed database alone misses setup (-0.235 ns in r14, -0.312 ns in r15, -0.202 ns in r16). The ECO repairs it on
-the extracted parasitics and routes every net but the trunk again, to +0.150 ns (r14), +0.140 ns (r15) and +0.0066 ns
-(r16). Run r12 ended the same way but for one buffer that the ECO's repair had put on a long net (`electrical`, 1.047
-ns against 1 ns), and from fe0ce05 that repair adds no `sg13g2_buf_1`.
+The routed database alone misses setup (-0.202 ns in r16, -0.610 ns in r17 with the aged clock). The ECO stage repairs
+it on the extracted parasitics and routes every net but the trunk again, to +0.0066 ns (r16) and +0.0372 ns (r17).
 
 The table gives every target of the requirements against its measured figure, with the run and commit that measured
 it (runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
-coverage and mutation checks. Open items would stand in `signoff/pending`, which is empty since r16.
+coverage and mutation checks. Open items stand in `signoff/pending`, which holds r17's misses.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,18 +38,18 @@ coverage and mutation checks. Open items would stand in `signoff/pending`, which
 | latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r16, 89e2119 |
 | coverage | 90% of lines and branches | passes (sign-off's coverage check); 99.5% of lines, 98.8% of branches were measured on 04130c5 (RTL of d2682b6) | coverage, r16, 89e2119; 04130c5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | passes (sign-off's mutation check); 30 of 30 and 19 of 20 on 04130c5, the survivor clearing port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r16, 89e2119; 04130c5 |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off: +0.0066 ns (`g_port[1].u_port.lookup_initiator[4]` to `route_result_mismatch`), 54,639 timed endpoints; release 1.0 (r14): +0.150 ns | r16, 89e2119 |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off with aged clock cells: +0.0372 ns (`g_port[0].u_port.verdict_select[8]` to `out0_flit[4]`), 54,639 timed endpoints. r16 (release 1.1) had +0.0066 ns with clock cells at 5% OCV only | r17, c5ccf22; r16, 89e2119 |
 | register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.038 ns (at most 0.6) | r16, 89e2119 |
 | scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.41 ns slow; hold +0.128 ns slow, +0.053 ns fast; removal of `rst_n` +0.258 ns fast, repaired by the flow from b403f64 (r14: +0.0012 ns); the thinnest removal item is `reg_rst_n`, +0.059 ns fast | r16, 89e2119 |
-| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.128 ns slow, +0.099 ns typical, +0.053 ns fast) | r16, 89e2119 |
+| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.1325 ns slow, +0.1031 ns typical, +0.0735 ns fast; r16: +0.128, +0.099, +0.053 ns) | r17, c5ccf22; r16, 89e2119 |
 | standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,962 in the final database (r16; runs/cell_count.rst gives r14's breakdown) | r7, r16 |
 | SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r16, 89e2119 |
 | starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r16, 89e2119 |
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r16, 89e2119 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | final database, maximum RC: 0.494 ns / 2.544 ns over 11,347 registers (`make check-clock`); r14: 0.487 / 2.542 ns | r16, 89e2119 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | missed in r17: 0.630 ns / 2.785 ns over 11,347 registers at the slow corner with maximum RC and aged clock cells (`make check-clock`); r16, with clock cells at 5% OCV only: 0.494 / 2.544 ns | r17, c5ccf22; r16, 89e2119 |
 | static IR drop | 3% per rail | sign-off: 0.17% (2.07 mV) on VDD, 0.15% (1.81 mV) on VSS, static, fed at the TopMetal1 pins, 98.96 mW | r16, 89e2119 |
 | routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck (862 rules) found no violation (density not checked) | r16, 89e2119 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database: all 221,255.6 um on Metal4 (116,103.1 um) and Metal5 (105,152.4 um), no other wire on those layers closer than 0.42 um to it (137,537 shapes measured); `make check-trunk` passes. Release 1.0 (r14) had 886.7 um on Metal2 and 2,560.3 um on Metal3 | r16, 89e2119 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database of r17: all 223,441.6 um on Metal4 and Metal5, 221,599.8 um of `clk`'s 2,701 trunk nets and 1,841.9 um of `reg_clk`'s 27; no other wire on those layers closer than 0.42 um to it (160,696 shapes measured); `make check-trunk`, which now measures both clocks, passes, and its new case on `reg_clk` fails as it must. r16 measured `clk` only (221,255.6 um) | r17, c5ccf22 |
 
 ## Release 1.2, entry parity injection (in progress, not released)
 
@@ -70,29 +70,58 @@ and the testbench, and the ECO stages (`flow/eco_logic.py`, `flow/eco_place.py`,
 
 Its sign-off configuration is `signoff/levanzo_e2ec_inject.toml`: the same locked limits, the patched copy as its
 design, a [frozen] table against release 1.1's final database (pins, pin order, outline, placement, and the clock tree
-but for the new registers' leaf connections) and goals of at most 300 cells added and 650 nets rerouted, set from the
+but for the new registers' leaf connections) and goals of at most 360 cells added and 760 nets rerouted, set from the
 estimate in the specification (Release 1.2, Estimate). `make signoff` now builds both releases and runs both
 configurations side by side.
 
+A sweeper visit of a row whose write took the fault, before any other update of that bank, takes the entry through
+the bypass, which never checks parity. In each bank the flop `write_faulty` marks the write register's faulty entry
+until the bank's next update, and for such a visit (`sweep_of_fault`) the bank drops the entry's bypass choice and
+checks the SRAM word, with its parity low inverted when the sweeper read the word before the faulty write
+(`sweep_before_fault`). Both changes sit at register inputs ahead of the update logic. The bench's start-up case with
+the header read just before the sweeper's visit of its own row, in every bank with both parity bits, fails on the
+patch without this mend and passes with it at 24, 32 and 40 initiators.
+
 Status at this commit: the patched copy passes sign-off's design, bench, coverage and mutation checks (CI runs them)
-and its bench at 24 and 40 initiators. No release run of release 1.2 has been made, and release 1.1 stays the
-signed-off release. The ECO's trials on r16's final database are in runs/entry_inject.rst. The last, trial i3, ran the
-ECO stages and the hand-off views by make (156b764, views by 533c35b):
+and its bench at 24 and 40 initiators. Release 1.2 is not signed off. Its ECO ran in run r17 on r17's final database
+(runs/entry_inject.rst, section "Run r17"):
 
-| item | trial i3 |
+| item | run r17 |
 |---|---|
-| cells added, removed, moved, resized | 245, 0, 0, 0 (goal: at most 300) |
-| nets rerouted | 522 by the command's count (goal: at most 650) |
-| setup, `func`, slow corner | +0.0229 ns (release 1.1: +0.0066 ns) |
-| hold, fast and slow corners | +0.050 ns, +0.133 ns |
-| own checks on its database | all pass: trunk unchanged on Metal4 and Metal5, skew 0.496 ns, insertion 2.547 ns, scan shift through 24 chains of 11,444 flops, reset, hand-off views |
-| `signoff run signoff/levanzo_e2ec_inject.toml --release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 29 passed; failed: electrical, record` (runs/i3_eco_release.txt) |
+| cells added, nets rerouted | 460 (goal: at most 360), 1,078 (goal: at most 760) |
+| setup, `func`, slow corner (flow's figure) | -0.002 ns at `u_reg_port.answer_read_data[3]`, the read data of 0x00C |
+| hold, fast and slow corners (flow's figure) | +0.045 ns, +0.133 ns |
+| router violations | 2 (Metal2 spacing) after four rounds |
+| sign-off, `--record` without DRC | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: routing, slack, electrical, goals; not applicable: rebuilt, levels, faults, record; not run: drc` (1,067 nets rerouted by the command's count) |
+| sign-off, `--release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` (15 min) |
 
-The electrical miss was six clock leaf buffers at ten loads against the fanout limit of 8, where new registers had
-joined full leaves; from d59c607 a new register joins only a leaf below the limit, and its connection step, run on i3's logic
-database, left every leaf at 8 loads or fewer; placement, route and sign-off have not run with it. The
-record check needs the ECO configuration's row in runs/signoff.csv, which the release run's `--record` writes. A
-later placement change (trial i4) routed worse and was taken back.
+The bypass choice of each bank was copied whole (10 cells a bank), since the repair forms of `flow/eco_logic.py` have no
+AND with a NAND of two signals, and repair of the new nets added 176 buffers. The earlier trials on r16's database
+(i1, i3, i4) are in runs/entry_inject.rst.
+
+## Run r17: the grade set-up mended (not signed off)
+
+Run r17 lays release 1.1's RTL out again with late clock cells aged at the slow and typical corners (c31052a) and
+`reg_clk`'s trunk under the trunk rule (ded05ba), and then the ECO of release 1.2 on its final database (runs/full_pass.rst,
+section "Run r17", and runs/entry_inject.rst). It started from an empty build folder in a clean clone of ded05ba with
+`make handoff THREADS=12`. Its timing ECO stage stopped once on DRT-0352 in an antenna round, and after c5ccf22 it went
+on with `make handoff THREADS=14` from that stage in the same clone; `make eco-handoff THREADS=8` followed. Each
+configuration was then judged by `signoff run --record` without the DRC check (the command refuses `--record` with
+`--release`) and by `signoff run --release`.
+
+| step | verdict |
+|---|---|
+| `signoff run signoff/levanzo_e2ec.toml --record` (all checks but `drc`, 17 min) | `SIGNOFF FAIL levanzo_e2ec (not signed off): 27 passed; failed: electrical` |
+| `signoff run signoff/levanzo_e2ec.toml --release` (18 min) | `SIGNOFF FAIL levanzo_e2ec (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults` |
+| `signoff run signoff/levanzo_e2ec_inject.toml --record` (all checks but `drc`, 12 min) | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: routing, slack, electrical, goals; not applicable: rebuilt, levels, faults, record; not run: drc` |
+| `signoff run signoff/levanzo_e2ec_inject.toml --release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` (15 min) |
+
+Own checks on r17's final database: `check-trunk` passes for both clocks (223,441.6 um of trunk wire, all on Metal4
+and Metal5, none of 160,696 other shapes closer than 0.42 um), `check-scan` (24 chains, 11,419 flops), `check-reset`,
+`check-cells`, `check-utilization` and every bad-input case pass; `check-clock` misses (skew 0.630 ns, insertion
+2.785 ns, with aged clock cells). The hand-off checks pass on the views rebuilt from it, the timing models within 0.9 ps of the database at both
+corners, each timed with its corner's role. On the ECO's database `check-trunk`, `check-scan`, `check-reset` and the
+hand-off checks pass, and `check-clock` misses alike (0.630 / 2.786 ns). The picture of r17's final database is runs/r17_final.png.
 
 ## Release 1.1
 
@@ -253,7 +282,7 @@ Other targets:
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
 | `make signoff` | every stage from a clean checkout to the hand-off views of release 1.1 and of the ECO of release 1.2, then `signoff run` on `signoff/levanzo_e2ec.toml` and `signoff/levanzo_e2ec_inject.toml` side by side, with the project's own checks below running beside them on both final databases; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads in release run r14 (49 minutes of it in the command), 2 hours 30 minutes in r15, with the trunk stage (55.5 minutes in the command), and 4 hours 33 minutes in r16 on a slower machine (115 minutes in the command). `make -n signoff` starts nothing |
-| `make check-trunk` | all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule, and every other wire on those layers at least twice the layer's minimum spacing from it, measured from the routed shapes (OpenDB) |
+| `make check-trunk` | for every clock port (`clk` and `reg_clk`), all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule, and every other wire on those layers at least twice the layer's minimum spacing from it, measured from the routed shapes (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
 | `make check-reset` | a four-state simulation in Icarus in which no control output is unknown after either reset |
@@ -267,10 +296,10 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 ## Known weaknesses
 
-`signoff/pending` is empty. The block's weaknesses:
+`signoff/pending` holds r17's electrical miss. The block's weaknesses:
 
-- Setup in release 1.1 rests on a margin of +0.0066 ns (sign-off, r16), at `route_result_mismatch` of port 1, where
-  r15 had +0.140 ns on the same path and r14 +0.150 ns. The routed database missed by -0.202 ns, and the
+- Setup rests on +0.0372 ns in r17 (sign-off, `out0_flit[4]` from port 0's `verdict_select[8]`) and on +0.0066 ns in
+  r16, at `route_result_mismatch` of port 1, where r15 had +0.140 ns on the same path and r14 +0.150 ns. The routed database missed by -0.202 ns, and the
   ECO's repair reached +0.176 ns by placement estimates, but its reroute of every net but the trunk gave back 0.17 ns.
   The stage repairs to a margin of 0.2 ns by estimate and does not repair again on the extracted result, so another
   route of the same flow can end below zero.
@@ -290,12 +319,15 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   the rule after the trunk route, nor of r16's. The ECO's route of a trunk net that its repair touches (by the trunk stage's rules,
   in a session of its own) has never run, since no ECO touched one, and neither has the rerouting round's stop on an
   open trunk net.
-- Release 1.2 (the ECO) has had no release run, and its last trial (i3) failed sign-off's electrical check on six
-  clock leaves at ten loads. The fix of d59c607 (a new register joins only a leaf below the fanout limit) has run only as far as the
-  connection step.
-  `make signoff` now builds the ECO and runs both configurations, which from an empty build folder is expected to
-  take well over the 4 hours 33 minutes of r16 on this machine (the ECO stages and views took 75 minutes in trial i3,
-  and the ECO's sign-off command runs beside release 1.1's); this has not been measured.
+- Release 1.2 (the ECO) is not signed off. In r17 it added 460 cells and rerouted 1,078 nets against goals of 360 and
+  760, ended at -0.002 ns of setup at `u_reg_port.answer_read_data[3]` by the flow's figure and with 2 router
+  violations after four rounds. The repair forms have no AND with a NAND of two signals, so each bank's bypass choice
+  was copied whole, and the new nets' repair added 176 buffers. No ECO stage repairs again after its route.
+- Setup at the fast corner times its launch clock with fresh clock cells, since one derate serves a corner's setup and
+  hold alike; the fast corner's setup slack was +2.55 ns in r17.
+- The flow's own sessions, which set no corner role, age the capture clock of hold checks at the fast corner too, so
+  the flow repairs hold against more pessimism than sign-off sees (sign-off +0.0735 ns fast in r17, the flow's own
+  figure +0.044 ns) and adds delay cells for it (870 more cells at global route than r16).
 - The ECO's route holds every other net as special wire and routes in rounds; each round holds 75,000 nets again
   (about 8 minutes), and trial i3 needed five rounds (48 minutes). A held net that a new pin can only be reached through
   is routed in the next round, so the nets rerouted depend on where the new cells land (522 in i3, 642 routed in i4).
