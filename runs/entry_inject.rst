@@ -216,8 +216,8 @@ the new function is the old row compare ANDed with the inverse of ``access_sweep
 repair forms have no AND with a NAND of two signals. The parity low of each bank's read register took 3 cells.
 Repair of the new nets then added 176 buffers (64 slew and 31 fanout misses by estimate, against 92 buffers in i3),
 and 33 delay cells brought the SRAM parity pins to 0.2 ns of hold: 460 cells added, against the estimate of about
-300 and the goal of at most 360. Round 0 met 289 held nets and the later rounds 34 and 3, so 1,078 nets were
-rerouted (goal: at most 760).
+300 and the goal of at most 360. Round 0 met 289 held nets and the later rounds 34 and 3, so the flow routed 1,078 nets
+(goal: at most 760 rerouted).
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ rerouted (goal: at most 760).
      - r17
    * - cells added, nets rerouted
      - 245, 522
-     - 460, 1,078
+     - 460, 1,067 by the command's count (1,078 by the flow's)
    * - setup, ``func``, slow corner (flow's figure)
      - +0.023 ns
      - -0.002 ns (``u_reg_port.answer_read_data[3]``, the read data of 0x00C)

@@ -88,11 +88,11 @@ and its bench at 24 and 40 initiators. Release 1.2 is not signed off. Its ECO ra
 
 | item | run r17 |
 |---|---|
-| cells added, nets rerouted | 460 (goal: at most 360), 1,078 (goal: at most 760) |
+| cells added, nets rerouted | 460 (goal: at most 360), 1,067 by the command's count (goal: at most 760) |
 | setup, `func`, slow corner (flow's figure) | -0.002 ns at `u_reg_port.answer_read_data[3]`, the read data of 0x00C |
 | hold, fast and slow corners (flow's figure) | +0.045 ns, +0.133 ns |
 | router violations | 2 (Metal2 spacing) after four rounds |
-| sign-off, `--record` without DRC | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: routing, slack, electrical, goals; not applicable: rebuilt, levels, faults, record; not run: drc` (1,067 nets rerouted by the command's count) |
+| sign-off, `--record` without DRC | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: routing, slack, electrical, goals; not applicable: rebuilt, levels, faults, record; not run: drc` |
 | sign-off, `--release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` (15 min) |
 
 The bypass choice of each bank was copied whole (10 cells a bank), since the repair forms of `flow/eco_logic.py` have no
@@ -111,10 +111,10 @@ configuration was then judged by `signoff run --record` without the DRC check (t
 
 | step | verdict |
 |---|---|
-| `signoff run signoff/levanzo_e2ec.toml --record` (all checks but `drc`, 17 min) | `SIGNOFF FAIL levanzo_e2ec (not signed off): 27 passed; failed: electrical` |
+| `signoff run signoff/levanzo_e2ec.toml --record` (all checks but `drc`, 17 min) | `SIGNOFF FAIL levanzo_e2ec (not signed off): 27 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record; not run: drc` |
 | `signoff run signoff/levanzo_e2ec.toml --release` (18 min) | `SIGNOFF FAIL levanzo_e2ec (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults` |
 | `signoff run signoff/levanzo_e2ec_inject.toml --record` (all checks but `drc`, 12 min) | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: routing, slack, electrical, goals; not applicable: rebuilt, levels, faults, record; not run: drc` |
-| `signoff run signoff/levanzo_e2ec_inject.toml --release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` (15 min) |
+| `signoff run signoff/levanzo_e2ec_inject.toml --release` (15 min) | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` |
 
 Own checks on r17's final database: `check-trunk` passes for both clocks (223,441.6 um of trunk wire, all on Metal4
 and Metal5, none of 160,696 other shapes closer than 0.42 um), `check-scan` (24 chains, 11,419 flops), `check-reset`,
