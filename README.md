@@ -319,7 +319,7 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   the rule after the trunk route, nor of r16's. The ECO's route of a trunk net that its repair touches (by the trunk stage's rules,
   in a session of its own) has never run, since no ECO touched one, and neither has the rerouting round's stop on an
   open trunk net.
-- Release 1.2 (the ECO) is not signed off. In r17 it added 460 cells and rerouted 1,078 nets against goals of 360 and
+- Release 1.2 (the ECO) is not signed off. In r17 it added 460 cells and rerouted 1,067 nets against goals of 360 and
   760, ended at -0.002 ns of setup at `u_reg_port.answer_read_data[3]` by the flow's figure and with 2 router
   violations after four rounds. The repair forms have no AND with a NAND of two signals, so each bank's bypass choice
   was copied whole, and the new nets' repair added 176 buffers. No ECO stage repairs again after its route.
