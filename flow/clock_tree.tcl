@@ -46,9 +46,18 @@ foreach entry [clock_networks] {
     incr split
 }
 puts "clock tree: $split sink groups moved off trunk nets onto buffers of their own"
+buffer_clock_ports
 
 # Port budgets against the tree
 set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balancing delay off the latest branches (flow/clock_network.tcl), then the port budgets again
+foreach clock [all_clocks] {
+    trim_balancing_buffers [get_full_name $clock] 0.15
+}
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
