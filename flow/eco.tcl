@@ -65,23 +65,21 @@ if {![llength $misses]} {
     # The routed database is copied as it is.
     puts "eco: nothing to repair"
     file delete -force $build/13_eco_open.txt
-    stage_figures eco [dict create cells_added 0 nets_rerouted 0]
+    set figures [dict create cells_added 0 nets_rerouted 0]
+    stage_figures eco $figures
+    set out [open $build/reports/eco_repair.tcl w]
+    puts $out $figures
+    close $out
+    # The electrical touch-up (flow/eco_electrical.tcl) reads the stage's parasitics under its own name.
+    foreach suffix {"" _slow _fast} {
+        file copy -force $build/12_route$suffix.spef $build/13_eco$suffix.spef
+    }
     file copy -force $build/12_route.odb $build/13_eco.odb
     exit
 }
 puts "eco: repairing [join $misses {, }]"
 
-# Cells before the change, with their masters, places and the signal net on each pin
-proc cell_state {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend pins [[$iterm getMTerm] getName] [$net getName]
-        }
-    }
-    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
-}
+# Cells before the change, with their masters, places and the signal net on each pin (cell_state, flow/eco_close.tcl)
 set block [ord::get_db_block]
 # Pins of each trunk net before the change, to find the trunk nets that it touches
 proc trunk_pins {net} {

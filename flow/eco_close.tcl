@@ -1,6 +1,18 @@
 # Closing steps of the ECO stage, shared by its first session (flow/eco.tcl) and its rerouting rounds
 # (flow/eco_reroute.tcl); electrical_violations is in flow/repair.tcl
 
+# A cell's master, place and the signal net on each pin, to find what a repair changed
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
 # Congested guides
 # The ECO's incremental global route may end with local congestion (-allow_congestion), which the detailed router
 # resolves. The incremental route inside repair_antennas then marks guides in that congestion, and the router stops

@@ -760,6 +760,39 @@ def repairs(key, excluded):
                 options.append((1 + price, "or_and", False, tuple(entry[1] for entry in chosen)))
             elif len(chosen) == 3 and sum(entry[2] for entry in chosen) <= 1:
                 options.append((2 + price, "or_and3", False, tuple((entry[1], entry[2]) for entry in chosen)))
+
+    # AND with the NAND of two signals (a nand2 or nand2b and an and2), the dual of the form above, where N lies
+    # within O: each signal must be 1 wherever N drops a one of O, and together they must be 0 wherever N is 1.
+    # Without it, a bank's update_bypass[0] took a copy of its whole comparator cone (10 cells a bank, in run r17).
+    if target & ~present == 0 and present & ~target:
+        needed = present & ~target
+        covering = {}
+        for value, source in candidates:
+            if source in excluded:
+                continue
+            price = cost(source[1], set()) if source[0] == "new" else 0
+            for inverted in (False, True):
+                x = MASK ^ value if inverted else value
+                if x & needed == needed and (x not in covering or price < covering[x][0]):
+                    covering[x] = (price, source, inverted)
+        found = set()
+
+        def search_pair(chosen, remaining):
+            if not remaining and len(chosen) == 2:
+                found.add(tuple(sorted(chosen, key=str)))
+                return
+            if len(chosen) == 2:
+                return
+            ranked = sorted(covering.items(), key=lambda item: (bin(item[0] & remaining).count("1"), item[1][0]))
+            for x, entry in ranked[:5]:
+                if entry not in chosen:
+                    search_pair(chosen + [entry], remaining & x)
+
+        search_pair([], target)
+        for chosen in found:
+            price = sum(entry[0] for entry in chosen)
+            if sum(entry[2] for entry in chosen) <= 1:
+                options.append((2 + price, "and_nand", False, tuple((entry[1], entry[2]) for entry in chosen)))
     return sorted(options, key=lambda option: (option[0], option[1] == "copy", str(option[3])))
 
 
@@ -789,6 +822,28 @@ def repair(key, option):
         inst.findITerm("B").connect(middle)
         term.disconnect()
         inst.findITerm("A_N").connect(before)
+        term.connect(after)
+        return before, after
+    elif form == "and_nand":
+        # Inverted input first, on A_N of the nand2b
+        ordered = sorted(source, key=lambda item: not item[1])
+        inputs = [realize(item[0][1]) if item[0][0] == "new" else block.findNet(item[0][1]) for item in ordered]
+        master = "sg13g2_nand2b_1" if ordered[0][1] else "sg13g2_nand2_1"
+        first = odb.dbInst_create(block, db_master(master), fresh("repair"))
+        added[first.getName()] = master
+        middle = odb.dbNet_create(block, first.getName() + "_Y")
+        new_nets[middle.getName()] = middle
+        first.findITerm("Y").connect(middle)
+        for pin, net in zip(("A_N" if ordered[0][1] else "A", "B"), inputs):
+            first.findITerm(pin).connect(net)
+        inst = odb.dbInst_create(block, db_master("sg13g2_and2_1"), fresh("repair"))
+        added[inst.getName()] = "sg13g2_and2_1"
+        after = odb.dbNet_create(block, inst.getName() + "_X")
+        new_nets[after.getName()] = after
+        inst.findITerm("X").connect(after)
+        inst.findITerm("B").connect(middle)
+        term.disconnect()
+        inst.findITerm("A").connect(before)
         term.connect(after)
         return before, after
     elif form == "or_and":
@@ -948,7 +1003,7 @@ for key in changed:
             raise SystemExit(f"eco logic: the copied cone of {'/'.join(key[1:])} differs from the new netlist")
         if option[1] == "or_and":
             excluded.add(option[3][0])
-        if option[1] == "or_and3":
+        if option[1] in ("or_and3", "and_nand"):
             excluded.add(option[3][0][0])
         excluded.add(option[3])
         # Take the repair back

@@ -59,7 +59,7 @@ route: $(BUILD)/12_route.odb
 # stage fails if one is still open after them.
 # Trunk nets that the ECO touches are routed by the trunk stage's rules in a session of their own, and the rest in a
 # round 0 of the rerouting session (flow/eco.tcl).
-INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/trunk.tcl flow/trunk_route.tcl flow/extraction.tcl \
+INPUTS_eco := flow/eco.tcl flow/eco_close.tcl flow/eco_reroute.tcl flow/eco_electrical.tcl flow/eco_electrical.sh flow/trunk.tcl flow/trunk_route.tcl flow/extraction.tcl \
     flow/figures.tcl flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	$(STAGE_BEGIN)
@@ -77,6 +77,7 @@ $(BUILD)/13_eco.odb: $(BUILD)/12_route.odb $(GRADE) $(STAMPS)/eco.sum
 	        || exit 1; \
 	done; \
 	test -f $@ || { echo "eco: nets still open after three rerouting rounds, listed in $(BUILD)/13_eco_open.txt" >&2; exit 1; }
+	flow/eco_electrical.sh $(OPENROAD_RUN)
 	$(STAGE_END)
 eco: $(BUILD)/13_eco.odb
 
