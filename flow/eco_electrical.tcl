@@ -38,6 +38,44 @@ foreach {layer adjustment} {Metal2 0.30 Metal3 0.20 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Nets over the fanout limit by loads other than antenna diodes, as electrical_violations counts them
+# (flow/repair.tcl), whose report names pins without the database's escapes
+proc fanout_miss_nets {} {
+    tee -quiet -variable report {report_check_types -max_fanout -violators}
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)\s*$} $line -> pin limit fanout]} {
+            continue
+        }
+        set cut [string last "/" $pin]
+        if {$cut < 0} {
+            set net [[$block findBTerm $pin] getNet]
+        } else {
+            set name [string range $pin 0 [expr {$cut - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco electrical: no instance for the fanout report's pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$loads > $limit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 set block [ord::get_db_block]
 set trunk [trunk_rule_nets]
 set trunk_names {}
@@ -60,10 +98,11 @@ if {$round == 0} {
         exit
     }
     file delete -force $clean
-    # Nets of the misses: the slew and capacitance report's pins, and the fanout misses that electrical_violations
-    # counts (flow/repair.tcl), which leaves out antenna diodes as sign-off does.
+    # Nets of the misses: the slew and capacitance report's pins, and the fanout misses as electrical_violations
+    # counts them, leaving out antenna diodes as sign-off does.
     set missed {}
-    foreach net $::fanout_violations {
+    set fanout_nets [fanout_miss_nets]
+    foreach net $fanout_nets {
         dict set missed [$net getName] $net
     }
     tee -quiet -variable listing {report_check_types -max_slew -max_capacitance -violators -digits 3}
@@ -125,7 +164,7 @@ if {$round == 0} {
         }
         set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
         set sta_net [get_nets -of_objects [get_pins $driver_name]]
-        if {$net in $::fanout_violations} {
+        if {$net in $fanout_nets} {
             set plain {}
             foreach iterm $loads {
                 if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {

@@ -88,9 +88,7 @@ proc remove_rebuffer_chains {{min_length 4}} {
 # diodes exceed the limit. On the routed database of run r9 the report listed 15 drivers over 8, every one of them
 # only through its diodes. sta::max_fanout_violation_count stops openroad with a segmentation fault on this design,
 # so the report is read instead.
-# The nets of the fanout misses are left in ::fanout_violations.
 proc electrical_violations {} {
-    set ::fanout_violations {}
     tee -quiet -variable report {report_check_types -max_fanout -violators}
     set block [ord::get_db_block]
     set drivers {}
@@ -122,7 +120,6 @@ proc electrical_violations {} {
         incr loads [llength [$net getBTerms]]
         if {$loads > $limit} {
             dict set drivers $pin 1
-            lappend ::fanout_violations $net
         }
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [dict size $drivers]}]
