@@ -776,18 +776,19 @@ The patched copy is synthesized by the frozen script. Both netlists are simulate
 register, macro output and input port (in a quarter of the patterns every bus holds a number from 0 to 31, so that
 decoders see their values), and compared at every register input, macro input and output port. Each endpoint that
 differs is repaired on the final database with the fewest cells: one gate with a signal that the new or old netlist
-already has (XOR with the difference, OR where the new function only adds ones, AND where it only removes them, or an
-OR with the AND of two or three signals), or else a copy of the new cone down to nets that the database already has.
+already has (XOR with the difference, OR where the new function only adds ones, AND where it only removes them, an
+OR with the AND of two or three signals, or an AND with the NAND of two), or else a copy of the new cone down to nets
+that the database already has.
 Every repaired endpoint, and every existing net that stands in for a new one,
 is proved equal to the patched netlist by Z3 before it is kept. New registers are scan flops, and logic that reaches
 no endpoint any more is removed.
 
-The fillers come out. Each new cell is placed at the middle of its pins on existing cells (of a net of many pins only
-the driver counts), a cell with no such pin at the middle of its new neighbours, and a new register beside the logic
-of its data input, so that its long wires start at its output. The new cells are then made legal with every other cell fixed. Inputs on buffer trees
+The fillers come out. Each new cell settles at the middle of the other ends of its nets, the existing cells' pins held
+and the new cells' taken as they settle (of a net of many pins only the driver counts), and a new register beside the
+logic of its data input, so that its long wires start at its output. The new cells are then made legal with every other cell fixed. Inputs on buffer trees
 take the nearest net of their tree. Each new register takes the clock net of the nearest register of ``clk`` that no
 clock gate drives and whose leaf is below the fanout limit of 8, and is spliced into that register's scan chain after
-it. Repair buffers the new nets and resizes
+it. Repair buffers the new nets to a margin of 10% on their slew and capacitance limits and resizes
 only new cells, to 0.3 ns of setup margin by estimate. For hold at the SRAMs' parity pins, delay cells go in front of
 the XOR's input from the fault flop, until the worst path from a new register has 0.2 ns, since the parity tree's own
 paths already meet hold.
@@ -795,7 +796,9 @@ paths already meet hold.
 The changed nets get guides from an incremental global route and are routed in detail while every other net, the
 clock trunk with its own spacing, is held as it was. Where a new pin can only be reached through a held net, the router
 leaves a violation, so the route goes in rounds of a few passes each, and each round also routes the held nets that
-the last one met. The fillers go back after routing.
+the last one met. The fillers go back after routing. The routed result is then extracted, and a net still over a slew,
+capacitance or fanout limit gets a buffer beside its driver, placed with every other cell fixed and routed the same
+way (the timing ECO of the release's own flow ends with the same step).
 
 Estimate
 ~~~~~~~~

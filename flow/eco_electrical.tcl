@@ -1,4 +1,4 @@
-# Electrical touch-up of the ECO stage, on its routed and extracted database
+# Electrical touch-up of the ECO stage, on its routed and extracted database; the functional ECO's route uses it too
 # The ECO stage (flow/eco.tcl) repairs slew, capacitance and fanout by placement estimates for the nets that it
 # changes, and then routes every net but the trunk again from the guides, so a net can come out longer than any
 # estimate. In run r17 the stage resized _139918_ (sg13g2_nor2_1 to nor2_2) and legalization moved it 11 um; its
@@ -442,9 +442,12 @@ foreach inst $fixed {
 release_nets
 
 # Fill, extraction and closure; the stage's figures gain the touch-up's
-set file [open $build/reports/eco_repair.tcl]
-set figures [string trim [read $file]]
-close $file
+set figures {}
+if {[file exists $build/reports/eco_repair.tcl]} {
+    set file [open $build/reports/eco_repair.tcl]
+    set figures [string trim [read $file]]
+    close $file
+}
 dict set figures electrical_cells_added [dict size $added_names]
 dict set figures electrical_nets_rerouted [llength $to_route]
 dict set figures electrical_route_rounds [expr {$round + 1}]

@@ -71,6 +71,7 @@ def placed(inst):
 FANOUT = 16
 anchors = {}
 links = {}
+fixed_points = {}
 for inst in new_cells:
     old_points = []
     linked = []
@@ -101,25 +102,27 @@ for inst in new_cells:
                 box = other.getBBox()
                 old_points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
     links[inst.getName()] = linked
+    fixed_points[inst.getName()] = old_points
     if old_points:
         anchors[inst.getName()] = (sum(p[0] for p in old_points) / len(old_points),
                                    sum(p[1] for p in old_points) / len(old_points))
 
-# Cells without such pins settle at the middle of their new neighbours, with the anchored cells held
+# Every new cell then settles at the middle of all its pins' other ends, the existing cells' pins held and the new
+# cells' as they move, which shortens the wires between new cells. Held at the existing pins alone, a cell with both
+# kinds of neighbour stayed where its existing pins were and left its new neighbours far off: on run r17's final
+# database, eco_cell_31 (sg13g2_nand3_1) stood at (1797, 503) um with loads at (1132, 482) and (914, 586), and
+# repair put seven buffers on that net, 180 in 79 nets in all.
 where = dict(anchors)
 if not anchors:
     raise SystemExit("eco place: no new cell touches an existing one")
 middle = (sum(p[0] for p in anchors.values()) / len(anchors), sum(p[1] for p in anchors.values()) / len(anchors))
 for inst in new_cells:
     where.setdefault(inst.getName(), middle)
-for _ in range(50):
-    settled = dict(where)
+for _ in range(200):
     for name, linked in links.items():
-        if name in anchors or not linked:
-            continue
-        settled[name] = (sum(where[other][0] for other in linked) / len(linked),
-                         sum(where[other][1] for other in linked) / len(linked))
-    where = settled
+        points = fixed_points[name] + [where[other] for other in linked]
+        if points:
+            where[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 missing = [inst.getName() for inst in new_cells if inst.getName() not in where]
 if missing:
     raise SystemExit(f"eco place: no placed neighbour for {missing[:3]}")

@@ -76,11 +76,14 @@ check_placement
 
 # Repair of the new nets
 # Every other net keeps its extracted parasitics from the frozen design; the new and changed nets are estimated
-# from placement at the corners' scaled RC.
+# from placement at the corners' scaled RC. The margins are the stages' before routing (10%), not the timing ECO's
+# (30% and 25%), which routes every net again: here only the new and changed nets are routed, and the route stage
+# buffers any net that its extraction still finds over a limit (flow/eco_electrical.tcl). On run r17's final
+# database, with the first places of this stage, 30% put 133 buffers on 72 nets and 10% put 98 on 62.
 estimate_parasitics -placement
 read_corner_spefs $::env(ECO_START_SPEF)
 set_dont_use sg13g2_buf_1
-repair_design -slew_margin 30 -cap_margin 25
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # Setup of the new paths

@@ -225,6 +225,10 @@ release_nets
 # Fill, extraction and closure, as in the timing ECO
 set figures [dict create nets_rerouted [llength $to_route] antenna_nets $antenna_nets cells_added [llength $added] \
     route_rounds [expr {$round + 1}]]
+# Kept for the electrical touch-up after the route (flow/eco_electrical.tcl), which adds its own
+set out [open $build/reports/eco_repair.tcl w]
+puts $out $figures
+close $out
 if {![eco_close $markers $figures]} {
     error "eco: nets open after routing, listed in $build/13_eco_open.txt"
 }

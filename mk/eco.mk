@@ -91,7 +91,7 @@ eco-place: $(ECO_FLOW)/eco_3_place.odb
 
 # Route of the changed nets, fill and extraction; the result takes the name of the timing ECO's database, which the
 # final stage reads
-INPUTS_eco_route := flow/eco_route.tcl flow/eco_close.tcl flow/trunk.tcl flow/extraction.tcl flow/figures.tcl \
+INPUTS_eco_route := flow/eco_route.tcl flow/eco_close.tcl flow/eco_electrical.tcl flow/eco_electrical.sh flow/eco_reroute.tcl flow/trunk.tcl flow/extraction.tcl flow/figures.tcl \
     flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(ECO_FLOW)/13_eco.odb: $(ECO_FLOW)/eco_3_place.odb $(GRADE) $(STAMPS)/eco_route.sum
 	date -u "+%FT%TZ begin eco route" >> $(ECO_LOGS)/stage_times.txt
@@ -106,6 +106,7 @@ $(ECO_FLOW)/13_eco.odb: $(ECO_FLOW)/eco_3_place.odb $(GRADE) $(STAMPS)/eco_route
 	    test -f $(ECO_FLOW)/13_eco_round$$round.odb || { echo "eco route: round $$round left no database" >&2; exit 1; }; \
 	done; \
 	test -f $@ || { echo "eco route: no routed database after five rounds" >&2; exit 1; }
+	BUILD_DIR=$(ECO_FLOW) flow/eco_electrical.sh $(OPENROAD_RUN)
 	date -u "+%FT%TZ end eco route" >> $(ECO_LOGS)/stage_times.txt
 eco-route: $(ECO_FLOW)/13_eco.odb
 
