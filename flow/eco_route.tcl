@@ -173,6 +173,33 @@ set markers $build/reports/eco_drc.rpt
 file delete -force $markers
 detailed_route -output_drc $markers -droute_end_iter [expr {$round == 0 ? 6 : 8}] -verbose 1
 
+# Antennas on the routed nets, ahead of the search for held nets that the route met, since a diode that the repair
+# adds can only be reached past a held net too: in run r17 and in a trial on its final database the last round ended
+# with a Metal2 short between a new net's diode and a held net (net34328 and _009927_ in r17, net34269 and _045921_
+# in the trial), which no later round took in, and sign-off failed routing and DRC on it. The diodes stay for the
+# next round. Every cell of the frozen design is fixed meanwhile.
+set fixed {}
+set added_names {}
+foreach name $added {
+    dict set added_names $name 1
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_names [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend fixed $inst
+    }
+}
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    clear_congested_guides
+    detailed_route -output_drc $markers -droute_end_iter [expr {$round == $last_round ? 64 : 8}] -verbose 1
+}
+set antenna_nets [check_antennas]
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+
 # Held nets that the route met
 set conflicts {}
 if {[file exists $markers]} {
@@ -198,28 +225,6 @@ if {[dict size $conflicts] && $round < $last_round} {
     exit
 }
 
-# Antennas on the routed nets, with every cell of the frozen design fixed
-set fixed {}
-set added_names {}
-foreach name $added {
-    dict set added_names $name 1
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_names [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-        lappend fixed $inst
-    }
-}
-for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_connect
-    clear_congested_guides
-    detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
-}
-set antenna_nets [check_antennas]
-foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-}
 release_nets
 
 # Fill, extraction and closure, as in the timing ECO
