@@ -693,7 +693,12 @@ these figures.
 ``clk`` enters at the middle of the north edge, and ``reg_clk`` clocks only the register front end at the west edge.
 The trunk of each clock, from the root to the last buffer level, runs on Metal4 and Metal5 at twice the minimum width
 and spacing, and the leaves use the stock rule. The targets are 0.6 ns of skew and 2.7 ns of insertion delay over the
-core registers.
+core registers. Each clock port drives a ``sg13g2_buf_16`` at its pin, which drives the wire to the tree's roots in the
+middle of the core, since the port's own driver took about 0.24 ns on that wire and left the roots a slow edge. The
+tree builder balances the branches behind clock gates against the rest with delay buffers by its own delay model; a
+delay buffer whose latest register comes out more than 0.15 ns after the mean at the slow corner (by placement
+estimate), and whose removal leaves none of its registers before the clock's earliest one, is taken out again, the
+latest branch first.
 
 The core grid is the Metal1 rails under TopMetal1 straps, and the block's supply pins are on TopMetal1. Over each SRAM,
 Metal5 stripes cross its supply pins on Metal4 and join the straps above. Signals use Metal1 to Metal5, and TopMetal2 stays empty. Static IR drop is at

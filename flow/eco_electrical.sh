@@ -6,16 +6,30 @@
 # each later round (up to 3) routes again with the held nets that the round before met. Nets that extraction then
 # finds open get up to three rerouting rounds (flow/eco_reroute.tcl), as in the stage itself. A second pass checks
 # the result and repairs once more if a pin is still over a limit; what is left after it is left to sign-off.
+#
+# A pass that fails (a session that stops, or nets still open) puts its input back with its parasitics, and the stage
+# goes on with that database: the pins over a limit are then left to sign-off, and the script says so.
 set -u
 build=$BUILD_DIR
 logs=$build/logs
+give_up() {
+    echo "eco electrical: pass $pass failed ($1); the stage keeps the database of the pass before, and its pins over a limit are left to sign-off" >&2
+    for suffix in "" _slow _fast; do
+        cp "$build/13_eco_electrical_in$suffix.spef" "$build/13_eco$suffix.spef" || exit 1
+    done
+    mv "$build/13_eco_electrical_in.odb" "$build/13_eco.odb" || exit 1
+    exit 0
+}
 for pass in 1 2; do
     mv "$build/13_eco.odb" "$build/13_eco_electrical_in.odb" || exit 1
+    for suffix in "" _slow _fast; do
+        cp "$build/13_eco$suffix.spef" "$build/13_eco_electrical_in$suffix.spef" || exit 1
+    done
     rm -f "$build/13_eco_open.txt" "$build"/13_eco_electrical_round*.odb
     round=0
     while :; do
         ELECTRICAL_ROUND=$round "$@" -log "$logs/16_eco_electrical_${pass}_$round.log" flow/eco_electrical.tcl \
-            > /dev/null || { echo "eco electrical: pass $pass, round $round failed" >&2; exit 1; }
+            > /dev/null || give_up "round $round stopped"
         if [ $round -eq 0 ] && [ -f "$build/reports/eco_electrical_clean.txt" ]; then
             mv "$build/13_eco_electrical_in.odb" "$build/13_eco.odb"
             echo "eco electrical: pass $pass finds no pin over a limit"
@@ -26,9 +40,9 @@ for pass in 1 2; do
     done
     for reround in 1 2 3; do
         [ -f "$build/13_eco.odb" ] && break
-        [ -f "$build/13_eco_open.txt" ] || { echo "eco electrical: no database and no list of open nets" >&2; exit 1; }
+        [ -f "$build/13_eco_open.txt" ] || give_up "no database and no list of open nets"
         ECO_ROUND=$reround "$@" -log "$logs/16_eco_electrical_${pass}_reroute_$reround.log" flow/eco_reroute.tcl \
-            > /dev/null || exit 1
+            > /dev/null || give_up "rerouting round $reround stopped"
     done
-    [ -f "$build/13_eco.odb" ] || { echo "eco electrical: nets still open, listed in $build/13_eco_open.txt" >&2; exit 1; }
+    [ -f "$build/13_eco.odb" ] || give_up "nets still open, listed in $build/13_eco_open.txt"
 done

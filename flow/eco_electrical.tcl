@@ -142,7 +142,8 @@ if {$round == 0} {
     estimate_parasitics -placement
     read_corner_spefs $build/13_eco.spef
 
-    # Repair: a buffer beside the driver takes the net's loads, so that the driver sees one input and the buffer drives
+    # Repair: a buffer (sg13g2_buf_4, which fits the gaps that a full region leaves more often than a buf_8) beside
+    # the driver takes the net's loads, so that the driver sees one input and the buffer drives
     # the wire. repair_design was tried first on run r17's ECO database: it found the slew miss of _057270_ but left it
     # (its driver is already the largest NOR2, and it buffers by the net's placement estimate, which is short), and it
     # also buffered ten drivers that are over the fanout limit only by their antenna diodes, which cost 0.14 ns of
@@ -182,6 +183,10 @@ if {$round == 0} {
             set groups [list {}]
         }
         foreach group $groups {
+            # Names stay unique over the passes of the stage
+            while {[$block findInst eco_electrical_$count] ne "NULL" || [$block findNet eco_electrical_net_$count] ne "NULL"} {
+                incr count
+            }
             if {[llength $group]} {
                 set x 0
                 set y 0
@@ -200,7 +205,7 @@ if {$round == 0} {
                 lassign [[$driver getInst] getLocation] x y
                 set x [expr {double($x) / $unit}]
                 set y [expr {double($y) / $unit}]
-                insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $x $y] \
+                insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list $x $y] \
                     -buffer_name eco_electrical_$count -net_name eco_electrical_net_$count
             }
             puts [format "eco electrical: eco_electrical_%d on %s at (%.1f, %.1f) um" $count $name $x $y]
@@ -215,8 +220,12 @@ if {$round == 0} {
     }
     puts "eco electrical: after repair, [electrical_violations] pins over a limit"
 
-    # Legal placement of what repair added or resized, every unchanged cell locked; should that fail, every cell
-    # but the tree's and the trunk's may move.
+    # Legal placement of the new buffers. The rows near the north pins are full: on run r18's ECO database the free
+    # sites within 250 um of the north-east corner were 15% of the area, in gaps of which 2,129 were narrower than a
+    # sg13g2_buf_2, 234 took one and 2 took a sg13g2_buf_8, so every cell locked, a buffer found no site within 200 um,
+    # and with every cell free the legalizer moved cells up to 139 um, which put other nets over their limits. So the
+    # steps are: every other cell locked, within 40 um; then the cells within 25 um of a new one free to move 10 um,
+    # then 40 um; then every other cell locked at any distance; and last every cell but the tree's and the trunk's free.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -226,18 +235,71 @@ if {$round == 0} {
             lappend locked $inst
         }
     }
-    if {[catch {detailed_placement} failure]} {
-        puts "eco electrical: detailed placement with unchanged cells locked failed ($failure)"
-        set kept {}
-        foreach inst $locked {
-            set tree 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [dict exists $trunk_names [$net getName]])} {
-                    set tree 1
+    proc tree_cell {inst} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [dict exists $::trunk_names [$net getName]])} {
+                return 1
+            }
+        }
+        return 0
+    }
+    set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+    set near {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+            lassign [$inst getLocation] x y
+            dict set near "[expr {$x / $reach}],[expr {$y / $reach}]" 1
+        }
+    }
+    set close_cells {}
+    foreach inst $locked {
+        lassign [$inst getLocation] x y
+        set close 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $near "[expr {$x / $reach + $dx}],[expr {$y / $reach + $dy}]"]} {
+                    set close 1
                 }
             }
-            if {$tree} {
+        }
+        if {$close && ![tree_cell $inst]} {
+            lappend close_cells $inst
+        }
+    }
+    # A step that fails leaves the cells that it could not place where it left them (run r18: three existing cells
+    # out of their rows, which the closing placement check then failed), so every cell goes back before the next.
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places $inst [$inst getLocation]
+    }
+    set placed 0
+    foreach {step free limit} [list locked {} 40 near $close_cells 10 near $close_cells 40 far {} 0] {
+        dict for {inst place} $places {
+            $inst setLocation {*}$place
+        }
+        foreach inst $locked {
+            $inst setPlacementStatus LOCKED
+        }
+        foreach inst $free {
+            $inst setPlacementStatus PLACED
+        }
+        set command [expr {$limit ? "detailed_placement -max_displacement $limit" : "detailed_placement"}]
+        if {![catch $command failure]} {
+            puts "eco electrical: placed by step $step, [llength $free] cells near free, limit $limit um"
+            set placed 1
+            break
+        }
+        puts "eco electrical: placement step $step, limit $limit um, failed ($failure)"
+    }
+    if {!$placed} {
+        dict for {inst place} $places {
+            $inst setLocation {*}$place
+        }
+        puts "eco electrical: every cell but the tree's and the trunk's may move"
+        set kept {}
+        foreach inst $locked {
+            if {[tree_cell $inst]} {
                 lappend kept $inst
             } else {
                 $inst setPlacementStatus PLACED
@@ -265,6 +327,22 @@ if {$round == 0} {
         if {![dict exists $before $name]} {
             lappend added $name
         } elseif {[dict get $before $name] eq $state} {
+            continue
+        } elseif {[lrange [dict get $before $name] 0 1] eq [lrange $state 0 1]} {
+            # Same master and place: only the pins whose net changed. A driver whose output net a new buffer took
+            # over keeps its input nets as they were; on run r18's ECO database one of them was a port's net.
+            set old_pins [lindex [dict get $before $name] 2]
+            set new_pins [lindex $state 2]
+            foreach {pin net} $old_pins {
+                if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} {
+                    dict set names $net 1
+                }
+            }
+            foreach {pin net} $new_pins {
+                if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+                    dict set names $net 1
+                }
+            }
             continue
         } else {
             foreach net [dict values [lindex [dict get $before $name] 2]] {
@@ -306,6 +384,15 @@ if {$round == 0} {
     set remade {}
     foreach net $to_route {
         set name [$net getName]
+        if {[llength [$net getBTerms]]} {
+            # A port's net cannot be made again (destroying it stops the session with ORD-2008, run r18). It loses
+            # its wire and keeps its guides, which reach its port.
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend remade $net
+            continue
+        }
         set type [$net getSigType]
         set rule [$net getNonDefaultRule]
         set iterms [$net getITerms]
@@ -364,6 +451,13 @@ if {$round == 0} {
     set out [open $routed_list w]
     puts $out [join [dict keys $names] "\n"]
     close $out
+    # The nets of the round are routed afresh from their guides: routed on from the last round's wire, a round on run
+    # r18's ECO database stopped with DRT-0206 (checkConnectivity error).
+    foreach net $to_route {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
 puts "eco electrical: round $round, [llength $to_route] nets to route"
 
