@@ -269,14 +269,18 @@ if {$round == 0} {
     }
     # A step that fails leaves the cells that it could not place where it left them (run r18: three existing cells
     # out of their rows, which the closing placement check then failed), so every cell goes back before the next.
+    # Orientation too: a step that moved a cell to another row flipped it, and a cell put back at its place with the
+    # other row's orientation has its rails the wrong way round (run r18: 60 cells cut off from VDD and VSS and a
+    # Metal1 short between them in sign-off).
     set places {}
     foreach inst [$block getInsts] {
-        dict set places $inst [$inst getLocation]
+        dict set places $inst [list [$inst getLocation] [$inst getOrient]]
     }
     set placed 0
     foreach {step free limit} [list locked {} 40 near $close_cells 10 near $close_cells 40 far {} 0] {
         dict for {inst place} $places {
-            $inst setLocation {*}$place
+            $inst setOrient [lindex $place 1]
+            $inst setLocation {*}[lindex $place 0]
         }
         foreach inst $locked {
             $inst setPlacementStatus LOCKED
@@ -294,7 +298,8 @@ if {$round == 0} {
     }
     if {!$placed} {
         dict for {inst place} $places {
-            $inst setLocation {*}$place
+            $inst setOrient [lindex $place 1]
+            $inst setLocation {*}[lindex $place 0]
         }
         puts "eco electrical: every cell but the tree's and the trunk's may move"
         set kept {}

@@ -63,9 +63,9 @@ and the testbench, and the ECO stages (`flow/eco_logic.py`, `flow/eco_place.py`,
 | step | what it does |
 |---|---|
 | `make eco-source`, `make eco-synth` | the patched copy under `build/eco/src`, synthesized by the frozen script |
-| `make eco-logic` | both netlists simulated on shared values; each endpoint that differs repaired by one gate where an existing or cheap signal fits, else by a copy of its cone; every repair and every reused net proved by Z3; new registers as scan flops; dead logic removed |
-| `make eco-place` | fillers out; new cells placed beside their existing neighbours with every other cell fixed, clock and scan joined at the nearest register of `clk`, repair of the new nets only, delay cells for the SRAMs' hold |
-| `make eco-route` | the changed nets routed from an incremental global route with every other net held, the trunk at its own spacing, in up to five rounds that take in the held nets a round met; fillers back; extraction |
+| `make eco-logic` | both netlists simulated on shared values; each endpoint that differs repaired by one gate where an existing or cheap signal fits (XOR, OR, AND, an OR with the AND of two or three signals, an AND with the NAND of two), else by a copy of its cone; every repair and every reused net proved by Z3; new registers as scan flops; dead logic removed |
+| `make eco-place` | fillers out; each new cell settled at the middle of its nets' other ends (existing pins held) and made legal with every other cell fixed, clock and scan joined at the nearest register of `clk`, repair of the new nets only (10% margins), delay cells for the SRAMs' hold |
+| `make eco-route` | the changed nets routed from an incremental global route with every other net held, the trunk at its own spacing, in up to five rounds that take in the held nets a round met (antennas repaired in each round, before that search); fillers back; extraction; then the electrical touch-up of `make eco` |
 | `make eco-final`, `make eco-gds`, `make eco-handoff`, `make eco-checks` | the frozen flow's final, GDS and hand-off rules and the own checks, run on `build/eco` |
 
 Its sign-off configuration is `signoff/levanzo_e2ec_inject.toml`: the same locked limits, the patched copy as its
@@ -278,7 +278,7 @@ Other targets:
 |---|---|
 | `make flow` | synthesis through detailed placement and the placed timing report |
 | `make cts`, `make groute`, `make trunk`, `make route` | clock gates split by placement and the clock trees; global route with repair and antennas; fill, then the clock trunk routed alone on Metal4 and Metal5 with its antennas repaired (`flow/trunk_route.tcl`); the detailed route of the rest with the trunk held as it lies (`flow/trunk.tcl`) |
-| `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net but the trunk from its guides, with the trunk held (passes the database on unchanged when nothing misses); a trunk net that the repair touches is routed again by the trunk stage's rules |
+| `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net but the trunk from its guides, with the trunk held (passes the database on unchanged when nothing misses); a trunk net that the repair touches is routed again by the trunk stage's rules. Then the electrical touch-up (`flow/eco_electrical.tcl`, `flow/eco_electrical.sh`): the result is extracted, each net still over a slew, capacitance or fanout limit gets a buffer beside its driver, placed with the other cells locked where it can be, and only the changed nets are routed, the rest held, in rounds; up to two passes, and a pass that fails leaves its input database and its misses to sign-off |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views in `build/flow/levanzo_e2ec/handoff/`: GDS, netlist, parasitics (three views), abstract LEF, a timing model for the slow, typical and fast corners (each written in a session of its own, from the functional SDC without its driving cell), both SDC files, the pin order and the grade set-up with its generator |
 | `make signoff` | every stage from a clean checkout to the hand-off views of release 1.1 and of the ECO of release 1.2, then `signoff run` on `signoff/levanzo_e2ec.toml` and `signoff/levanzo_e2ec_inject.toml` side by side, with the project's own checks below running beside them on both final databases; it fails if any part fails, after running all of them. From an empty build folder it took 2 hours 27 minutes on 14 threads in release run r14 (49 minutes of it in the command), 2 hours 30 minutes in r15, with the trunk stage (55.5 minutes in the command), and 4 hours 33 minutes in r16 on a slower machine (115 minutes in the command). `make -n signoff` starts nothing |
