@@ -15,6 +15,8 @@ ADDED = (
     ("clock tree buffers", "clock_tree_synthesis", r"(clkbuf|delaybuf)_\d.*|clkbuf_(leaf|regs)_\d.*",
      r"sg13g2_buf_\d+"),
     ("clock buffers of split sink groups", "flow/clock_tree.tcl", r"clkbuf_sinks_\d+", r"sg13g2_buf_\d+"),
+    ("clock port buffers", "flow/clock_tree.tcl", r"clkbuf_port_\w+", r"sg13g2_buf_16"),
+    ("electrical touch-up buffers", "flow/eco_electrical.tcl", r"eco_electrical_\d+", r"sg13g2_buf_\d+"),
     ("electrical repair buffers", "repair_design", r"(wire|fanout|load_slew|max_cap|max_length)\d+",
      r"sg13g2_buf_\d+"),
     ("setup repair buffers", "repair_timing -setup", r"(rebuffer|split)\d+", r"sg13g2_buf_\d+"),
