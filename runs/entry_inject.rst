@@ -258,3 +258,72 @@ command's count. ``make eco-checks`` on its database: ``check-trunk`` passes (th
 database, 165,621 other shapes measured, none closer than 0.42 um), ``check-scan`` passes (24 chains, 11,452 flops),
 and ``check-clock`` misses as on release 1.1's layout (skew 0.630 ns, insertion 2.786 ns over 11,380 registers).
 ``check-reset`` and the hand-off checks of the views that ``make eco-handoff`` rebuilt pass (models within 0.9 ps). The picture of its final database is ``runs/eco_r17.png``.
+
+Run r18: the ECO with its new repair form, places and touch-up
+--------------------------------------------------------------
+
+In run r18 (runs/full_pass.rst) the ECO stages ran by make (``make eco-handoff THREADS=8``, clone at 572e7bd for these
+stages) on r18's final database, with the patch of 0e115c4. The flow's changes since r17, each tried first on r17's
+final database in a scratch folder:
+
+- ``flow/eco_logic.py``: an AND with the NAND of two signals (a ``sg13g2_nand2_1`` or ``nand2b_1`` and a
+  ``sg13g2_and2_1``). Each bank's ``update_bypass[0]`` now takes 2 cells where r17 copied a 10-cell cone; each repair
+  is proved by Z3 as before. On r17's database: 185 logic cells, against 249.
+- ``flow/eco_place.py``: each new cell settles at the middle of all its nets' other ends, the existing pins held and
+  the new cells' taken as they settle. Held at its existing pins alone, ``eco_cell_31`` stood at (1797, 503) um with
+  loads at (1132, 482) and (914, 586) um. On r17's database repair then put 133 buffers on 72 nets, against 178 on 79.
+- ``flow/eco_place.tcl``: repair of the new nets at the 10% margins of the stages before routing, in place of the
+  timing ECO's 30% and 25%, since only the changed nets are routed and the touch-up follows: 98 buffers on 62 nets
+  on r17's database.
+- ``flow/eco_route.tcl``: antennas repaired before the search for held nets that a round met, so that a diode that
+  can only be reached past a held net brings it into the next round (r17 and a trial on its database each ended on a
+  Metal2 short between a new diode's net and a held net); then the electrical touch-up of the timing ECO.
+
+Stage minutes: synthesis 1.2, logic 0.5, connection 0.2, placement and repair 4.8, route with touch-up 33.9, final
+views and GDS 1.7. (A first pass of these stages on the final database that r18's first touch-up left was dropped
+with that database.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r17
+     - r18
+   * - cells added (command's count)
+     - 460 (goal: at most 360)
+     - 323: 185 by the logic step, 98 repair buffers, 30 hold delay cells, 3 more by setup repair, 7 by the touch-up
+   * - nets rerouted (command's count; goal: at most 760)
+     - 1,067
+     - 759 (the flow routed 496 nets in round 0, then 236, 37 and 5 held nets that the rounds met, and 15 in the touch-up)
+   * - setup, ``func``, slow corner, sign-off
+     - -0.0018 ns (``u_reg_port.answer_read_data[3]``)
+     - -0.527 ns (``access_address[2]`` to ``u_reg_port.answer_error``), 4 endpoints
+   * - hold, sign-off
+     - +0.0735 ns fast
+     - +0.0719 ns fast, +0.0969 ns slow
+   * - pins over a limit after the route
+     - 2 (from the frozen database)
+     - 18 on 7 nets, buffered by the touch-up (7 ``sg13g2_buf_4``, all within 40 um of their drivers), then none
+   * - router violations after the last round
+     - 2 (Metal2 spacing between two nets)
+     - 1 (Metal2 spacing between ``net33997`` and bank 5's SRAM at (848.755, 126.330) um)
+
+The setup miss is at the register of the answer's error bit, which the ECO repairs by one XOR with the decode of
+0x00C (``eco_repair_134``). That gate stands on the wire from the existing decode (``_143031_``, a ``sg13g2_nand3_1``)
+to the buffer before the register, and took 0.70 ns at a 0.53 ns slew; the placement stage saw the design at +0.052 ns
+by estimate, and no stage repairs setup after the route. The router's last violation is against an SRAM, not a held
+net, so no later round takes it in.
+
+Sign-off on the ECO's final database (runs/r18_eco_signoff.txt)::
+
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: electrical, goals; open: routing, slack; not applicable: rebuilt, levels, faults, record; not run: drc
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults
+
+In both runs ``electrical`` and ``goals`` (and ``drc`` in the release run, whose main deck found no violation) failed
+only on pending rows of r17 under which nothing failed any more; those rows are gone, and ``signoff/pending`` now holds
+the routing and slack misses. ``equiv``, ``frozen``, ``lvs`` and the rest pass.
+
+``make eco-checks`` on the ECO's final database passes: ``check-trunk`` (223,087.8 um on Metal4 and Metal5, none of
+161,633 other shapes closer than 0.42 um), ``check-clock`` (11,380 registers, insertion 2.536 ns, skew 0.549 ns),
+``check-scan`` (24 chains, 11,452 flops, 573 shift cycles), ``check-reset`` and the hand-off checks. The picture of the
+ECO's final database is ``runs/eco_r18.png``.

@@ -502,3 +502,26 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - 2 router violations after four rounds
      - 460 cells added, 1,078 nets rerouted
      - entry_inject.rst
+   * - r18
+     - aa226ab to ``make route``, then 33d1bd4 to 9f20120 (clock port buffers and trimmed balancing buffers; the ECO
+       stage's electrical touch-up, run again by hand on the stage's database after two mends), from an empty build
+       folder in a clean clone; then ``signoff run --record`` without DRC and ``signoff run --release``
+     - sign-off: SIGNOFF PARTIAL (28 passed, DRC not run); release: SIGNOFF PASS (30 passed)
+     - -0.012 at global route; -0.347 extracted before the ECO; +0.052 after it (sign-off +0.0521)
+     - 0.00 after the ECO
+     - +0.047 (fast), +0.082 (slow) after the touch-up (sign-off +0.0719 fast, +0.0826 slow)
+     - 0
+     - no router marker; routing, DRC (main deck) and LVS clean; no pin over a limit
+     - 78,663 cells, 66.41% final
+     - full_pass.rst
+   * - r18 ECO
+     - 0e115c4 patch, flow of 572e7bd for the ECO stages (AND-with-NAND form, settled places, 10% repair margins,
+       antennas ahead of the conflict search, electrical touch-up), on r18's ``final.odb``
+     - ECO stages and views by make; sign-off: SIGNOFF FAIL (25 passed; electrical and goals failed on stale pending rows; routing and slack open); release: SIGNOFF FAIL (26 passed; routing, drc, slack, electrical, goals failed, drc, electrical and goals on stale pending rows only)
+     - -0.527 (sign-off, ``u_reg_port.answer_error``)
+     - -0.82 (4 endpoints)
+     - +0.0719 (fast), +0.0969 (slow), sign-off
+     - 0
+     - 1 router violation (Metal2 spacing to bank 5's SRAM) after four rounds; no pin over a limit
+     - 323 cells added, 759 nets rerouted (command's count)
+     - entry_inject.rst

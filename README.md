@@ -12,25 +12,30 @@ on IHP SG13G2 at 133 MHz.
 The picture shows the final database of the release run r16 of release 1.1: cell density in grey without fillers, the
 eight SRAMs in blue, the corridor's soft blockages in yellow, and the switch's pins along the north edge.
 
-**Status: release 1.1 (89e2119, release run r16) is the last signed-off release, but its grade set-up was short of
-the requirements in two ways, and the layout that mends them (run r17) is not signed off.** r16 timed setup with the
-late clock cells at 1.05, without the 6% aging derate, and left `reg_clk`'s trunk outside the trunk rule and the trunk
-check. From c31052a late clock cells carry the aging at the slow and typical corners (1.11), and stay fresh at the fast
-corner, where hold binds; from ded05ba both clocks' trunks are under the rule and `make check-trunk` measures both.
-Run r17 (flow of c5ccf22, runs/full_pass.rst) laid release 1.1's RTL out again with them. Its sign-off times both modes
-at every corner with the aged clock and passes every timing item (`func` setup +0.0372 ns at the slow corner, hold
-+0.0735 ns at the fast one), routing, LVS and IR drop, but fails `electrical` on two pins of one net at 1.012 ns of slew
-against 1 ns, which the timing ECO's reroute left, and the own check `make check-clock` misses with the aged clock
-cells (skew 0.630 ns, insertion 2.785 ns). Release 1.2's ECO on r17's database is not signed off either: it fails routing and DRC (one Metal2 spacing), setup by
-0.0018 ns at the read data of 0x00C, the same two slew pins, and its own goals (460 cells added, 1,067 nets rerouted).
-`signoff/pending` lists every miss.
+**Status: run r18 (flow of 9f20120) lays release 1.1's RTL out again with the grade set-up in force, aged clock cells
+and both clocks' trunks under the trunk rule, and its final database passes sign-off in both modes at every corner
+(runs/full_pass.rst, section "Run r18").** The record run without DRC gave `SIGNOFF PARTIAL levanzo_e2ec (not signed
+off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc`, and the release run
+`SIGNOFF PASS levanzo_e2ec: 30 passed; not applicable: frozen, rebuilt, levels, faults` (kit's main DRC deck, record check
+passed). Its figures: `func` setup +0.0521 ns at the slow corner (`g_port[0].u_port.verdict_select[8]` to
+`out0_flit[3]`), hold +0.0719 ns at the fast corner and +0.0826 ns at the slow one, no pin over a limit, IR drop 0.16%
+(1.94 mV), and the own check `make check-clock` passes (skew 0.543 ns, insertion 2.530 ns). r18 differs from r17 in the flow only: a buffer at each
+clock port and the tree builder's balancing delay buffers taken off the latest branches (aa226ab), which took the
+insertion delay under 2.7 ns and the skew under 0.6 ns with aged clock cells, and an electrical touch-up at the end of
+the ECO stage (c510bf9 to 9f20120), which buffered the 5 nets that the ECO's reroute left over the slew limit.
+Release 1.1 (89e2119, release run r16) stays the last release made by one `make signoff` from an empty folder; r18
+reached its final stage in steps, recorded in runs/full_pass.rst, and its touch-up ran by hand with the stage's own
+command after two mends. Release 1.2's ECO on r18's database is not signed off: it meets its goals (323 cells added, 759 nets rerouted) and
+every electrical limit, but misses setup by 0.527 ns at the answer's error bit and leaves one Metal2 spacing violation
+against an SRAM. `signoff/pending` lists every miss.
 
-The routed database alone misses setup (-0.202 ns in r16, -0.610 ns in r17 with the aged clock). The ECO stage repairs
-it on the extracted parasitics and routes every net but the trunk again, to +0.0066 ns (r16) and +0.0372 ns (r17).
+The routed database alone misses setup (-0.202 ns in r16, -0.610 ns in r17, -0.347 ns in r18). The ECO stage repairs
+it on the extracted parasitics and routes every net but the trunk again, to +0.0066 ns (r16), +0.0372 ns (r17) and
++0.0521 ns (r18).
 
 The table gives every target of the requirements against its measured figure, with the run and commit that measured
 it (runs/index.rst). The bench figures come from the sign-off command's bench check, and coverage and mutants from its
-coverage and mutation checks. Open items stand in `signoff/pending`, which holds r17's misses.
+coverage and mutation checks. Open items stand in `signoff/pending`, which holds the ECO's misses of r18.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,18 +43,18 @@ coverage and mutation checks. Open items stand in `signoff/pending`, which holds
 | latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r16, 89e2119 |
 | coverage | 90% of lines and branches | passes (sign-off's coverage check); 99.5% of lines, 98.8% of branches were measured on 04130c5 (RTL of d2682b6) | coverage, r16, 89e2119; 04130c5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | passes (sign-off's mutation check); 30 of 30 and 19 of 20 on 04130c5, the survivor clearing port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r16, 89e2119; 04130c5 |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off with aged clock cells: +0.0372 ns (`g_port[0].u_port.verdict_select[8]` to `out0_flit[4]`), 54,639 timed endpoints. r16 (release 1.1) had +0.0066 ns with clock cells at 5% OCV only | r17, c5ccf22; r16, 89e2119 |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | sign-off with aged clock cells: +0.0521 ns (`g_port[0].u_port.verdict_select[8]` to `out0_flit[3]`), 54,639 timed endpoints; r17 +0.0372 ns; r16 (release 1.1) +0.0066 ns with clock cells at 5% OCV only | r18, 9f20120; r17, c5ccf22; r16, 89e2119 |
 | register clock | 50 MHz (20 ns), asynchronous | sign-off's slack check, which times both clocks in each mode: met at every corner; its port skew on `reg_clk` 0.038 ns (at most 0.6) | r16, 89e2119 |
 | scan shift | 25 MHz (40 ns) | sign-off, `shift`: setup +6.41 ns slow; hold +0.128 ns slow, +0.053 ns fast; removal of `rst_n` +0.258 ns fast, repaired by the flow from b403f64 (r14: +0.0012 ns); the thinnest removal item is `reg_rst_n`, +0.059 ns fast | r16, 89e2119 |
-| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.1325 ns slow, +0.1031 ns typical, +0.0735 ns fast; r16: +0.128, +0.099, +0.053 ns) | r17, c5ccf22; r16, 89e2119 |
+| hold, both corners | met after extraction | sign-off: met in both modes at every corner (`func`: +0.0826 ns slow, +0.0723 ns typical, +0.0719 ns fast; r17: +0.1325, +0.1031, +0.0735 ns; r16: +0.128, +0.099, +0.053 ns) | r18, 9f20120; r17, c5ccf22; r16, 89e2119 |
 | standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000); 51,796 cells and 11,291 flip-flops from synthesis at the freeze (r7); 11,419 flip-flops with fb1f549; 77,962 in the final database (r16; runs/cell_count.rst gives r14's breakdown) | r7, r16 |
 | SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r16, 89e2119 |
-| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 65.99% final | r16, 89e2119 |
+| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 66.41% final (78,663 cells) | r18, 9f20120 |
 | outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r16, 89e2119 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | missed in r17: 0.630 ns / 2.785 ns over 11,347 registers at the slow corner with maximum RC and aged clock cells (`make check-clock`); r16, with clock cells at 5% OCV only: 0.494 / 2.544 ns | r17, c5ccf22; r16, 89e2119 |
-| static IR drop | 3% per rail | sign-off: 0.17% (2.07 mV) on VDD, 0.15% (1.81 mV) on VSS, static, fed at the TopMetal1 pins, 98.96 mW | r16, 89e2119 |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5) and LVS pass, and the kit's DRC deck (862 rules) found no violation (density not checked) | r16, 89e2119 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database of r17: all 223,441.6 um on Metal4 and Metal5, 221,599.8 um of `clk`'s 2,701 trunk nets and 1,841.9 um of `reg_clk`'s 27; no other wire on those layers closer than 0.42 um to it (160,696 shapes measured); `make check-trunk`, which now measures both clocks, passes, and its new case on `reg_clk` fails as it must. r16 measured `clk` only (221,255.6 um) | r17, c5ccf22 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | 0.543 ns / 2.530 ns over 11,347 registers at the slow corner with maximum RC and aged clock cells (`make check-clock`); missed in r17: 0.630 / 2.785 ns; r16, with clock cells at 5% OCV only: 0.494 / 2.544 ns | r18, 9f20120; r17, c5ccf22; r16, 89e2119 |
+| static IR drop | 3% per rail | sign-off: 0.16% (1.94 mV), the worst rail, static, fed at the TopMetal1 pins, 100.07 mW; r16: 0.17% on VDD, 0.15% on VSS | r18, 9f20120; r16, 89e2119 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5), LVS and the kit's main DRC deck pass (r18); r16 also passed the deck with the extra rules (862 rules; density not checked) | r18, 9f20120; r16, 89e2119 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | final database of r18: all 223,087.8 um on Metal4 and Metal5, 221,236.5 um of `clk`'s 2,699 trunk nets and 1,851.4 um of `reg_clk`'s 28; no other wire on those layers closer than 0.42 um to it (157,244 shapes measured); `make check-trunk` passes for both clocks. r17: 223,441.6 um; r16 measured `clk` only (221,255.6 um) | r18, 9f20120 |
 
 ## Release 1.2, entry parity injection (in progress, not released)
 
@@ -83,21 +88,51 @@ the header read just before the sweeper's visit of its own row, in every bank wi
 patch without this mend and passes with it at 24, 32 and 40 initiators.
 
 Status at this commit: the patched copy passes sign-off's design, bench, coverage and mutation checks (CI runs them)
-and its bench at 24 and 40 initiators. Release 1.2 is not signed off. Its ECO ran in run r17 on r17's final database
-(runs/entry_inject.rst, section "Run r17"):
+and its bench at 24 and 40 initiators. Release 1.2 is not signed off. Its ECO ran in run r18 on r18's final database
+(runs/entry_inject.rst, section "Run r18"), with an AND-with-NAND repair form, new places for its cells, 10% repair
+margins, antennas ahead of each round's conflict search, and the electrical touch-up:
 
-| item | run r17 |
+| item | run r18 | run r17 |
+|---|---|---|
+| cells added, nets rerouted (command's count; goals 360 and 760) | 323, 759 (met) | 460, 1,067 |
+| setup, `func`, slow corner (sign-off) | -0.527 ns at `u_reg_port.answer_error`, 4 endpoints | -0.0018 ns at `u_reg_port.answer_read_data[3]` |
+| hold, fast and slow corners (sign-off) | +0.0719 ns, +0.0969 ns | +0.0735 ns, +0.133 ns |
+| pins over a limit | none (the touch-up buffered 7 nets) | 2, from the frozen database |
+| router violations | 1 (Metal2 spacing to bank 5's SRAM) after four rounds | 2 (Metal2 spacing) |
+| sign-off, `--record` without DRC | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: electrical, goals; open: routing, slack; not applicable: rebuilt, levels, faults, record; not run: drc` (`electrical` and `goals` failed only on r17's pending rows, since their items passed) | 25 passed; routing, slack, electrical, goals failed |
+| sign-off, `--release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` (`drc`, `electrical` and `goals` failed only on pending rows of r17, their items passed) | 26 passed; routing, drc, slack, electrical, goals failed |
+
+The setup miss is the ECO's XOR on the answer's error bit (`eco_repair_134`), which stands on a long wire and took
+0.70 ns; no ECO stage repairs setup after its route. The earlier trials on r16's database (i1, i3, i4) are in
+runs/entry_inject.rst.
+
+## Run r18: the clock tree and the ECO's electrical touch-up (signed off)
+
+Run r18 lays release 1.1's RTL out again with the flow of 9f20120 (runs/full_pass.rst, section "Run r18"). It started
+from an empty build folder in a clean clone of aa226ab with `make route THREADS=10`, then went on with `make handoff
+THREADS=12` in the same clone pulled to 33d1bd4. The ECO stage's new electrical touch-up stopped (ORD-2008 on the net of
+an input port), and, after d253988 and 9f20120, ran again with the stage's own command (`flow/eco_electrical.sh`,
+12 threads) on the stage's saved database; the stage's stamp was refreshed with the flow's rule and `make handoff`
+went on from the final stage. A first touch-up (d253988) left cells flipped, which sign-off's record run caught
+(`grid`, `routing`, `ir`, `lvs`); that result was dropped. Each configuration was then judged by `signoff run --record`
+without the DRC check and by `signoff run --release`.
+
+| step | verdict |
 |---|---|
-| cells added, nets rerouted | 460 (goal: at most 360), 1,067 by the command's count (goal: at most 760) |
-| setup, `func`, slow corner (flow's figure) | -0.002 ns at `u_reg_port.answer_read_data[3]`, the read data of 0x00C |
-| hold, fast and slow corners (flow's figure) | +0.045 ns, +0.133 ns |
-| router violations | 2 (Metal2 spacing) after four rounds |
-| sign-off, `--record` without DRC | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: routing, slack, electrical, goals; not applicable: rebuilt, levels, faults, record; not run: drc` |
-| sign-off, `--release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` (15 min) |
-
-The bypass choice of each bank was copied whole (10 cells a bank), since the repair forms of `flow/eco_logic.py` have no
-AND with a NAND of two signals, and repair of the new nets added 176 buffers. The earlier trials on r16's database
-(i1, i3, i4) are in runs/entry_inject.rst.
+| `signoff run signoff/levanzo_e2ec.toml --record` (all checks but `drc`, 11 min) | `SIGNOFF PARTIAL levanzo_e2ec (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc` |
+| `signoff run signoff/levanzo_e2ec.toml --release` (16 min) | `SIGNOFF PASS levanzo_e2ec: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
+| `signoff run signoff/levanzo_e2ec_inject.toml --record` (all checks but `drc`, 12 min) | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 25 passed; failed: electrical, goals; open: routing, slack; not applicable: rebuilt, levels, faults, record; not run: drc` |
+| `signoff run signoff/levanzo_e2ec_inject.toml --release` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults` (`drc`, `electrical` and `goals` failed only on pending rows of r17, their items passed) |
+Own checks on r18's final database: `check-clock` passes (skew 0.543 ns, insertion 2.530 ns, aged clock cells),
+`check-trunk` passes for both clocks (223,087.8 um of trunk wire, all on Metal4 and Metal5, none of 157,244 other
+shapes closer than 0.42 um), and `check-utilization`, `check-scan` (24 chains, 11,419 flops) and `check-reset` pass.
+`check-cells` stopped on `clkbuf_port_reg_clk`, for which it had no rule; 0c54659 adds the rules for the clock port
+buffers and the touch-up's buffers, and with them it passes on the same database, its four bad-input cases still
+failing as they must. `backend-cases` passes, and the hand-off checks pass on the views rebuilt from r18's final
+database (the timing models within 0.9 ps of the database at the slow corner and 0.7 ps at the fast one), each of
+their bad-input cases failing as it must. On the ECO's final database `make eco-checks` passes: `check-trunk`
+(223,087.8 um, none of 161,633 other shapes closer than 0.42 um), `check-clock` (skew 0.549 ns, insertion 2.536 ns),
+`check-scan` (24 chains, 11,452 flops), `check-reset` and the hand-off checks. The picture of r18's final database is runs/r18_final.png.
 
 ## Run r17: the grade set-up mended (not signed off)
 
@@ -296,21 +331,29 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 ## Known weaknesses
 
-`signoff/pending` holds r17's electrical miss. The block's weaknesses:
+`signoff/pending` holds what r18 misses. The block's weaknesses:
 
-- Setup rests on +0.0372 ns in r17 (sign-off, `out0_flit[4]` from port 0's `verdict_select[8]`) and on +0.0066 ns in
-  r16, at `route_result_mismatch` of port 1, where r15 had +0.140 ns on the same path and r14 +0.150 ns. The routed database missed by -0.202 ns, and the
-  ECO's repair reached +0.176 ns by placement estimates, but its reroute of every net but the trunk gave back 0.17 ns.
-  The stage repairs to a margin of 0.2 ns by estimate and does not repair again on the extracted result, so another
-  route of the same flow can end below zero.
+- Setup rests on +0.0521 ns in r18 (sign-off, `out0_flit[3]` from port 0's `verdict_select[8]`), +0.0372 ns in r17 and
+  +0.0066 ns in r16. The routed database missed by -0.347 ns, and the ECO stage repairs to a margin of 0.2 ns by
+  estimate and routes every net but the trunk again, which gives most of that back; it does not repair setup again on
+  the extracted result, so another route of the same flow can end below zero.
+- The electrical touch-up (`flow/eco_electrical.tcl`) cleared r18's 5 nets over the slew limit, but only by placing its
+  buffers far from their drivers (up to 170 um): the rows near the north pins have no gap for a `sg13g2_buf_4` within
+  40 um, even with the cells within 25 um free to move. Its fallback that frees every cell moved cells up to 139 um in a
+  trial and put other nets over their limits; it has not been needed in a run. The touch-up took two mends during r18
+  (the net of an input port cannot be remade; cells that a failed placement step moved came back flipped), and a
+  `make signoff` from an empty folder with it has not been run.
+- The balancing delay buffers are taken off by placement estimates, which in r17 read 0.18 ns above the extracted
+  arrivals on average with a spread of 0.04 ns, and 0.31 ns above them at port 1's verdict 4 sequence registers, the
+  earliest of the extracted tree; the extracted skew is therefore not what the trim aimed at.
 - `make signoff` from an empty build folder took 4 hours 33 minutes in r16, near the 5 hours that the flow is held
   to; on this machine the ECO alone took 60 minutes, with 13 router passes.
 - The routed database does not meet setup by itself: r16 routed at -0.202 ns (r15: -0.312 ns, r14: -0.235 ns), and the
   ECO repaired it and routed every net but the trunk again from the guides. Legalization of the ECO's cells with the
   unchanged ones locked failed in r14, k10, r15 and r16 (DPL-0036); the cells it then moves get new guides from the
   incremental global route, which counts every routed wire as used, and in k10 and r15 such nets ended over the slew
-  limit (r15's `electrical` miss: 6 pins at 1.12 ns). In r16 none did, but nothing in the flow prevents it, and a miss
-  that the ECO's route leaves is not repaired by the flow. Routing only the changed nets left open clock nets in runs r2, r3 and r8, and a new
+  limit (r15's `electrical` miss: 6 pins at 1.12 ns). In r16 none did, and r18's ECO left 5 nets over the slew limit, which the
+  electrical touch-up then buffered; the legalization's fallback itself is unchanged. Routing only the changed nets left open clock nets in runs r2, r3 and r8, and a new
   global route of every net in the ECO (trial e1) moved every route and ended at +0.005 ns with 14 pins over a limit.
 - The ECO's route has twice left a Metal5 short between a net that repair created and the `VDD` stripe at the top
   edge of bank 3's SRAM (runs r8 and r9); r12 to r16 left none. New nets that the incremental global route leaves out
@@ -319,10 +362,10 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   the rule after the trunk route, nor of r16's. The ECO's route of a trunk net that its repair touches (by the trunk stage's rules,
   in a session of its own) has never run, since no ECO touched one, and neither has the rerouting round's stop on an
   open trunk net.
-- Release 1.2 (the ECO) is not signed off. In r17 it added 460 cells and rerouted 1,067 nets against goals of 360 and
-  760, ended at -0.002 ns of setup at `u_reg_port.answer_read_data[3]` by the flow's figure and with 2 router
-  violations after four rounds. The repair forms have no AND with a NAND of two signals, so each bank's bypass choice
-  was copied whole, and the new nets' repair added 176 buffers. No ECO stage repairs again after its route.
+- Release 1.2 (the ECO) is not signed off. In r18 it ended at -0.527 ns of setup at `u_reg_port.answer_error` (the
+  repair XOR on a long wire) and with one router violation against an SRAM after four rounds, which no round takes
+  in. No ECO stage repairs setup after its route. Its goals were met with little room: 759 nets rerouted against 760,
+  of which 278 were held nets that the rounds met.
 - Setup at the fast corner times its launch clock with fresh clock cells, since one derate serves a corner's setup and
   hold alike; the fast corner's setup slack was +2.55 ns in r17.
 - The flow's own sessions, which set no corner role, age the capture clock of hold checks at the fast corner too, so
