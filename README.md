@@ -25,7 +25,7 @@ insertion delay under 2.7 ns and the skew under 0.6 ns with aged clock cells, an
 the ECO stage (c510bf9 to 9f20120), which buffered the 5 nets that the ECO's reroute left over the slew limit.
 Release 1.1 (89e2119, release run r16) stays the last release made by one `make signoff` from an empty folder; r18
 reached its final stage in steps, recorded in runs/full_pass.rst, and its touch-up ran by hand with the stage's own
-command after two mends. Release 1.2's ECO on r18's database is not signed off: it meets its goals (323 cells added, 759 nets rerouted) and
+command after its mends. Release 1.2's ECO on r18's database is not signed off: it meets its goals (323 cells added, 759 nets rerouted) and
 every electrical limit, but misses setup by 0.527 ns at the answer's error bit and leaves one Metal2 spacing violation
 against an SRAM. `signoff/pending` lists every miss.
 
