@@ -988,8 +988,163 @@ def same_function(net, db_net, label):
 for name in added_flops:
     register(name)
 
-rewired = set()
-forms = {}
+# Shared repairs
+# A change that reaches many endpoints through one existing net, such as a bank's parity error ORed with a new
+# register, is made once on that net: a gate of the net and the new register's output takes over all of the net's
+# loads. Repaired endpoint by endpoint, one such change took 2,588 cells. A gate is kept when the database,
+# simulated with the net's new value, matches the patched netlist at two or more further endpoints and still
+# matches at every endpoint that did. Each endpoint that it mends is proved as any other.
+endpoint_of_net = {}
+for key, net in old_ends.items():
+    endpoint_of_net.setdefault(net, []).append(key)
+
+
+def resimulated(start, value):
+    """Values of the nets after start with start's value replaced, and the endpoints that they reach."""
+    cone_nets = set()
+    work = [start]
+    while work:
+        net = work.pop()
+        if net in cone_nets:
+            continue
+        cone_nets.add(net)
+        for name, _ in old.loads.get(net, []):
+            master, connections = old.cells[name]
+            if not sequential(master):
+                work.extend(connections[pin] for pin in cells[master].outputs if pin in connections)
+    values = {start: value}
+    reached = set()
+    for net in cone_nets:
+        reached.update(endpoint_of_net.get(net, []))
+        stack = [(net, False)]
+        while stack:
+            item, ready = stack.pop()
+            if item in values:
+                continue
+            inst, _ = old.driver[item][1]
+            master, connections = old.cells[inst]
+            inputs = [connections.get(pin) for pin in cells[master].inputs]
+            if not ready:
+                stack.append((item, True))
+                stack.extend((other, False) for other in inputs if other in cone_nets and other not in values)
+                continue
+            pins = {pin: values.get(connections.get(pin), old.value.get(connections.get(pin), 0))
+                    for pin in cells[master].inputs}
+            for output in cells[master].outputs:
+                if output in connections:
+                    values[connections[output]] = eval(functions[(master, output)], {"MASK": MASK, "pins": pins})
+    return values, reached
+
+
+port_nets = {net for key, net in old_ends.items() if key[0] == "port"}
+x_nets = []
+for name in added_flops:
+    master, connections = new.cells[name]
+    for pin in cells[master].outputs:
+        if pin in connections and FLOOR <= bin(new.value[connections[pin]]).count("1") <= args.patterns - FLOOR:
+            x_nets.append(connections[pin])
+shared = []
+shared_forms = {}
+while True:
+    differences = {key: new.value[new_ends[key]] ^ old.value[old_ends[key]] for key in changed}
+    best = None
+    for x_net in x_nets:
+        for inverted in (False, True):
+            x = MASK ^ new.value[x_net] if inverted else new.value[x_net]
+            explained = [key for key in changed if differences[key] & ~x == 0]
+            if len(explained) < 2:
+                continue
+            candidates = set()
+            for key in explained:
+                candidates |= cone(old, splits[key].getNet().getName())
+            ranked = []
+            for net in candidates - downstream - port_nets:
+                if old.driver.get(net, ("open", None))[0] != "cell":
+                    continue
+                present = old.value[net]
+                for form, gate_inverted, value in (("or", inverted, present | x), ("and", not inverted, present & ~x),
+                                                   ("xor", inverted, present ^ x)):
+                    delta = value ^ present
+                    if not delta:
+                        continue
+                    covered = [differences[key] for key in explained if differences[key] & ~delta == 0]
+                    if len(covered) >= 2:
+                        union = 0
+                        for difference in covered:
+                            union |= difference
+                        ranked.append((len(covered), bin(delta & ~union).count("1"), net, form, gate_inverted, value))
+
+            # Most endpoints first, and of those the change that does least beyond their differences
+            ranked.sort(key=lambda item: (-item[0], item[1], item[2], item[3]))
+            ranked = [(item[0],) + item[2:] for item in ranked]
+            for covered, net, form, gate_inverted, value in ranked[:40]:
+                if best is not None and covered <= best[0]:
+                    break
+                values, reached = resimulated(net, value)
+                after = {key: values.get(old_ends[key], old.value[old_ends[key]]) == new.value[new_ends[key]]
+                         for key in reached if key in new_ends}
+                fixed = [key for key in after if key in differences and after[key]]
+                broken = [key for key in after if key not in differences and not after[key]]
+                if len(fixed) >= 2 and not broken and (best is None or len(fixed) > best[0]):
+                    best = (len(fixed), net, form, gate_inverted, x_net, values, fixed)
+    if best is None:
+        break
+
+    # The gate takes every load of the net, endpoints too
+    count, net_name, form, gate_inverted, x_net, values, fixed = best
+    net = block.findNet(net_name)
+    master, present_pin, x_pin = GATES[(form, gate_inverted)]
+    output_pin = list(cells[master].outputs)[0]
+    inst = odb.dbInst_create(block, db_master(master), fresh("shared"))
+    added[inst.getName()] = master
+    after_net = odb.dbNet_create(block, inst.getName() + "_" + output_pin)
+    new_nets[after_net.getName()] = after_net
+    x_db = realize(x_net)
+    for iterm in loads_of(net):
+        iterm.disconnect()
+        iterm.connect(after_net)
+    inst.findITerm(output_pin).connect(after_net)
+    inst.findITerm(present_pin).connect(net)
+    inst.findITerm(x_pin).connect(x_db)
+    failed = [key for key in fixed if not proved(key)]
+    if failed:
+        raise SystemExit(f"eco logic: the shared repair of {net_name} with {x_net} failed the proof of "
+                         f"{'/'.join(failed[0][1:])}")
+
+    # The graph and values of the database follow the edit
+    moved = old.loads.get(net_name, [])
+    for name, pin in moved:
+        old.cells[name][1][pin] = after_net.getName()
+    old.loads[after_net.getName()] = moved
+    old.loads[net_name] = [(inst.getName(), present_pin)]
+    old.loads.setdefault(x_db.getName(), []).append((inst.getName(), x_pin))
+    old.cells[inst.getName()] = (master, {present_pin: net_name, x_pin: x_db.getName(), output_pin: after_net.getName()})
+    old.driver[after_net.getName()] = ("cell", (inst.getName(), output_pin))
+    old.value[x_db.getName()] = new.value[x_net]
+    old.value[after_net.getName()] = values[net_name]
+    for name, value in values.items():
+        if name != net_name:
+            old.value[name] = value
+    for key in endpoint_of_net.pop(net_name, []):
+        old_ends[key] = after_net.getName()
+        endpoint_of_net.setdefault(after_net.getName(), []).append(key)
+    shared.append(net_name)
+    for key in fixed:
+        shared_forms["/".join(key[1:])] = {"form": "shared " + form, "inverted": gate_inverted, "x": x_net,
+                                           "net": net_name, "cells": 1}
+    print(f"eco: shared repair of {net_name}: {master} with {x_net} mends {len(fixed)} endpoints")
+    changed = [key for key in changed if key not in fixed]
+
+# Existing nets by value, again, since the shared repairs changed the values after them
+by_value.clear()
+for net, value in old.value.items():
+    if net in downstream:
+        continue
+    if FLOOR <= bin(value).count("1") <= args.patterns - FLOOR:
+        by_value.setdefault(value, []).append(net)
+
+rewired = set(shared)
+forms = dict(shared_forms)
 for key in changed:
     excluded = set()
     while True:
