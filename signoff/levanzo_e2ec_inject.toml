@@ -59,7 +59,8 @@ reason = "scan chains are stitched by placement after synthesis; scan_out is tie
 [frozen]
 start = "build/flow/levanzo_e2ec/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["entry_inject_high_reg", "entry_inject_request*_reg", "g_bank*.u_seq_bank.write_fault*_reg"]
+except = ["entry_inject_high_reg", "entry_inject_request*_reg", "g_bank*.u_seq_bank.write_fault*_reg",
+          "g_bank*.u_seq_bank.update_fault_reg"]
 reason = "the ECO's new registers (Levanzo-E2EC specification, Release 1.2: entry parity injection) are new sinks of the clock tree's leaf nets, each on the leaf of the nearest register of clk that no clock gate drives; no buffer, gate or trunk net of the tree changes"
 
 # The ECO's own targets, from the estimate in the specification (Release 1.2, Estimate)
