@@ -746,14 +746,14 @@ register file, so the request is clear in the register from the cycle after the 
 header update, two cycles after the last one at the earliest, already sees it clear.
 
 A third flop, ``write_faulty``, marks that the write register's entry took the fault, from that update to the bank's
-next one. A sweeper visit of the same row in between would take the entry through the bypass, which never checks
-parity, and would write it back with good parity, so the fault would be lost. For that visit (``sweep_of_fault``,
-formed in the access cycle from ``access_sweep``, ``write_faulty`` and the row compare) the bank's copy of the bypass
-choice for the whole entry stays clear, so the update checks the SRAM word. If the sweeper read the word before the
-faulty write reached it, which is when its access cycle is the write cycle (``sweep_before_fault``, from the fault
-flops), the word's parity low is inverted as it is registered. Either way the update sees a parity error. A sweep
-with a parity error rewrites the entry as zero and reports only the row, so the word's other fields never matter. Both changes sit at register inputs ahead of the update logic, and a header that
-follows through the bypass is unchanged.
+next one. A sweeper visit of the same row in between cannot see the fault in the SRAM word. It takes the entry through
+the bypass, which never checks parity, and if its access cycle is the faulty write's own cycle it has read the word
+from before that write, which may hold an earlier fault of its own. Either way it would write the entry back with good
+parity and the fault would be lost. For that visit (``sweep_of_fault``, formed in the access cycle from
+``access_sweep``, ``write_faulty`` and the row compare) a fourth flop, ``update_fault``, is set beside
+``update_sweep``, and it is ORed into the update's parity error. The sweep then rewrites the entry as zero and reports
+the row, whatever word it read. The read register still takes ``A_DOUT`` unchanged, and a header that follows through
+the bypass is unchanged, since the flag is only set for a sweeper visit.
 
 Timing
 ~~~~~~
@@ -770,6 +770,10 @@ critical. The fault flops, however, reach ``A_DIN`` through that one gate, about
 corner, against the SRAMs' 0.85 to 0.94 ns of hold. Delay cells therefore go on the new nets to the parity pins, with
 0.2 ns of hold margin before routing, since routing changes the estimate.
 
+The flag adds one gate to the parity error in the update cycle, on the path from the read register through the
+parity tree to the write register, the results and the sweep events. In run r20 the ECO's gate for it took 0.40 ns in
+bank 0, where that path had little slack, and two of the results missed setup by up to 0.056 ns.
+
 The read data of 0x00C enters the read path as one more term in front of the answer registers
 (``u_reg_port.answer_read_data``), which adds two gate delays, about 0.3 ns, to paths that had about 0.35 ns of slack
 in release 1.1. This is the thinnest new path, and it is reported at placement and after routing.
@@ -784,8 +788,11 @@ differs is repaired on the final database with the fewest cells: one gate with a
 already has (XOR with the difference, OR where the new function only adds ones, AND where it only removes them, an
 OR with the AND of two or three signals, or an AND with the NAND of two), or else a copy of the new cone down to nets
 that the database already has.
-Every repaired endpoint, and every existing net that stands in for a new one,
-is proved equal to the patched netlist by Z3 before it is kept. New registers are scan flops, and logic that reaches
+A change that reaches many endpoints through one net, such as the sweeper flag ORed into a bank's parity error, is
+made once on that net instead: a gate of the net and the new register's output takes over every load of the net. Such
+a gate is kept when the database, simulated with the net's new value, matches the patched netlist at two or more
+further endpoints and at every endpoint that matched before. Every repaired endpoint, and every existing net that
+stands in for a new one, is proved equal to the patched netlist by Z3 before it is kept. New registers are scan flops, and logic that reaches
 no endpoint any more is removed.
 
 The fillers come out. Each new cell settles at the middle of the other ends of its nets, the existing cells' pins held
@@ -817,8 +824,9 @@ The count below is derived from the patch and the floorplan alone, not taken fro
      - count
      - reason
    * - registers
-     - 33
-     - 8 request bits and bit 13 in the register file, 2 fault flops and ``write_faulty`` in each of the 8 banks
+     - 41
+     - 8 request bits and bit 13 in the register file, 2 fault flops, ``write_faulty`` and ``update_fault`` in each of
+       the 8 banks
    * - parity inversion
      - 16
      - one XOR on each parity pin
@@ -829,9 +837,8 @@ The count below is derived from the patch and the floorplan alone, not taken fro
      - 20
      - one gate for each fault flop and a few shared inverters
    * - sweeper visit of a faulty write
-     - 40
-     - in each bank, ``write_faulty``'s next state (2), ``sweep_of_fault`` and ``sweep_before_fault`` (2), the
-       entry's bypass choice (1) and the parity low inversion (1)
+     - 32
+     - in each bank, ``write_faulty``'s next state (2), ``sweep_of_fault`` (1) and the OR into the parity error (1)
    * - read data and error
      - 20
      - 2 gates for each of the 9 readable bits, 1 for the error, 1 for the decode

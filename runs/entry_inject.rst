@@ -327,3 +327,156 @@ the routing and slack misses. ``equiv``, ``frozen``, ``lvs`` and the rest pass.
 161,633 other shapes closer than 0.42 um), ``check-clock`` (11,380 registers, insertion 2.536 ns, skew 0.549 ns),
 ``check-scan`` (24 chains, 11,452 flops, 573 shift cycles), ``check-reset`` and the hand-off checks. The picture of the
 ECO's final database is ``runs/eco_r18.png``.
+
+A second fault at the sweeper's visit: the mend and its ECO
+----------------------------------------------------------
+
+The sweeper's check of a faulty write (0e115c4) inverted the word's parity low as it was registered when the visit's
+access cycle was the faulty write's own cycle, so that the update saw a parity error. A word that already held a
+parity-low fault then looked clean: the visit reported nothing and wrote the entry back with good parity, and the
+second fault was lost. The bench's new case (``sweep_meets_second_fault``: a parity-low fault stored in a row, a second
+injection on parity low or high, and the stream's next header read 2 cycles before the sweeper's visit, on every bank)
+fails on that patch at 32 initiators in all 16 cases. The first failure::
+
+    arrived at cycle 17657, verdict expected 2 got 0
+    BENCH FAIL inject: out0 flit differs from the model (cycle 17665, 132480000)
+
+and, with the bench told to go on after failures, the case's own check::
+
+    BENCH FAIL inject: bank 0, stream 0/60: second fault, on parity low, taken 2 cycles before the sweeper's visit of its row in cycle 17624: ENTRY_PARITY counted 0 times from the sweeper and 1 from port 0, not twice in all with the first from the port (cycle 17748, 133103000)
+
+The mend (a99f304) registers ``sweep_of_fault`` as ``update_fault`` beside ``update_sweep`` and ORs it into the
+update's parity error; the read register takes ``A_DOUT`` unchanged and the bypass choice is release 1.1's again.
+With it ``test=inject`` passes at 24, 32 and 40 initiators (44,931, 55,147 and 63,451 cycles, against 34,531, 41,283
+and 46,163 without the new case).
+
+The OR reaches about 74 endpoints of each bank through the parity error (the banks' write registers, results and
+sweep events). On r18's final database the logic step, repairing each endpoint alone, found 615 endpoints that differ
+and added 2,588 cells (removing 1,198). Its shared repairs put one gate of an existing net and ``update_fault`` on that
+net, which takes every load of the net; simulation chose the net in each bank, and Z3 proved each of the endpoints it
+mends. Eight gates (six ``sg13g2_nor2b_1``, two ``sg13g2_or2_1``) mend 591 endpoints, and the step adds 161 cells with
+195 nets to route (185 cells before the mend, in run r18), in 3 minutes 50 seconds.
+
+The ECO's later stages ran on r18's final database with this flow as a trial beside run r19 (``make eco-handoff
+THREADS=3``). The routed rounds took 473, 674, 699 and 703 nets with no router violation at the end, the touch-up
+buffered 5 nets (17 pins over the slew limit), and the flow's own figures after the route were setup -0.524 ns at
+``u_reg_port.answer_error`` (as in run r18, the repair XOR on a long wire), with the answer register's bits 13, 6, 1
+and 0 and two bank result bits between -0.10 and -0.02 ns, and hold +0.047 ns at the fast corner (``reports/eco_paths.rpt``
+of the route, before the touch-up). Sign-off was not run on this trial.
+
+Run r19: the ECO by make signoff from an empty folder
+-----------------------------------------------------
+
+In run r19 (runs/full_pass.rst) ``make signoff`` of a99f304 built the ECO with the mended patch on r19's final
+database of release 1.1, which is r18's again, in the same make as the rest. Its stages gave what the trial on r18's
+database gave: 615 endpoints that differ, 591 of them mended by the 8 shared gates, 161 cells from the logic step;
+281 cells after placement, repair and 29 hold delay cells; routed rounds of 473, 674, 699 and 703 nets ending with no
+router violation; 17 pins over the slew limit, which the touch-up buffered with 5 ``sg13g2_buf_4`` on 12 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - r18
+     - r19
+   * - cells added (goal: at most 360)
+     - 323
+     - 286
+   * - nets rerouted (goal: at most 760)
+     - 759
+     - 697
+   * - setup, ``func``, slow corner
+     - -0.527 ns, 4 endpoints
+     - -0.524 ns (``access_address[2]`` to ``u_reg_port.answer_error``), 7 endpoints, 0.872 ns in all
+   * - hold, fast and slow corners
+     - +0.0719, +0.0969 ns
+     - +0.0719, +0.1029 ns
+   * - router violations
+     - 1 (Metal2 spacing to bank 5's SRAM)
+     - none
+   * - pins over a limit
+     - none
+     - none
+
+The seven setup misses are ``answer_error`` (-0.524 ns), ``answer_read_data`` bits 13 (-0.101 ns) and 6 (-0.075 ns),
+``bank_result[195]`` (-0.056 ns) and ``bank_result[91]`` (-0.054 ns), and ``answer_read_data`` bits 1 and 0 (the last
+two from the flow's own report, about -0.04 and -0.02 ns). Both bank result paths start at bank 0's
+``read_entry[22]``, run through its parity tree and ``eco_shared_78`` (the ``sg13g2_nor2b`` that ORs ``update_fault``
+into the parity error, resized by repair to ``nor2b_2``, 0.40 ns), and end at the result registers at the top. The
+answer bits' misses are the register port's repair gates on long wires, as in r18.
+
+Sign-off on the ECO's final database at a99f304 (the record run, then the release bars) printed::
+
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 26 passed; failed: frozen, routing; open: slack; not applicable: rebuilt, levels, faults, record; not run: drc
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 28 passed; failed: frozen, routing, slack; not applicable: rebuilt, levels, faults
+
+``frozen`` failed on the clock tree: the 8 ``update_fault`` registers are new sinks of its leaf nets, which the
+configuration's except list did not name. ``routing`` failed only on r18's pending row, since nothing failed under it;
+routing itself passed. 6a0ee62 adds the registers to the except list, removes the routing row from
+``signoff/pending`` and gives the slack row r19's figures. Sign-off of r19's build folder at 6a0ee62 was started and
+did not finish, and that build folder and its logs are not kept; run r20 repeats the whole ``make signoff`` at
+6a0ee62.
+
+``make eco-checks`` passed on the ECO's final database: ``check-trunk`` (223,087.8 um, none of 160,973 other shapes
+closer than 0.42 um), ``check-clock`` (11,388 registers, insertion 2.533 ns, skew 0.546 ns), ``check-scan`` (24 chains,
+11,460 flops, 574 shift cycles), ``check-reset`` and the hand-off checks (models within 1.0 ps). The picture of the
+ECO's final database is ``runs/eco_r19.png``.
+
+Run r20: the ECO by make signoff at 6a0ee62
+-------------------------------------------
+
+In run r20 (runs/full_pass.rst) ``make signoff`` of 6a0ee62, in a clean clone with an empty build folder, built the
+ECO with the mended patch on r20's final database of release 1.1, which is r18's and r19's again. The logic step gave
+what it gave in r19: 615 endpoints that differ, 591 of them mended by the 8 shared gates, 161 cells and 195 nets, 29
+existing nets proved equal to new ones. Placement gave r19's figures too: 281 cells after repair with 29 hold delay
+cells, setup +0.052 ns and hold +0.083 ns at the slow corner by estimate. The route did not: its rounds took 473, 670,
+692 and 696 nets (r19: 473, 674, 699 and 703), with no router violation at the end, and setup after it was -0.636 ns
+(r19: -0.524 ns). The touch-up buffered 5 nets, and no pin is over a limit.
+
+Sign-off (``runs/r20_signoff.txt``), the record run and then the release bars::
+
+    SIGNOFF PARTIAL levanzo_e2ec_inject (not signed off): 28 passed; open: slack; not applicable: rebuilt, levels, faults, record; not run: drc
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+
+``frozen`` passes (the clock tree's except list allows the 41 new registers' changes), and so do routing, DRC (the
+kit's main deck, 17.6 minutes), LVS, equivalence, ``rtl``, the bench, coverage and mutants. Goals: 286 cells added and
+689 nets rerouted (at most 360 and 760). Hold +0.0719 ns fast and +0.1029 ns slow.
+
+The setup misses, all in ``func`` at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack (ns)
+     - start
+   * - ``u_reg_port.answer_error``
+     - -0.636
+     - ``access_address[2]``
+   * - ``u_reg_port.answer_read_data[13]``
+     - -0.093
+     - ``access_address[3]``
+   * - ``u_reg_port.answer_read_data[6]``
+     - -0.087
+     - ``access_address[4]``
+   * - ``u_reg_port.answer_read_data[1]``
+     - -0.058
+     - ``access_address[5]``
+   * - ``bank_result[195]``
+     - -0.056
+     - ``g_bank[0].u_seq_bank.read_entry[22]``
+   * - ``bank_result[91]``
+     - -0.054
+     - ``g_bank[0].u_seq_bank.read_entry[22]``
+   * - ``u_reg_port.answer_read_data[0]``
+     - -0.016
+     - ``access_address[4]``
+
+On the error bit's path the repair XOR ``eco_repair_102`` takes 0.79 ns and the buffer after it, ``place14805``, 0.63
+ns into the answer register, the wire that r18 and r19 also missed on. The bank result paths run through bank 0's
+parity tree and ``eco_shared_78`` (0.40 ns), as in r19.
+
+``make eco-checks`` passed on the ECO's final database: ``check-trunk`` (223,087.8 um, none of 160,952 other shapes
+closer than 0.42 um), ``check-clock`` (11,388 registers, insertion 2.533 ns, skew 0.546 ns), ``check-scan`` (24 chains,
+11,460 flops, 574 shift cycles), ``check-reset`` and the hand-off checks (models within 0.9 ps slow, 0.7 ps fast). The
+picture of the ECO's final database is the same file as r19's (``runs/eco_r19.png``).

@@ -525,3 +525,57 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - 1 router violation (Metal2 spacing to bank 5's SRAM) after four rounds; no pin over a limit
      - 323 cells added, 759 nets rerouted (command's count)
      - entry_inject.rst
+   * - r18 ECO, mended patch (trial)
+     - a99f304's patch and flow (``update_fault`` ORed into the parity error; shared repairs in the logic step), ECO
+       stages by make on r18's ``final.odb``, 3 threads
+     - ECO stages and views; sign-off not run
+     - -0.524 (flow's figure, ``u_reg_port.answer_error``)
+     - -0.87
+     - +0.047 (fast), +0.087 (slow), flow's figures
+     - 0
+     - no router violation after four rounds; 17 pins over the slew limit, buffered by the touch-up
+     - 161 cells from the logic step (2,588 without shared repairs), 703 nets routed by the flow
+     - entry_inject.rst
+   * - r19
+     - a99f304, ``make signoff`` from an empty build folder in a clean clone (12 threads, every check but DRC with
+       ``--record``); then ``signoff run --release``
+     - sign-off: SIGNOFF PARTIAL (28 passed, DRC not run); release: SIGNOFF PASS (30 passed)
+     - -0.347 extracted before the ECO; +0.052 after it (sign-off +0.0521)
+     - 0.00 after the ECO
+     - +0.047 (fast), +0.083 (slow) (sign-off +0.0719 fast, +0.0826 slow)
+     - 0
+     - no router marker; routing, DRC (main deck) and LVS clean; no pin over a limit; the same layout as r18
+     - 78,663 cells, 66.41% final
+     - full_pass.rst
+   * - r19 ECO
+     - a99f304's patch and flow, in the same ``make signoff``; sign-off again at 6a0ee62 on the same build folder
+     - a99f304: SIGNOFF FAIL (26 passed; frozen, routing failed, slack open); release: SIGNOFF FAIL (28 passed; frozen,
+       routing, slack failed). 6a0ee62: started on the same folder, not finished (see r20)
+     - -0.524 (sign-off, ``u_reg_port.answer_error``)
+     - -0.87 (7 endpoints)
+     - +0.0719 (fast), +0.1029 (slow), sign-off
+     - 0
+     - no router violation; no pin over a limit
+     - 286 cells added, 697 nets rerouted (command's count)
+     - entry_inject.rst
+   * - r20
+     - 6a0ee62, ``make signoff`` from an empty build folder in a clean clone (12 threads, every check but DRC with
+       ``--record``); then ``signoff run --release``
+     - sign-off: SIGNOFF PARTIAL (28 passed, DRC not run); release: SIGNOFF PASS (30 passed)
+     - +0.0521 (sign-off)
+     - 0.00
+     - +0.0719 (fast), +0.0826 (slow), sign-off
+     - 0
+     - no router marker; routing, DRC (main deck) and LVS clean; no pin over a limit; the same layout as r18 and r19
+     - 78,663 cells, 66.41% final
+     - full_pass.rst
+   * - r20 ECO
+     - 6a0ee62's patch and flow, in the same ``make signoff``
+     - SIGNOFF PARTIAL (28 passed; slack open, DRC not run); release: SIGNOFF FAIL (30 passed; slack failed)
+     - -0.636 (sign-off, ``u_reg_port.answer_error``)
+     - -1.00 (7 endpoints)
+     - +0.0719 (fast), +0.1029 (slow), sign-off
+     - 0
+     - no router violation; no pin over a limit; the route differs from r19's
+     - 286 cells added, 689 nets rerouted (command's count)
+     - entry_inject.rst
