@@ -21,6 +21,12 @@ source flow/extraction.tcl
 source flow/eco_close.tcl
 source flow/trunk.tcl
 set round $::env(ELECTRICAL_ROUND)
+# The touch-up's kind: electrical (slew, capacitance and fanout limits), or setup (flow/eco_setup.tcl, the functional
+# ECO's only). Both go on alike after their repair.
+set touchup [expr {[info exists ::env(TOUCHUP)] ? $::env(TOUCHUP) : "electrical"}]
+if {$touchup ni {electrical setup}} {
+    error "eco touch-up: no kind $touchup"
+}
 set last_round 3
 open_stage [expr {$round == 0 ? "13_eco_electrical_in.odb" : "13_eco_electrical_round[expr {$round - 1}].odb"}]
 apply_lef_cut_resistance
@@ -88,137 +94,141 @@ set added_list $build/reports/eco_electrical_added.txt
 
 if {$round == 0} {
     read_corner_spefs $build/13_eco.spef
-    set misses [electrical_violations]
-    puts "eco electrical: $misses pins over their slew, capacitance or fanout limit, extracted"
-    set clean $build/reports/eco_electrical_clean.txt
-    if {!$misses} {
-        set out [open $clean w]
-        puts $out "no pin over a limit"
-        close $out
-        exit
-    }
-    file delete -force $clean
-    # Nets of the misses: the slew and capacitance report's pins, and the fanout misses as electrical_violations
-    # counts them, leaving out antenna diodes as sign-off does.
-    set missed {}
-    set fanout_nets [fanout_miss_nets]
-    foreach net $fanout_nets {
-        dict set missed [$net getName] $net
-    }
-    tee -quiet -variable listing {report_check_types -max_slew -max_capacitance -violators -digits 3}
-    puts $listing
-    foreach line [split $listing "\n"] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
-            continue
+    set clean $build/reports/eco_${touchup}_clean.txt
+    if {$touchup eq "setup"} {
+        source flow/eco_setup.tcl
+    } else {
+        set misses [electrical_violations]
+        puts "eco electrical: $misses pins over their slew, capacitance or fanout limit, extracted"
+        if {!$misses} {
+            set out [open $clean w]
+            puts $out "no pin over a limit"
+            close $out
+            exit
         }
-        set cut [string last "/" $pin]
-        if {$cut < 0} {
-            set net [[$block findBTerm $pin] getNet]
-        } else {
-            set name [string range $pin 0 [expr {$cut - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-            }
-            if {$inst eq "NULL"} {
-                error "eco electrical: no instance for the report's pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        file delete -force $clean
+        # Nets of the misses: the slew and capacitance report's pins, and the fanout misses as electrical_violations
+        # counts them, leaving out antenna diodes as sign-off does.
+        set missed {}
+        set fanout_nets [fanout_miss_nets]
+        foreach net $fanout_nets {
+            dict set missed [$net getName] $net
         }
-        dict set missed [$net getName] $net
-    }
-    if {![dict size $missed]} {
-        error "eco electrical: $misses pins over a limit counted, but no net of theirs found in the reports"
-    }
-    puts "eco electrical: nets to repair: [dict keys $missed]"
+        tee -quiet -variable listing {report_check_types -max_slew -max_capacitance -violators -digits 3}
+        puts $listing
+        foreach line [split $listing "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+                continue
+            }
+            set cut [string last "/" $pin]
+            if {$cut < 0} {
+                set net [[$block findBTerm $pin] getNet]
+            } else {
+                set name [string range $pin 0 [expr {$cut - 1}]]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+                }
+                if {$inst eq "NULL"} {
+                    error "eco electrical: no instance for the report's pin $pin"
+                }
+                set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+            }
+            dict set missed [$net getName] $net
+        }
+        if {![dict size $missed]} {
+            error "eco electrical: $misses pins over a limit counted, but no net of theirs found in the reports"
+        }
+        puts "eco electrical: nets to repair: [dict keys $missed]"
 
-    set before {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-            dict set before [$inst getName] [cell_state $inst]
-        }
-    }
-    remove_fillers
-    estimate_parasitics -placement
-    read_corner_spefs $build/13_eco.spef
-
-    # Repair: a buffer (sg13g2_buf_4, which fits the gaps that a full region leaves more often than a buf_8) beside
-    # the driver takes the net's loads, so that the driver sees one input and the buffer drives
-    # the wire. repair_design was tried first on run r17's ECO database: it found the slew miss of _057270_ but left it
-    # (its driver is already the largest NOR2, and it buffers by the net's placement estimate, which is short), and it
-    # also buffered ten drivers that are over the fanout limit only by their antenna diodes, which cost 0.14 ns of
-    # setup. A fanout miss gets a buffer for each group of eight loads beyond the first seven, at the group's middle.
-    set unit [$block getDbUnitsPerMicron]
-    set count 0
-    dict for {name net} $missed {
-        set driver NULL
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver $iterm
-            } elseif {[$iterm getIoType] eq "INPUT"} {
-                lappend loads $iterm
+        set before {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+                dict set before [$inst getName] [cell_state $inst]
             }
         }
-        if {$driver eq "NULL"} {
-            error "eco electrical: net $name over a limit has no driving cell"
-        }
-        set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        set sta_net [get_nets -of_objects [get_pins $driver_name]]
-        if {$net in $fanout_nets} {
-            set plain {}
-            foreach iterm $loads {
-                if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-                    lappend plain $iterm
+        remove_fillers
+        estimate_parasitics -placement
+        read_corner_spefs $build/13_eco.spef
+
+        # Repair: a buffer (sg13g2_buf_4, which fits the gaps that a full region leaves more often than a buf_8) beside
+        # the driver takes the net's loads, so that the driver sees one input and the buffer drives
+        # the wire. repair_design was tried first on run r17's ECO database: it found the slew miss of _057270_ but left it
+        # (its driver is already the largest NOR2, and it buffers by the net's placement estimate, which is short), and it
+        # also buffered ten drivers that are over the fanout limit only by their antenna diodes, which cost 0.14 ns of
+        # setup. A fanout miss gets a buffer for each group of eight loads beyond the first seven, at the group's middle.
+        set unit [$block getDbUnitsPerMicron]
+        set count 0
+        dict for {name net} $missed {
+            set driver NULL
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver $iterm
+                } elseif {[$iterm getIoType] eq "INPUT"} {
+                    lappend loads $iterm
                 }
             }
-            set plain [lsort -command {apply {{a b} {
-                expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-            }}} $plain]
-            set groups {}
-            for {set i 7} {$i < [llength $plain]} {incr i 8} {
-                lappend groups [lrange $plain $i [expr {$i + 7}]]
+            if {$driver eq "NULL"} {
+                error "eco electrical: net $name over a limit has no driving cell"
             }
-        } else {
-            set groups [list {}]
-        }
-        foreach group $groups {
-            # Names stay unique over the passes of the stage
-            while {[$block findInst eco_electrical_$count] ne "NULL" || [$block findNet eco_electrical_net_$count] ne "NULL"} {
+            set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+            set sta_net [get_nets -of_objects [get_pins $driver_name]]
+            if {$net in $fanout_nets} {
+                set plain {}
+                foreach iterm $loads {
+                    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                        lappend plain $iterm
+                    }
+                }
+                set plain [lsort -command {apply {{a b} {
+                    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+                }}} $plain]
+                set groups {}
+                for {set i 7} {$i < [llength $plain]} {incr i 8} {
+                    lappend groups [lrange $plain $i [expr {$i + 7}]]
+                }
+            } else {
+                set groups [list {}]
+            }
+            foreach group $groups {
+                # Names stay unique over the passes of the stage
+                while {[$block findInst eco_electrical_$count] ne "NULL" || [$block findNet eco_electrical_net_$count] ne "NULL"} {
+                    incr count
+                }
+                if {[llength $group]} {
+                    set x 0
+                    set y 0
+                    set pins {}
+                    foreach iterm $group {
+                        lassign [[$iterm getInst] getLocation] ix iy
+                        set x [expr {$x + $ix}]
+                        set y [expr {$y + $iy}]
+                        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                    }
+                    set x [expr {double($x) / [llength $group] / $unit}]
+                    set y [expr {double($y) / [llength $group] / $unit}]
+                    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+                        -buffer_name eco_electrical_$count -net_name eco_electrical_net_$count
+                } else {
+                    lassign [[$driver getInst] getLocation] x y
+                    set x [expr {double($x) / $unit}]
+                    set y [expr {double($y) / $unit}]
+                    insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list $x $y] \
+                        -buffer_name eco_electrical_$count -net_name eco_electrical_net_$count
+                }
+                puts [format "eco electrical: eco_electrical_%d on %s at (%.1f, %.1f) um" $count $name $x $y]
                 incr count
             }
-            if {[llength $group]} {
-                set x 0
-                set y 0
-                set pins {}
-                foreach iterm $group {
-                    lassign [[$iterm getInst] getLocation] ix iy
-                    set x [expr {$x + $ix}]
-                    set y [expr {$y + $iy}]
-                    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                }
-                set x [expr {double($x) / [llength $group] / $unit}]
-                set y [expr {double($y) / [llength $group] / $unit}]
-                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
-                    -buffer_name eco_electrical_$count -net_name eco_electrical_net_$count
-            } else {
-                lassign [[$driver getInst] getLocation] x y
-                set x [expr {double($x) / $unit}]
-                set y [expr {double($y) / $unit}]
-                insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list $x $y] \
-                    -buffer_name eco_electrical_$count -net_name eco_electrical_net_$count
-            }
-            puts [format "eco electrical: eco_electrical_%d on %s at (%.1f, %.1f) um" $count $name $x $y]
-            incr count
         }
+        estimate_parasitics -placement
+        read_corner_spefs $build/13_eco.spef
+        foreach corner {slow fast} {
+            puts [format "eco electrical: after repair, %s corner: setup %.3f ns, hold %.3f ns" $corner \
+                [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+        }
+        puts "eco electrical: after repair, [electrical_violations] pins over a limit"
     }
-    estimate_parasitics -placement
-    read_corner_spefs $build/13_eco.spef
-    foreach corner {slow fast} {
-        puts [format "eco electrical: after repair, %s corner: setup %.3f ns, hold %.3f ns" $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-    }
-    puts "eco electrical: after repair, [electrical_violations] pins over a limit"
 
     # Legal placement of the new buffers. The rows near the north pins are full: on run r18's ECO database the free
     # sites within 250 um of the north-east corner were 15% of the area, in gaps of which 2,129 were narrower than a
@@ -247,7 +257,10 @@ if {$round == 0} {
     set reach [expr {25 * [$block getDbUnitsPerMicron]}]
     set near {}
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        # New cells, and cells that the setup touch-up moved
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] ne "CORE_SPACER" && (![dict exists $before $name]
+                || [lindex [dict get $before $name] 1] ne [$inst getLocation])} {
             lassign [$inst getLocation] x y
             dict set near "[expr {$x / $reach}],[expr {$y / $reach}]" 1
         }
@@ -370,6 +383,12 @@ if {$round == 0} {
     set out [open $added_list w]
     puts $out [join $added "\n"]
     close $out
+    # The functional ECO keeps a list of every cell that its touch-ups add, which the setup touch-up reads
+    if {[info exists ::env(TOUCHUP_CELLS)] && [llength $added]} {
+        set out [open $::env(TOUCHUP_CELLS) a]
+        puts $out [join $added "\n"]
+        close $out
+    }
     set to_route {}
     foreach name [dict keys $names] {
         set net [$block findNet $name]
@@ -547,9 +566,9 @@ if {[file exists $build/reports/eco_repair.tcl]} {
     set figures [string trim [read $file]]
     close $file
 }
-dict set figures electrical_cells_added [dict size $added_names]
-dict set figures electrical_nets_rerouted [llength $to_route]
-dict set figures electrical_route_rounds [expr {$round + 1}]
+dict set figures ${touchup}_cells_added [dict size $added_names]
+dict set figures ${touchup}_nets_rerouted [llength $to_route]
+dict set figures ${touchup}_route_rounds [expr {$round + 1}]
 set out [open $build/reports/eco_repair.tcl w]
 puts $out $figures
 close $out

@@ -90,12 +90,14 @@ $(ECO_FLOW)/eco_3_place.odb: $(ECO_FLOW)/eco_2_connect.odb $(GRADE) $(BUILD)/fin
 eco-place: $(ECO_FLOW)/eco_3_place.odb
 
 # Route of the changed nets, fill and extraction; the result takes the name of the timing ECO's database, which the
-# final stage reads
-INPUTS_eco_route := flow/eco_route.tcl flow/eco_close.tcl flow/eco_electrical.tcl flow/eco_electrical.sh flow/eco_reroute.tcl flow/trunk.tcl flow/extraction.tcl flow/figures.tcl \
+# final stage reads. After the route come the touch-ups on the extracted database: electrical limits, setup at the
+# slow corner (flow/eco_setup.tcl), and the electrical limits again on what the setup touch-up changed.
+ECO_TOUCHUP_CELLS := $(ECO_REPORTS)/eco_touchup_cells.txt
+INPUTS_eco_route := flow/eco_route.tcl flow/eco_close.tcl flow/eco_electrical.tcl flow/eco_electrical.sh flow/eco_setup.tcl flow/eco_reroute.tcl flow/trunk.tcl flow/extraction.tcl flow/figures.tcl \
     flow/paths.tcl flow/repair.tcl $(TCL_COMMON) $(SDC)
 $(ECO_FLOW)/13_eco.odb: $(ECO_FLOW)/eco_3_place.odb $(GRADE) $(STAMPS)/eco_route.sum
 	date -u "+%FT%TZ begin eco route" >> $(ECO_LOGS)/stage_times.txt
-	rm -f $@ $(ECO_FLOW)/13_eco_round*.odb $(ECO_REPORTS)/eco_conflicts.txt
+	rm -f $@ $(ECO_FLOW)/13_eco_round*.odb $(ECO_REPORTS)/eco_conflicts.txt $(ECO_TOUCHUP_CELLS)
 	@mkdir -p $(ECO_FLOW)/grade
 	cp $(GRADE) $(ECO_FLOW)/grade/
 	for round in 0 1 2 3 4; do \
@@ -106,7 +108,9 @@ $(ECO_FLOW)/13_eco.odb: $(ECO_FLOW)/eco_3_place.odb $(GRADE) $(STAMPS)/eco_route
 	    test -f $(ECO_FLOW)/13_eco_round$$round.odb || { echo "eco route: round $$round left no database" >&2; exit 1; }; \
 	done; \
 	test -f $@ || { echo "eco route: no routed database after five rounds" >&2; exit 1; }
-	BUILD_DIR=$(ECO_FLOW) flow/eco_electrical.sh $(OPENROAD_RUN)
+	BUILD_DIR=$(ECO_FLOW) TOUCHUP_CELLS=$(ECO_TOUCHUP_CELLS) flow/eco_electrical.sh $(OPENROAD_RUN)
+	BUILD_DIR=$(ECO_FLOW) TOUCHUP_CELLS=$(ECO_TOUCHUP_CELLS) TOUCHUP=setup flow/eco_electrical.sh $(OPENROAD_RUN)
+	BUILD_DIR=$(ECO_FLOW) TOUCHUP_CELLS=$(ECO_TOUCHUP_CELLS) TOUCHUP_PASSES="3 4" flow/eco_electrical.sh $(OPENROAD_RUN)
 	date -u "+%FT%TZ end eco route" >> $(ECO_LOGS)/stage_times.txt
 eco-route: $(ECO_FLOW)/13_eco.odb
 
