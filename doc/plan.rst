@@ -771,12 +771,21 @@ corner, against the SRAMs' 0.85 to 0.94 ns of hold. Delay cells therefore go on 
 0.2 ns of hold margin before routing, since routing changes the estimate.
 
 The flag adds one gate to the parity error in the update cycle, on the path from the read register through the
-parity tree to the write register, the results and the sweep events. In run r20 the ECO's gate for it took 0.40 ns in
-bank 0, where that path had little slack, and two of the results missed setup by up to 0.056 ns.
+parity tree to the write register, the results and the sweep events, a path with little slack in release 1.1. The
+entry update keeps its one cycle (Known risks), so that gate has to stand close to the parity tree's last gate and to
+its own loads. In run r20 the ECO left bank 0's gate (``eco_shared_78``) about 110 um from them; it took 0.40 ns, and
+two of the results missed setup by up to 0.056 ns.
 
 The read data of 0x00C enters the read path as one more term in front of the answer registers
 (``u_reg_port.answer_read_data``), which adds two gate delays, about 0.3 ns, to paths that had about 0.35 ns of slack
 in release 1.1. This is the thinnest new path, and it is reported at placement and after routing.
+
+Setup of the new paths is therefore repaired on the ECO's routed and extracted database (The ECO, below), not by
+another form of the flag. Any form of it joins the parity error in the update cycle, so it adds at least one gate to
+that path; what put the path over the period was where the gate stood, and the same cause put the answer bits' repair
+gates over (run r20: the error bit's XOR ``eco_repair_102`` stood 160 um from both the gate before it and the buffer
+after it, and the error bit missed by 0.636 ns). A repair after the route mends both kinds, on whatever route the run
+gives, and leaves the patched RTL, its bench and its proofs as they are.
 
 The ECO
 ~~~~~~~
@@ -811,6 +820,13 @@ leaves a violation, so the route goes in rounds of a few passes each, and each r
 the last one met. The fillers go back after routing. The routed result is then extracted, and a net still over a slew,
 capacitance or fanout limit gets a buffer beside its driver, placed with every other cell fixed and routed the same
 way (the timing ECO of the release's own flow ends with the same step).
+
+Setup is then judged on the extracted result at the slow corner. If an endpoint misses, each of the ECO's own
+combinational cells on the worst path of an endpoint under 0.05 ns takes the next drive of its function where the kit
+has one, and moves to the median of the path's cell before it and its own loads where that saves more than 20 um of
+wire. The changed cells are made legal with every other cell fixed, their nets are routed as above, and the result is
+extracted and judged again, once more at most. Only the ECO's own cells are sized or moved. The electrical limits are
+checked again after this.
 
 Estimate
 ~~~~~~~~
