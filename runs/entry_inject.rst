@@ -480,3 +480,60 @@ parity tree and ``eco_shared_78`` (0.40 ns), as in r19.
 closer than 0.42 um), ``check-clock`` (11,388 registers, insertion 2.533 ns, skew 0.546 ns), ``check-scan`` (24 chains,
 11,460 flops, 574 shift cycles), ``check-reset`` and the hand-off checks (models within 0.9 ps slow, 0.7 ps fast). The
 picture of the ECO's final database is the same file as r19's (``runs/eco_r19.png``).
+
+Trials i5 and i6: the setup touch-up on run r20's ECO
+-----------------------------------------------------
+
+fbb5fb4 adds the setup touch-up after the ECO's route (``flow/eco_setup.tcl``; specification, Release 1.2, The ECO).
+Both trials ran it from the working tree of fbb5fb4 in scratch folders holding copies of run r20's ECO folder, with
+r20's folder of release 1.1 beside it.
+
+- i5 started from r20's routed ECO database (``13_eco.odb``, after r20's electrical touch-up), 4 threads: the setup
+  touch-up, then the electrical check again, ``flow/final.tcl``, GDS, hand-off views and ``make eco-checks`` by the
+  inner make of the ECO's folder, and then ``signoff run signoff/levanzo_e2ec_inject.toml`` with every check but
+  ``drc`` and ``record``.
+- i6 started from r20's placed ECO database (``eco_3_place.odb``) and ran the whole route recipe of fbb5fb4's
+  ``mk/eco.mk`` (route rounds, electrical touch-up, setup touch-up, electrical check) on 8 threads. It went no further.
+
+i6's route rounds took r20's 473, 670, 692 and 696 nets and ended at -0.636 ns, as r20 did on 12 threads; the
+electrical touch-up buffered the same 5 nets. From there both trials did the same thing. The setup touch-up found 9
+endpoints under 0.05 ns (r20's 7 misses, and ``answer_read_data[5]`` and ``[7]`` at +0.033 and +0.037 ns), and
+changed the ECO cells on their paths as below (the places are the touch-up's targets, before legalization):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - change
+   * - ``eco_repair_102`` (error bit's XOR)
+     - moved from (441.6, 756.0) to (595.4, 793.8) um, 383 um less wire
+   * - ``eco_repair_106`` (read data 13)
+     - nand2b_1 to nand2b_2; moved 107 um, 215 um less wire
+   * - ``eco_repair_118`` (read data 6)
+     - nand2b_1 to nand2b_2; moved 47 um, 94 um less wire
+   * - ``eco_repair_108`` (read data 1)
+     - moved 97 um, 194 um less wire
+   * - ``eco_shared_78`` (bank 0's flag OR)
+     - moved from (582.2, 472.5) to (472.6, 483.8) um, 351 um less wire
+   * - ``eco_repair_104`` (read data 0)
+     - nand2b_1 to nand2b_2; moved 80 um, 159 um less wire
+   * - ``eco_repair_116`` (read data 5)
+     - nand2b_1 to nand2b_2; moved 90 um, 180 um less wire
+   * - ``eco_repair_120`` (read data 7)
+     - moved 63 um, 126 um less wire
+
+Every changed cell was legal at the first step (every other cell locked, within 40 um). 24 nets were routed, and 5 held
+nets that the first round met, in a second; no router violation, no open net. Extracted, setup was +0.049 ns at the
+slow corner, hold +0.047 ns fast and +0.103 ns slow by the flow's figures, and no pin over a limit, so the touch-up's
+second pass and the electrical check found nothing to do. No cell was added.
+
+i5's own checks on the final database passed: ``check-trunk``, ``check-clock`` (11,388 registers, insertion 2.533 ns,
+skew 0.546 ns), ``check-scan`` (24 chains, 11,460 flops), ``check-reset`` and the hand-off checks. Its sign-off::
+
+    SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 28 passed; failed: slack; not applicable: rebuilt, levels, faults; not run: drc, record
+
+Every item of the slack check passed (setup +0.0495 ns in ``func`` at the slow corner, ``access_address[4]`` to
+``u_reg_port.answer_read_data[6]``; hold +0.0719 ns); the check failed only on the pending row for release 1.2's
+setup, under which nothing failed any more, and which b4ac562 removes. Goals: 286 cells added and 693 nets rerouted
+(at most 360 and 760). ``frozen``, ``equiv``, ``rtl``, routing, LVS, electrical, the bench, coverage and mutants
+passed.

@@ -579,3 +579,24 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no router violation; no pin over a limit; the route differs from r19's
      - 286 cells added, 689 nets rerouted (command's count)
      - entry_inject.rst
+   * - i5
+     - fbb5fb4 (setup touch-up), on a copy of r20's routed ECO database
+     - setup touch-up, final, GDS, hand-off views, ``make eco-checks``; ``signoff run`` without ``drc`` and ``record``:
+       SIGNOFF FAIL (28 passed; slack failed on the pending row alone, every timing item passing)
+     - +0.0495 (sign-off, ``u_reg_port.answer_read_data[6]``)
+     - 0.00
+     - +0.0719 (fast), +0.1029 (slow), sign-off
+     - 0
+     - no router violation; routing and LVS pass; no pin over a limit
+     - 286 cells added (4 resized, 8 moved by the touch-up), 693 nets rerouted (command's count)
+     - entry_inject.rst
+   * - i6
+     - fbb5fb4's route recipe, on a copy of r20's placed ECO database, 8 threads
+     - ECO route rounds, electrical and setup touch-ups
+     - -0.636 after the route (r20's); +0.049 after the setup touch-up (flow's figure)
+     - 0.00
+     - +0.047 (fast), +0.103 (slow), flow's figures
+     - 0
+     - no router violation; no pin over a limit
+     - the same cells and moves as i5
+     - entry_inject.rst

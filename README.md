@@ -83,7 +83,7 @@ and the testbench, and the ECO stages copy the changed logic into release 1.1's 
 | `make eco-source`, `make eco-synth` | the patched copy under `build/eco/src`, synthesized by the frozen script |
 | `make eco-logic` | both netlists simulated on shared values; a change that reaches many endpoints through one existing net repaired once on that net (a gate of the net and a new register's output takes all its loads); each other endpoint that differs repaired by one gate where an existing or cheap signal fits (XOR, OR, AND, an OR with the AND of two or three signals, an AND with the NAND of two), else by a copy of its cone; every repair and every reused net proved by Z3; new registers as scan flops; dead logic removed |
 | `make eco-place` | fillers out; each new cell settled at the middle of its nets' other ends (existing pins held) and made legal with every other cell fixed, clock and scan joined at the nearest register of `clk`, repair of the new nets only (10% margins), delay cells for the SRAMs' hold |
-| `make eco-route` | the changed nets routed from an incremental global route with every other net held, the trunk at its own spacing, in up to five rounds that take in the held nets a round met (antennas repaired in each round, before that search); fillers back; extraction; then the electrical touch-up of `make eco` |
+| `make eco-route` | the changed nets routed from an incremental global route with every other net held, the trunk at its own spacing, in up to five rounds that take in the held nets a round met (antennas repaired in each round, before that search); fillers back; extraction; then the electrical touch-up of `make eco`, the setup touch-up (the ECO's own cells on paths under 0.05 ns at the slow corner sized up and moved toward their pins, their nets routed with the rest held, up to two passes) and the electrical check again |
 | `make eco-final`, `make eco-gds`, `make eco-handoff`, `make eco-checks` | the frozen flow's final, GDS and hand-off rules and the own checks, run on `build/eco` |
 
 Its sign-off configuration is `signoff/levanzo_e2ec_inject.toml`: the same locked limits, the patched copy as its
@@ -188,10 +188,17 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   in r17 and +0.0066 ns in r16. The routed database misses by -0.347 ns, and the ECO stage repairs to a margin of
   0.2 ns by estimate and routes every net but the trunk again, which gives most of that back. It does not repair setup
   again on the extracted result, so another route of the same flow can end below zero.
-- Release 1.2 is not signed off. Its ECO misses setup by 0.636 ns at the answer's error bit, and by up to 0.093 ns at
-  four more answer bits (run r20), and no ECO stage repairs setup after its route. Two misses (-0.056 and -0.054 ns at
-  `bank_result[195]` and `[91]`) come from the mend itself: the OR of `update_fault` into bank 0's parity error costs
-  0.40 ns on a path that had little slack in release 1.1.
+- The ECO's setup touch-up (`flow/eco_setup.tcl`) only sizes up and moves the ECO's own combinational cells on the
+  worst paths of the endpoints under 0.05 ns. It adds no buffer and changes no cell of release 1.1, so a miss on a
+  path whose ECO cells are at their largest drive and at the median of their pins (the kit has one drive of XOR2) is
+  left to sign-off. It repairs the worst path of each endpoint only, and its second pass has not yet been needed.
+  `repair_timing` could not serve there: on run r20's routed ECO database, with the extracted parasitics read, its
+  size-up move stopped the session (signal 11 in `grt::GlobalRouter::addDirtyNet`).
+- The ECO's placement stage judges setup with release 1.1's extracted parasitics on every net that existed there,
+  read after its placement estimates (`flow/eco_place.tcl`), so a net whose pins the ECO moved keeps its old wire: by
+  reading, not traced by a run, that is why r20's placement read +0.052 ns where placement estimates of every net read
+  -0.566 ns on r20's routed ECO database and extraction -0.636 ns. Its setup repair therefore left the answer bits'
+  repair gates far from their paths, and the setup touch-up after the route mends them.
 - The shared repairs of `make eco-logic` are chosen by simulation (32,768 patterns), and only the endpoints that a
   shared gate mends are proved by Z3. An endpoint that such a gate changes for rarer inputs would be left wrong, which
   sign-off's `equiv` check would then fail; it passed in r19 and r20. The search takes only new registers' outputs as the
@@ -221,10 +228,10 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   the flow repairs hold against more pessimism than sign-off sees (sign-off +0.0719 ns fast in r20, the flow's own
   figure +0.047 ns) and adds delay cells for it.
 - The release 1.2 ECO's route holds every other net as special wire and routes in rounds; each round holds 75,000
-  nets again (about 8 minutes). It does not repeat exactly: runs r19 and r20, with the same flow and patch on the same
-  release 1.1 database, placed the same 281 cells with the same placed slack, then routed 674 and 670 nets in the
-  second round, rerouted 697 and 689 nets in all, and ended with setup at -0.524 and -0.636 ns at the answer's error
-  bit. The cause has not been traced.
+  nets again (about 8 minutes). Runs r19 and r20, with the same flow and patch on the same release 1.1 database,
+  placed the same 281 cells, then routed 674 and 670 nets in the second round and ended with setup at -0.524 and
+  -0.636 ns at the answer's error bit. Trial i6 repeated r20's route exactly from r20's placement on 8 threads (473,
+  670, 692 and 696 nets, -0.636 ns), so the difference lies elsewhere; its cause has not been traced.
 - The ECO's bench cannot see bit 13 at the ports (both parity bits give ENTRY_PARITY), so a bank that ignored it would
   pass; only its read-back is checked. The write of `ENTRY_INJECT` in the cycle of a self-clear is not tested, since its
   order is free at the ports. The bypass attempts accept either outcome each and require at least 12 of 16 to lose the
