@@ -191,7 +191,8 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 - The ECO's setup touch-up (`flow/eco_setup.tcl`) only sizes up and moves the ECO's own combinational cells on the
   worst paths of the endpoints under 0.05 ns. It adds no buffer and changes no cell of release 1.1, so a miss on a
   path whose ECO cells are at their largest drive and at the median of their pins (the kit has one drive of XOR2) is
-  left to sign-off. It repairs the worst path of each endpoint only, and its second pass has not yet been needed.
+  left to sign-off. It repairs the worst path of each endpoint only, does not judge hold after its changes (hold stayed
+  at +0.0719 ns fast in trial i5), and its second pass has not yet been needed.
   `repair_timing` could not serve there: on run r20's routed ECO database, with the extracted parasitics read, its
   size-up move stopped the session (signal 11 in `grt::GlobalRouter::addDirtyNet`).
 - The ECO's placement stage judges setup with release 1.1's extracted parasitics on every net that existed there,
