@@ -785,7 +785,9 @@ another form of the flag. Any form of it joins the parity error in the update cy
 that path; what put the path over the period was where the gate stood, and the same cause put the answer bits' repair
 gates over (run r20: the error bit's XOR ``eco_repair_102`` stood 160 um from both the gate before it and the buffer
 after it, and the error bit missed by 0.636 ns). A repair after the route mends both kinds, on whatever route the run
-gives, and leaves the patched RTL, its bench and its proofs as they are.
+gives, and leaves the patched RTL, its bench and its proofs as they are. In run r21 the ECO's route left the error bit
+at -0.524 ns and six more endpoints under zero; the touch-up moved seven gates on the paths under 0.05 ns, bank 0's
+shared gate among them, sized up three, and sign-off then read +0.0367 ns at the slow corner.
 
 The ECO
 ~~~~~~~

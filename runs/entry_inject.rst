@@ -537,3 +537,34 @@ Every item of the slack check passed (setup +0.0495 ns in ``func`` at the slow c
 setup, under which nothing failed any more, and which b4ac562 removes. Goals: 286 cells added and 693 nets rerouted
 (at most 360 and 760). ``frozen``, ``equiv``, ``rtl``, routing, LVS, electrical, the bench, coverage and mutants
 passed.
+
+Run r21: the ECO by make signoff at b4ac562
+-------------------------------------------
+
+In run r21 (runs/full_pass.rst) ``make signoff`` of b4ac562, in a clean clone with an empty build folder, built the
+ECO on r21's final database of release 1.1, which is r20's again. Logic and placement gave r20's figures (281 cells
+after repair, setup +0.052 ns and hold +0.083 ns at the slow corner by estimate). The route took r19's rounds this
+time, 473, 674, 699 and 703 nets, and ended at -0.524 ns, r19's figure; the electrical touch-up buffered the same 5
+nets as in r20.
+
+The setup touch-up found 8 endpoints under 0.05 ns (``answer_error`` -0.524, ``answer_read_data[13]`` -0.101,
+``[6]`` -0.075, ``bank_result[195]`` -0.056, ``[91]`` -0.054, ``answer_read_data[1]`` -0.042, ``[0]`` -0.021 and
+``[7]`` +0.040 ns). It sized up 3 cells (``eco_repair_106``, ``_118``, ``_104``, nand2b_1 to nand2b_2) and moved 7
+(``eco_repair_102``, ``_106``, ``_118``, ``_108``, ``_104``, ``_120`` and ``eco_shared_78``, to the same targets as in
+trial i5); all were legal at the first step. 21 nets were routed, and 4 held nets in a second round; no router
+violation, no open net, no pin over a limit. Extracted, setup was +0.037 ns, and the second pass found nothing to do.
+
+Sign-off (``runs/r21_signoff.txt``), the record run and then the release bars::
+
+    SIGNOFF PARTIAL levanzo_e2ec_inject (not signed off): 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc
+    SIGNOFF PASS levanzo_e2ec_inject: 31 passed; not applicable: rebuilt, levels, faults
+
+``func`` setup +0.0367 ns at the slow corner (``access_address[4]`` to ``u_reg_port.answer_read_data[6]``); hold
++0.0719 ns fast and +0.1029 ns slow; ``shift`` setup +6.408 ns. Goals: 286 cells added and 701 nets rerouted (at most
+360 and 760). ``frozen`` (the clock tree's except list allows the 41 new registers' changes), routing, LVS,
+equivalence, ``rtl``, electrical, the bench, coverage and mutants pass. The release run's DRC (the kit's main deck) passed in 15.7 minutes, and its record check against the
+figures that the record run wrote.
+
+``make eco-checks`` passed on the ECO's final database: ``check-trunk``, ``check-clock`` (11,388 registers, insertion
+2.533 ns, skew 0.546 ns), ``check-scan`` (24 chains, 11,460 flops, 574 shift cycles), ``check-reset`` and the hand-off
+checks. The picture of the ECO's final database is ``runs/eco_r21.png``.

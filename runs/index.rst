@@ -600,3 +600,24 @@ Hold before the clock tree is reported but not repaired. Utilization counts cell
      - no router violation; no pin over a limit
      - the same cells and moves as i5
      - entry_inject.rst
+   * - r21
+     - b4ac562, ``make signoff`` from an empty build folder in a clean clone (12 threads, every check but DRC with
+       ``--record``); then ``signoff run --release``
+     - sign-off: SIGNOFF PARTIAL (28 passed, DRC not run); release: SIGNOFF PASS (30 passed)
+     - +0.0521 (sign-off)
+     - 0.00
+     - +0.0719 (fast), +0.0826 (slow), sign-off
+     - 0
+     - no router marker; routing and LVS clean; no pin over a limit; the same final DEF as r20's
+     - 78,663 cells, 66.41% final
+     - full_pass.rst
+   * - r21 ECO
+     - b4ac562's patch and flow (setup touch-up), in the same ``make signoff``
+     - SIGNOFF PARTIAL (29 passed, DRC not run); release: SIGNOFF PASS (31 passed)
+     - +0.0367 (sign-off, ``u_reg_port.answer_read_data[6]``); -0.524 after the route, before the setup touch-up
+     - 0.00
+     - +0.0719 (fast), +0.1029 (slow), sign-off
+     - 0
+     - no router violation; no pin over a limit; the route took r19's rounds
+     - 286 cells added (3 resized, 7 moved by the setup touch-up), 701 nets rerouted (command's count)
+     - entry_inject.rst

@@ -7,29 +7,31 @@ its place in its stream's sequence, tracked for 32 initiators x 64 transaction I
 leaves with a verdict code, and errors go to a log, saturating counters and two interrupt outputs. The block is flat,
 on IHP SG13G2 at 133 MHz.
 
-![Final layout of run r20](runs/r19_final.png)
+![Final layout of run r21](runs/r19_final.png)
 
-The picture shows the final database of release 1.1's layout in run r20 (the same file as run r19's picture): cell
-density in grey without fillers, the eight SRAMs in blue, the corridor's soft blockages in yellow, and the switch's
-pins along the north edge.
+The picture shows the final database of release 1.1's layout in run r21 (the same file as run r19's picture, since
+r19 to r21 gave the same layout): cell density in grey without fillers, the eight SRAMs in blue, the corridor's soft
+blockages in yellow, and the switch's pins along the north edge.
 
 ## Status
 
-**Release 1.1's layout passes sign-off at the release bars, and release 1.2 (the ECO) is not signed off: it misses
-setup.** Run r20 is one `make signoff` from an empty build folder in a clean clone of 6a0ee62, beside the locked
-limits, on 12 threads (4 hours 24 minutes). It lays out release 1.1's RTL with the current flow, places the ECO of
-release 1.2 with the mended patch on that final database, builds the hand-off views of both and runs both sign-off
-configurations with the own checks beside them (every check but `drc`, with `--record`). `signoff run --release`
-then judged the same build folder (runs/full_pass.rst and runs/entry_inject.rst, sections "Run r20").
+**Both releases pass sign-off at the release bars: release 1.1's layout, and release 1.2's ECO on it.** Run r21 is
+one `make signoff` from an empty build folder in a clean clone of b4ac562, beside the locked limits, on 12 threads
+(3 hours 28 minutes). It lays out release 1.1's RTL with the current flow, makes the ECO
+of release 1.2 on that final database, with the setup touch-up after its route, builds the hand-off views of both and
+runs both sign-off configurations with the own checks beside them (every check but `drc`, with `--record`).
+`signoff run --release` then judged the same build folder (runs/full_pass.rst and runs/entry_inject.rst, sections
+"Run r21").
 
 | configuration | `make signoff` (record run, every check but `drc`) | `signoff run --release` |
 |---|---|---|
 | `levanzo_e2ec` (release 1.1's RTL) | `SIGNOFF PARTIAL levanzo_e2ec (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc` | `SIGNOFF PASS levanzo_e2ec: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
-| `levanzo_e2ec_inject` (release 1.2) | `SIGNOFF PARTIAL levanzo_e2ec_inject (not signed off): 28 passed; open: slack; not applicable: rebuilt, levels, faults, record; not run: drc` | `SIGNOFF FAIL levanzo_e2ec_inject (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults` |
+| `levanzo_e2ec_inject` (release 1.2) | `SIGNOFF PARTIAL levanzo_e2ec_inject (not signed off): 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc` | `SIGNOFF PASS levanzo_e2ec_inject: 31 passed; not applicable: rebuilt, levels, faults` |
 
-Every own check passed on both final databases. Release 1.2's one miss is setup in `func` at the slow corner
-(-0.636 ns at `u_reg_port.answer_error`, 7 endpoints), which `signoff/pending` lists with its cause. Release 1.1's
-layout in r20 is the same as runs r18's and r19's: every figure that the record run wrote equals theirs.
+Every own check passed on both final databases. Release 1.2's ECO route ended at -0.524 ns of setup, and its setup
+touch-up moved 7 of its cells and sized up 3, which left +0.0367 ns at sign-off (`u_reg_port.answer_read_data[6]`).
+Release 1.1's layout in r21 is the same as runs r18's to r20's: the same final DEF as r20's, and every figure that the
+record run wrote equal to theirs. `signoff/pending` is empty.
 
 ## Targets
 
@@ -39,30 +41,30 @@ coverage and mutation checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, r20, 6a0ee62 |
-| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r20, 6a0ee62 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches (sign-off's coverage check); release 1.2's patched copy 100% and 100% | coverage, r20, 6a0ee62 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 100% of mutants and 95% in control logic (sign-off's mutation check). On 04130c5 the one survivor cleared port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r20, 6a0ee62; 04130c5 |
-| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | +0.0521 ns at the slow corner with aged clock cells (`g_port[0].u_port.verdict_select[8]` to `out0_flit[3]`), 54,639 timed endpoints; typical +1.968 ns, fast +2.609 ns | slack, r20, 6a0ee62 |
-| register clock | 50 MHz (20 ns), asynchronous | met at every corner in both modes; port skew on `reg_clk` 0.043 ns (at most 0.6) | slack, clocks, r20 |
-| scan shift | 25 MHz (40 ns) | `shift`: setup +6.408 ns slow; hold +0.0826 ns slow, +0.0719 ns fast; removal of `rst_n` +0.259 ns fast, the thinnest removal item of both modes | slack, r20 |
-| hold, both corners | met after extraction | met in both modes at every corner (`func`: +0.0826 ns slow, +0.0723 ns typical, +0.0719 ns fast) | slack, r20 |
-| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000), 11,419 flip-flops; 78,663 cells in the final database (runs/cell_count.rst gives r14's breakdown) | size, placement, r20 |
-| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r20 |
-| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 66.41% final | r20 |
-| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r20 |
-| core clock skew / insertion | 0.6 ns / 2.7 ns | 0.543 ns / 2.530 ns over 11,347 registers at the slow corner with maximum RC and aged clock cells (`make check-clock`); sign-off's clock latency 2.079 ns, skew 0.509 ns, clock slew 146 ps | r20 |
-| static IR drop | 3% per rail | 0.16% (1.94 mV) on `VDD`, 0.14% (1.69 mV) on `VSS`, static, fed at the TopMetal1 pins, 100.07 mW | ir, r20 |
-| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5), LVS and the kit's main DRC deck (590 rules) pass. The extra rules last ran in r16 (862 rules; density not checked) | r20; r16 |
-| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | all 223,087.8 um on Metal4 and Metal5, 221,236.5 um of `clk`'s 2,699 trunk nets and 1,851.4 um of `reg_clk`'s 28; no other wire on those layers closer than 0.42 um to it (157,244 shapes measured); `make check-trunk` passes for both clocks | r20 |
+| throughput, packets of five flits or more | 1 flit per cycle per port (100%) | 100% on both ports (100% with one port on one bank) | bench, r21, b4ac562 |
+| latency of a flit, no bank conflict | at most 8 cycles | 7 cycles | bench, r21, b4ac562 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches (sign-off's coverage check); release 1.2's patched copy 100% and 100% | coverage, r21, b4ac562 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 100% of mutants and 95% in control logic (sign-off's mutation check). On 04130c5 the one survivor cleared port 1's ENTRY_PARITY counter, which no input can raise from zero, since every SRAM word is written with its parity | mutants, r21, b4ac562; 04130c5 |
+| core clock | 133 MHz (7.5 ns) at 1.08 V, 125 C, aging and 5% OCV | +0.0521 ns at the slow corner with aged clock cells (`g_port[0].u_port.verdict_select[8]` to `out0_flit[3]`), 54,639 timed endpoints; typical +1.968 ns, fast +2.609 ns. Release 1.2 (the ECO): +0.0367 ns (`access_address[4]` to `u_reg_port.answer_read_data[6]`), 54,844 timed endpoints | slack, r21, b4ac562 |
+| register clock | 50 MHz (20 ns), asynchronous | met at every corner in both modes; port skew on `reg_clk` 0.043 ns (at most 0.6) | slack, clocks, r21 |
+| scan shift | 25 MHz (40 ns) | `shift`: setup +6.408 ns slow; hold +0.0826 ns slow, +0.0719 ns fast; removal of `rst_n` +0.259 ns fast, the thinnest removal item of both modes | slack, r21 |
+| hold, both corners | met after extraction | met in both modes at every corner (`func`: +0.0826 ns slow, +0.0723 ns typical, +0.0719 ns fast) | slack, r21 |
+| standard cells | about 33,000 (estimate); corrected plan about 52,000 from synthesis (specification, Size) | 53,269 in sign-off's size check (buffers and ties aside; at most 99,000), 11,419 flip-flops; 78,663 cells in the final database (runs/cell_count.rst gives r14's breakdown) | size, placement, r21 |
+| SRAMs | eight 256x32 | eight RM_IHPSG13_1P_256x32_c2_bm_bist | r21 |
+| starting utilization | 52% | 52.52% at floorplan (`make check-utilization`), 66.41% final | r21 |
+| outline | 3:2, switch on the long north edge | 2,086.56 x 1,391.04 um core, frozen | r21 |
+| core clock skew / insertion | 0.6 ns / 2.7 ns | 0.543 ns / 2.530 ns over 11,347 registers at the slow corner with maximum RC and aged clock cells (`make check-clock`); sign-off's clock latency 2.079 ns, skew 0.509 ns, clock slew 146 ps | r21 |
+| static IR drop | 3% per rail | 0.16% (1.94 mV) on `VDD`, 0.14% (1.69 mV) on `VSS`, static, fed at the TopMetal1 pins, 100.07 mW | ir, r21 |
+| routing | no overflow, no DRC marker, signals on Metal1 to Metal5 | global route without overflow; sign-off's routing (no open, short or rule violation, nothing above Metal5), LVS and the kit's main DRC deck (590 rules) pass. The extra rules last ran in r16 (862 rules; density not checked) | r21; r16 |
+| clock trunk on Metal4 and Metal5 at double width and spacing | all trunk wire | all 223,087.8 um on Metal4 and Metal5, 221,236.5 um of `clk`'s 2,699 trunk nets and 1,851.4 um of `reg_clk`'s 28; no other wire on those layers closer than 0.42 um to it (157,244 shapes measured); `make check-trunk` passes for both clocks | r21 |
 
 ## Releases
 
 | release | commit | what it adds | release run |
 |---|---|---|---|
 | 1.0 | c348552 | the block | r14 (runs/full_pass.rst), SIGNOFF PASS; its clock trunk left 3,447 um on Metal2 and Metal3 |
-| 1.1 | 89e2119 | the clock trunk routed alone on Metal4 and Metal5 and held by the later stages; `rst_n` removal timed in the flow | r16, SIGNOFF PASS; r20 lays the same RTL out with the current flow (grade set-up with aged clock cells, clock port buffers, trimmed balancing buffers, the ECO's electrical touch-up) |
-| 1.2 | not released | `ENTRY_INJECT`, as a functional ECO on release 1.1's final database | r20: not signed off: setup misses by 0.636 ns |
+| 1.1 | 89e2119 | the clock trunk routed alone on Metal4 and Metal5 and held by the later stages; `rst_n` removal timed in the flow | r16, SIGNOFF PASS; r21 lays the same RTL out with the current flow (grade set-up with aged clock cells, clock port buffers, trimmed balancing buffers, the ECO's electrical touch-up) |
+| 1.2 | b4ac562 | `ENTRY_INJECT`, as a functional ECO on release 1.1's final database | r21: SIGNOFF PASS (setup +0.0367 ns, after the ECO's setup touch-up) |
 
 Each run's record is in runs/ (runs/index.rst lists them). The release RTL is frozen at d2682b6 and changed once since,
 by fb1f549 (eight read pointer copies in each port, for r9's egress setup miss). The outline that 52% starting
@@ -101,23 +103,23 @@ it read. The read register takes `A_DOUT` unchanged. The bench's start-up cases 
 sweeper's visit of its own row, one with the fault alone and one where that header finds a stored parity-low fault and
 takes a second on either bit, run in every bank and pass at 24, 32 and 40 initiators.
 
-Run r20 (runs/entry_inject.rst, section "Run r20") built the ECO with the mended patch on r20's release 1.1
-database. Its logic step found 615 endpoints that differ and mended 591 of them with 8 shared gates (161 cells from the
-logic step; 2,588 cells would have been added without the shared repairs).
+Run r21 (runs/entry_inject.rst, section "Run r21") built the ECO on r21's release 1.1 database. Its logic step found
+615 endpoints that differ and mended 591 of them with 8 shared gates (161 cells from the logic step; 2,588 cells would
+have been added without the shared repairs).
 
-| item | run r20 (sign-off) |
+| item | run r21 (sign-off) |
 |---|---|
-| cells added, nets rerouted (goals 360 and 760) | 286, 689 (met) |
-| setup, `func`, slow corner | -0.636 ns at `u_reg_port.answer_error`; 7 endpoints miss by 1.000 ns in all |
+| cells added, nets rerouted (goals 360 and 760) | 286, 701 (met) |
+| setup, `func`, slow corner | +0.0367 ns (`access_address[4]` to `u_reg_port.answer_read_data[6]`); -0.524 ns after the route, before the setup touch-up |
 | hold, fast and slow corners | +0.0719 ns, +0.1029 ns |
-| pins over a limit | none (the touch-up buffered 5 nets) |
-| routing, LVS, equivalence, frozen table | pass (no router violation after four rounds) |
+| pins over a limit | none (the electrical touch-up buffered 5 nets) |
+| routing, LVS, equivalence, frozen table | pass (no router violation) |
 
-Five of the seven setup misses are the register port's answer bits, whose repair gates stand on long wires (the error
-bit's XOR and the buffer after it take 0.79 and 0.63 ns). The other two, `bank_result[195]` and `[91]` at -0.056 and
--0.054 ns, run from bank 0's read register through its parity tree and the shared gate that ORs `update_fault` into the
-parity error (0.40 ns). The ECO repairs setup by placement estimate before its route and not again after it.
-`make eco-checks` passes on the ECO's final database (`check-clock`: skew 0.546 ns, insertion 2.533 ns).
+The ECO's placement leaves the register port's answer repair gates and bank 0's shared gate (the OR of `update_fault`
+into the parity error) far from the paths they stand on, and its route left 7 endpoints under zero (the answer's error
+bit at -0.524 ns). The setup touch-up after the route moved 7 gates on the paths under 0.05 ns toward their pins and
+sized up 3 of them, and routed their 21 nets again with every other net held (specification, Release 1.2, The ECO). `make eco-checks`
+passes on the ECO's final database (`check-clock`: skew 0.546 ns, insertion 2.533 ns).
 
 ## Hand-off views
 
@@ -166,7 +168,7 @@ Other targets:
 | `make eco` | repair of a setup, hold, slew, capacitance or fanout miss on the extracted routed database, then a new detailed route of every net but the trunk from its guides, with the trunk held (passes the database on unchanged when nothing misses); a trunk net that the repair touches is routed again by the trunk stage's rules. Then the electrical touch-up (`flow/eco_electrical.tcl`, `flow/eco_electrical.sh`): the result is extracted, each net still over a slew, capacitance or fanout limit gets a buffer beside its driver, placed with the other cells locked where it can be, and only the changed nets are routed, the rest held, in rounds; up to two passes, and a pass that fails leaves its input database and its misses to sign-off |
 | `make final`, `make gds` | final database, DEF, netlist and parasitics (as extracted, and at maximum and minimum RC); the GDS streamed from the final DEF |
 | `make handoff` | the hand-off views above, each timing model written in a session of its own, from the functional SDC without its driving cell |
-| `make signoff` | every stage from a clean checkout to the hand-off views of release 1.1 and of the ECO of release 1.2, then `signoff run` on `signoff/levanzo_e2ec.toml` and `signoff/levanzo_e2ec_inject.toml` side by side, with the project's own checks below running beside them on both final databases; it fails if any part fails, after running all of them. `SIGNOFF_ARGS` passes flags to both commands. From an empty build folder it took 4 hours 24 minutes on 12 threads in run r20 (the two sign-off commands without `drc` 19 minutes, and the own checks beside them 35), 3 hours 25 minutes in r19, and 4 hours 33 minutes in r16 with the kit's extra DRC rules (115 minutes in the command). `make -n signoff` starts nothing |
+| `make signoff` | every stage from a clean checkout to the hand-off views of release 1.1 and of the ECO of release 1.2, then `signoff run` on `signoff/levanzo_e2ec.toml` and `signoff/levanzo_e2ec_inject.toml` side by side, with the project's own checks below running beside them on both final databases; it fails if any part fails, after running all of them. `SIGNOFF_ARGS` passes flags to both commands. From an empty build folder it took 3 hours 28 minutes on 12 threads in run r21 (the two sign-off commands without `drc` 13 minutes, and the own checks beside them 27), 4 hours 24 minutes in r20 (with other work beside it), 3 hours 25 minutes in r19, and 4 hours 33 minutes in r16 with the kit's extra DRC rules (115 minutes in the command). `make -n signoff` starts nothing |
 | `make check-trunk` | for every clock port (`clk` and `reg_clk`), all clock-trunk wire on Metal4 and Metal5 under the double-width, double-spacing rule, and every other wire on those layers at least twice the layer's minimum spacing from it, measured from the routed shapes (OpenDB) |
 | `make check-clock` | core clock skew and insertion delay over the core registers against 0.6 ns and 2.7 ns, with aged clock cells |
 | `make check-scan` | a scan shift through every chain, in Icarus, on the netlist of the final database |
@@ -182,9 +184,9 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 
 ## Known weaknesses
 
-`signoff/pending` holds what r20 misses. The block's weaknesses:
+`signoff/pending` is empty after r21. The block's weaknesses:
 
-- Setup rests on +0.0521 ns in r20, r19 and r18 (sign-off, `out0_flit[3]` from port 0's `verdict_select[8]`), +0.0372 ns
+- Setup rests on +0.0521 ns in r18 to r21 (sign-off, `out0_flit[3]` from port 0's `verdict_select[8]`), +0.0372 ns
   in r17 and +0.0066 ns in r16. The routed database misses by -0.347 ns, and the ECO stage repairs to a margin of
   0.2 ns by estimate and routes every net but the trunk again, which gives most of that back. It does not repair setup
   again on the extracted result, so another route of the same flow can end below zero.
@@ -202,13 +204,13 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   repair gates far from their paths, and the setup touch-up after the route mends them.
 - The shared repairs of `make eco-logic` are chosen by simulation (32,768 patterns), and only the endpoints that a
   shared gate mends are proved by Z3. An endpoint that such a gate changes for rarer inputs would be left wrong, which
-  sign-off's `equiv` check would then fail; it passed in r19 and r20. The search takes only new registers' outputs as the
+  sign-off's `equiv` check would then fail; it passed in r19 to r21. The search takes only new registers' outputs as the
   gate's second input, one gate at a time.
 - The ECO's own comparison finds changed endpoints by simulation as well (a quarter of the patterns with small numbers
   on every bus); only the repaired endpoints and reused nets are proved. An endpoint that changes only for rarer inputs
   would be left unrepaired, which `equiv` then fails.
 - The electrical touch-up (`flow/eco_electrical.tcl`) clears the nets that the ECO's route leaves over the slew limit
-  (5 in r18 to r20), but places its buffers far from their drivers (up to 170 um in r18): the rows near the north pins
+  (5 in r18 to r21), but places its buffers far from their drivers (up to 170 um in r18): the rows near the north pins
   have no gap for a `sg13g2_buf_4` within 40 um, even with the cells within 25 um free to move. Its fallback that frees
   every cell moved cells up to 139 um in a trial and put other nets over their limits; it has not been needed in a run.
 - The balancing delay buffers are taken off by placement estimates, which in r17 read 0.18 ns above the extracted
@@ -219,20 +221,20 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
   ended over the slew limit; the touch-up now buffers what is left. New nets that the incremental global route leaves
   out get guides over their pins only (17 in r16).
 - The ECO's route has twice left a Metal5 short between a net that repair created and the `VDD` stripe at the top
-  edge of bank 3's SRAM (runs r8 and r9); r12 to r20 left none.
-- The trunk stage's antenna repair has not been seen to cure a trunk miss, since no trunk net of r14's to r20's trees
+  edge of bank 3's SRAM (runs r8 and r9); r12 to r21 left none.
+- The trunk stage's antenna repair has not been seen to cure a trunk miss, since no trunk net of r14's to r21's trees
   broke the rule after the trunk route. The ECO's route of a trunk net that its repair touches has never run, since no
   ECO touched one, and neither has the rerouting round's stop on an open trunk net.
 - Setup at the fast corner times its launch clock with fresh clock cells, since one derate serves a corner's setup and
-  hold alike; the fast corner's setup slack is +2.609 ns in r20.
+  hold alike; the fast corner's setup slack is +2.609 ns in r21.
 - The flow's own sessions, which set no corner role, age the capture clock of hold checks at the fast corner too, so
-  the flow repairs hold against more pessimism than sign-off sees (sign-off +0.0719 ns fast in r20, the flow's own
+  the flow repairs hold against more pessimism than sign-off sees (sign-off +0.0719 ns fast in r21, the flow's own
   figure +0.047 ns) and adds delay cells for it.
 - The release 1.2 ECO's route holds every other net as special wire and routes in rounds; each round holds 75,000
-  nets again (about 8 minutes). Runs r19 and r20, with the same flow and patch on the same release 1.1 database,
-  placed the same 281 cells, then routed 674 and 670 nets in the second round and ended with setup at -0.524 and
-  -0.636 ns at the answer's error bit. Trial i6 repeated r20's route exactly from r20's placement on 8 threads (473,
-  670, 692 and 696 nets, -0.636 ns), so the difference lies elsewhere; its cause has not been traced.
+  nets again (about 8 minutes). It does not repeat exactly: with the same flow and patch on the same release 1.1
+  database and the same 281 placed cells, runs r19 and r21 routed 674, 699 and 703 nets in the later rounds and ended
+  at -0.524 ns at the answer's error bit, run r20 and trial i6 (8 threads) 670, 692 and 696 nets and -0.636 ns. The
+  cause has not been traced; the setup touch-up mended both routes (trials i5 and i6, run r21).
 - The ECO's bench cannot see bit 13 at the ports (both parity bits give ENTRY_PARITY), so a bank that ignored it would
   pass; only its read-back is checked. The write of `ENTRY_INJECT` in the cycle of a self-clear is not tested, since its
   order is free at the ports. The bypass attempts accept either outcome each and require at least 12 of 16 to lose the
@@ -248,11 +250,11 @@ figure, and a miss stands in `signoff/pending` under a key without a colon.
 - Sign-off's DRC check does not check density, and the release bars run the kit's main deck only for a block of this
   size; the extra rules last ran in r16.
 - Sign-off's lock check compares the locked limits only in a checkout that lies beside them. The release clones of
-  r14 to r20 did, and the check passed there. In CI's clone it is not applicable.
+  r14 to r21 did, and the check passed there. In CI's clone it is not applicable.
 - A session reads its script as it runs: trial k9 stopped on a line of a script edited during the run. The release
   runs use a clone of their own.
 - The egress read pointer copies of fb1f549 are an RTL change after the freeze. Sign-off's bench, coverage, mutation,
-  equivalence and `rtl` checks pass on it (r14 to r20).
+  equivalence and `rtl` checks pass on it (r14 to r21).
 - Port 1's ENTRY_PARITY counter cannot be raised from the ports (the surviving mutant), and the sizes of 24 and 40
   initiators are simulated only (`make ci-sizes`), never synthesized or placed.
 
