@@ -20,8 +20,8 @@ one `make signoff` from an empty build folder in a clean clone of b4ac562, besid
 (3 hours 28 minutes). It lays out release 1.1's RTL with the current flow, makes the ECO
 of release 1.2 on that final database, with the setup touch-up after its route, builds the hand-off views of both and
 runs both sign-off configurations with the own checks beside them (every check but `drc`, with `--record`).
-`signoff run --release` then judged the same build folder (runs/full_pass.rst and runs/entry_inject.rst, sections
-"Run r21").
+`signoff run --release` then judged the same build folder, and judged it again at 526dc8c, which records the run, with
+the same verdicts (runs/full_pass.rst and runs/entry_inject.rst, sections "Run r21"; runs/r21_signoff.txt).
 
 | configuration | `make signoff` (record run, every check but `drc`) | `signoff run --release` |
 |---|---|---|
